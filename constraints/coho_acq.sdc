@@ -1,0 +1,129 @@
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func shift flow}} {
+  error "coho_acq.sdc: unknown mode $mode"
+}
+
+# clocks
+if {$mode eq "shift"} {
+  set core_period 40.0
+  set fe_period 40.0
+  set reg_period 40.0
+} else {
+  set core_period 8.47
+  set fe_period 48.876
+  set reg_period 40.0
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fe -period $fe_period [get_ports clk_fe]
+create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test controls
+# The flow mode leaves scan_en and test_mode free, so that repair after the tree also sees the shift paths.
+if {$mode eq "func"} {
+  # functional operation, scan multiplexers on their functional inputs
+  set_case_analysis 0 [get_ports scan_en]
+  # functional operation, reset synchronizers in circuit
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # scan shift, flops load their scan inputs and clock gates are held open
+  set_case_analysis 1 [get_ports scan_en]
+  # scan shift, reset synchronizers bypassed from their ports
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# drive, load and derates
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.025 [all_outputs]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+if {$mode eq "shift"} {
+  set fe_in_pct 0.40
+  set reg_pct 0.40
+  set core_pct 0.40
+} else {
+  set fe_in_pct 0.45
+  set reg_pct 0.50
+  set core_pct 0.40
+}
+
+# samples
+set sample_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid}]
+set fe_reference [at_mean_arrival clk_fe]
+set_input_delay {*}$fe_reference -max [expr {$fe_in_pct * $fe_period}] $sample_inputs
+set_input_delay {*}$fe_reference -min 0.0 $sample_inputs
+set_output_delay {*}$fe_reference -max [expr {0.40 * $fe_period}] [get_ports s_axis_tready]
+set_output_delay {*}$fe_reference -min 0.0 [get_ports s_axis_tready]
+
+# commands and results
+set core_inputs [get_ports {cmd_data[*] cmd_valid res_ready}]
+set core_outputs [get_ports {cmd_ready res_data[*] res_valid}]
+set core_reference [at_mean_arrival clk_core]
+set_input_delay {*}$core_reference -max [expr {$core_pct * $core_period}] $core_inputs
+set_input_delay {*}$core_reference -min 0.0 $core_inputs
+set_output_delay {*}$core_reference -max [expr {$core_pct * $core_period}] $core_outputs
+set_output_delay {*}$core_reference -min 0.0 $core_outputs
+
+# register port
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_rdata[*] reg_ack reg_err}]
+set reg_reference [at_mean_arrival clk_reg]
+set_input_delay {*}$reg_reference -max [expr {$reg_pct * $reg_period}] $reg_inputs
+set_input_delay {*}$reg_reference -min 0.0 $reg_inputs
+set_output_delay {*}$reg_reference -max [expr {$reg_pct * $reg_period}] $reg_outputs
+set_output_delay {*}$reg_reference -min 0.0 $reg_outputs
+
+# scan and test ports
+# Chains start and end in any domain, so the scan ports are timed against the core clock. A chain that starts or
+# ends in another domain is then held by the crossing bounds below in the functional modes.
+set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$core_reference -max [expr {0.40 * $core_period}] $test_inputs
+set_input_delay {*}$core_reference -min 0.0 $test_inputs
+set_output_delay {*}$core_reference -max [expr {0.40 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -min 0.0 [get_ports {scan_out[*]}]
+
+# resets
+# Each reset is asserted asynchronously and released through a two-stage synchronizer in its domain, so it has no
+# clock of its own. The bound keeps the assertion within one core cycle of the port at every flop it reaches.
+set reset_inputs [get_ports {rst_core_n rst_fe_n rst_reg_n}]
+set_max_delay -ignore_clock_latency 8.0 -from $reset_inputs
+# the release is retimed by the synchronizer, so no hold relation to the port exists
+set_false_path -hold -from $reset_inputs
+
+# crossings
+# In the functional modes the three clocks are asynchronous. Each crossing is bounded to just under one core
+# cycle, so a FIFO word or a held register field settles before the synchronized pointer or request that
+# qualifies it, which arrives two destination cycles later. Hold has no meaning between unrelated edges.
+if {$mode ne "shift"} {
+  # samples and FIFO write pointer into the core
+  set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_fe] -to [get_clocks clk_core]
+  # no hold relation between asynchronous clocks
+  set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
+  # capture arm and FIFO read pointer into the front end
+  set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_core] -to [get_clocks clk_fe]
+  # no hold relation between asynchronous clocks
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
+  # register request with its held address and data into the core
+  set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_reg] -to [get_clocks clk_core]
+  # no hold relation between asynchronous clocks
+  set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+  # acknowledge with its held read data into the register port
+  set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_core] -to [get_clocks clk_reg]
+  # no hold relation between asynchronous clocks
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+}

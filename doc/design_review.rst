@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, in three independent passes: ordinary operation,
+limits and errors and mode changes, and budgets. A second reading of the plan and the requirements followed. Each
+fault below was shown by a concrete failing case. The cover column names the bench run or flow run that exercises the
+fix, and says so where that run has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - A fit transforms its 1,024 wiped pair sums in place, so once the Doppler peak is known the sums are gone and
+       no segment sums can be formed for the CORDIC.
+     - serious
+     - A second reread wipes code and rate again with the Doppler bin as a linear phase term and forms the eight
+       segment sums.
+     - bench run ``test=fit``
+   * - R2
+     - After the 2,048th sample the arm takes two or more ``clk_fe`` edges to fall, so leftover samples enter the
+       FIFO and open block A of the next search.
+     - serious
+     - The front end marks the first sample after the arm rises; capture discards entries until the mark; the input
+       valid flag is ungated and cleared while unarmed.
+     - bench run ``test=back2back``
+   * - R3
+     - A table write while idle is acknowledged but lost, because the memory's clock sits behind a closed gate of
+       one of its users.
+     - serious
+     - SRAM clock pins take an ungated early tap; each access is selected by the memory enable.
+     - bench run ``test=tables``
+   * - R4
+     - ``rst_fe_n`` alone returns the FIFO write pointer to 0 while the read pointer stays at 5, so the core sees 11
+       entries in an 8-entry FIFO.
+     - serious
+     - The FIFO is reset as a unit by both resets, each synchronized into the side it clears; an interrupted
+       capture ends with error record 3.
+     - bench run ``test=resets``
+   * - R5
+     - The spectrum is computed for one lag, but the lag was a command field, so a search with another lag returns
+       noise peaks without an error.
+     - serious
+     - The lag is the LAG register, written with the spectrum; the search command carries no lag.
+     - bench run ``test=cases`` (case lag4)
+   * - R6
+     - The forward butterfly forms ``a - b`` before the twiddle multiply and the stage list had no slot for it; the
+       fused middle pass needed eleven cycles.
+     - serious
+     - The forward add and subtract share the crossbar stage, the inverse ones the rounding stage; passes 9 and 10
+       are plain passes whose multipliers take the spectrum.
+     - RTL assertion on every lane write (at most nine cycles after its read), active in every bench run;
+       placed timing of the crossbar stage in runs/
+   * - R7
+     - With the wipe unit in the south channel, north-south wires pass only through the two gaps of the
+       middle-south row, about 300 tracks for 305 to 350 wires.
+     - serious
+     - The wipe unit sits at the west end of the lane channel beside the sample banks and takes at most eight chip
+       bits a cycle through the west gap.
+     - global-route congestion map of the first placed run, runs/
+   * - R8
+     - A table write refused during a command is acknowledged and the host cannot tell.
+     - minor
+     - ``reg_err``, registered and valid with ``reg_ack``.
+     - bench run ``test=tables``
+   * - R9
+     - A chip-table write granted at cycle t is still in flight when a fit accepted at t + 1 reads the table.
+     - minor
+     - No command starts while a granted access is open.
+     - bench run ``test=tables``
+   * - R10
+     - ``x[n] = x[n-L] = -128-128j`` gives a lag product of 32,768, one more than a 16-bit word holds.
+     - minor
+     - Samples saturate to -127 to +127 on entry.
+     - bench run ``test=cases`` (case corners)
+   * - R11
+     - 0.99 mm2 of macros and 0.81 to 0.85 mm2 of cells at 52% need a core of 3.54 mm2; the earlier die size was
+       the core's.
+     - minor
+     - Core about 2,225 x 1,590 um, die with a 20 um margin, fixed at RTL freeze from the measured area.
+     - floorplan check on the placed database
+   * - R12
+     - The SRAM clock-to-output was taken at the table's best case; at realistic slew and load the 512-word macros
+       give 6.5 ns, 6.8 ns derated.
+     - minor
+     - The plan carries the realistic figures; read data is registered at the pins and SRAM clocks take an early
+       tap.
+     - placed timing of the SRAM read paths at the slow corner, runs/
+   * - C1
+     - A signal of amplitude 5 with 5 LSB of noise gives a correlation peak of about 0.8 LSB when all twenty
+       stages halve, and inverse-stage rounding adds 0.6 LSB of noise, so the peak is lost.
+     - serious
+     - Inverse stages 0 to 4 keep their gain and saturate; the energy is taken as ``E >>> 4``.
+     - bench run ``test=cases`` (case weak) and the model's floating-point comparison
+   * - C2
+     - A register request made during a core reset would wait forever if it were never acknowledged.
+     - serious
+     - A request held through a core reset is carried out after the reset ends and then acknowledged.
+     - bench run ``test=resets``
+   * - C3
+     - An asynchronous reset of one domain changes FIFO flags and handshake state inside the setup window of a
+       running domain.
+     - serious
+     - A foreign reset reaches a running domain only through that domain's synchronizer, at assertion and release;
+       the handshake address and data flip-flops have no reset.
+     - bench run ``test=resets``
+   * - C4
+     - The lag could be written during a search while the spectrum write is refused, so later rate bins use the
+       wrong lag.
+     - serious
+     - LAG is held in the core domain and refused with ``reg_err`` while a command runs.
+     - bench run ``test=tables``
+   * - C5
+     - The ECO result output budget of 4.2 ns leaves about 0.8 ns after a 3.0 ns launch with 5% OCV, and the ECO may
+       not touch the clock tree.
+     - serious
+     - The result output registers are clocked from an early branch of about 2 ns in the base tree.
+     - not built yet: clock-tree stage and the ECO revision's timing
+   * - C6
+     - A command and a table access can both be granted in one cycle by two units that each obey their own rule.
+     - minor
+     - Both are decided at one point in the sequencer; the command wins and the access is refused.
+     - bench run ``test=tables``

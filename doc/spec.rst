@@ -1,0 +1,493 @@
+coho-acq specification
+======================
+
+coho-acq is the acquisition engine of a reentry navigation receiver. It reacquires a navigation signal after plasma
+blackout, when deceleration has smeared the carrier beyond what a plain code and Doppler search can hold. The engine
+stores two blocks of samples, turns the Doppler rate into a constant tone by a lag product, and searches rate bins by
+correlating the lag product against the product-code spectrum in the frequency domain. A second command fits one
+peak: it wipes code and rate off the stored samples, transforms the result for Doppler, and fits the residual phase
+slope with a CORDIC.
+
+The block is one flat level, ``coho_acq``, in IHP SG13G2 with ten SRAM macros, clocked at 118 MHz. Two revisions are
+delivered: the base revision, and ``coho_acq_eco``, in which the result port moves to the north edge. The ports,
+command and result formats and the register map are in the interface specification (doc/interface.rst).
+
+Processing
+----------
+
+Capture
+~~~~~~~
+
+Every search starts with a capture. The engine stores 2,048 consecutive samples as block A (samples 0 to 1,023) and
+block B (samples 1,024 to 2,047), then stops capturing until the command ends. Samples that arrive while no capture
+is armed are accepted and dropped.
+
+The sequencer arms the capture. The arm crosses to ``clk_fe`` as a level through a two-stage synchronizer. The front
+end marks the first sample that it writes into the sample FIFO after it sees the arm rise, and the capture unit
+discards FIFO entries until it reads a marked one, so a sample left over from an earlier capture never opens block A.
+The input register's valid flag is cleared while the capture is not armed.
+
+Samples saturate on entry: a component of -128 is stored as -127, so every component lies in -127 to +127.
+
+Rate search
+~~~~~~~~~~~
+
+A search command gives a first rate bin ``r0`` (signed, 8 bits) and a count ``n`` (1 to 255). For each rate bin
+``r = r0, r0 + 1, ..., r0 + n - 1`` (8-bit wrap) the engine runs passes 0 to 19 on block B:
+
+#. The lag product ``y[n] = x[n] conj(x[n - L])`` of the 1,024 samples of B, where the lagged sample of the first
+   ``L`` products comes from the end of A, fused with the first forward transform stage (pass 0).
+#. The rest of a 1,024-point decimation-in-frequency FFT (passes 1 to 9), whose last stage multiplies the upper
+   output by the product-code spectrum.
+#. A 1,024-point decimation-in-time inverse FFT (passes 10 to 19), whose first stage multiplies the lower input by
+   the spectrum. Both spectrum multiplies take the spectrum shifted by ``r`` bins.
+#. The energy of each of the 1,024 code-phase bins, folded into the surface. The surface holds, for each code-phase
+   bin, the largest energy over the rate bins searched so far and the rate bin that gave it.
+
+The lag ``L`` (1 to 16) is the LAG register, which is written together with the product-code spectrum because the
+spectrum belongs to one lag. A search command carries no lag.
+
+When the last rate bin is done, the peak tracker scans the surface and returns the eight strongest local maxima in
+code phase as eight result records.
+
+Fit
+~~~
+
+A fit command gives a code offset, a frequency term and a rate term. It uses the blocks stored by the last search.
+
+#. First reread: blocks A and B are read as 1,024 sample pairs. Each pair is code-wiped with the chip table, summed,
+   and rate-wiped with the phase accumulator. The 1,024 points are written to the work array in natural order.
+#. The points are transformed by a forward FFT with no spectrum multiply, and the Doppler bin ``d`` with the largest
+   energy is found.
+#. Second reread: the pairs are wiped again, with ``d`` added to the phase accumulator as a linear term, and summed
+   in eight segments of 128 points.
+#. The CORDIC takes the phase of each segment sum, and a least-squares fit of the eight phases gives the residual
+   phase slope.
+
+A fit returns one result record.
+
+Arithmetic
+----------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right. The reference model (model/coho_model.py)
+implements this section and is the reference for every result bit.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - sample
+     - 8-bit I and Q, -127 to +127 after saturation
+   * - lag product, work word, point
+     - 16-bit I and Q
+   * - twiddle ``W^k``, spectrum bin ``S[k]``
+     - 16-bit I and Q, 1.0 is 32,768; magnitude at most 32,767
+   * - energy ``E``
+     - 31-bit unsigned, ``re^2 + im^2`` of a 16-bit complex value
+   * - surface energy
+     - 24-bit unsigned
+   * - phase, frequency and rate of the wipe
+     - 32-bit, a full turn is 2^32, taken modulo 2^32
+   * - CORDIC angle
+     - 16-bit, a full turn is 65,536
+
+The twiddle table holds ``W^k`` for k = 0 to 511, where ``W^k`` should be ``exp(-j 2 pi k / 1024)`` scaled by 32,767.
+The table is loaded by the host, and the engine uses whatever it holds. ``conj(W)`` negates the imaginary part.
+
+Rounding and saturation operators, each applied to the real and imaginary parts separately:
+
+.. list-table::
+   :header-rows: 1
+
+   * - operator
+     - definition
+   * - ``H(v)``
+     - ``(v + 1) >>> 1``
+   * - ``R15(p)``
+     - ``(p + 2^14) >>> 15``
+   * - ``R9(p)``
+     - ``(p + 2^8) >>> 9``
+   * - ``SAT(v)``
+     - ``v`` limited to -32,767 to +32,767
+
+A complex product ``a b`` is ``(a_re b_re - a_im b_im, a_re b_im + a_im b_re)``, formed exactly before rounding.
+
+Work array and bank mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The work array holds 1,024 complex words across the four work banks. Point ``x`` (10 bits, ``x9`` to ``x0``) lies in
+bank ``(b1, b0)`` at address ``x[9:2]``, with
+
+* ``b0 = x0 ^ x1 ^ x3 ^ x5 ^ x7 ^ x9``
+* ``b1 = x0 ^ x2 ^ x4 ^ x6 ^ x8``
+
+In every pass the four points that the two lanes read in one cycle differ in two address bits ``B`` and ``C``. The
+mapping gives bit 0 the bank pattern (1, 1), odd bits (0, 1) and even bits above 0 (1, 0), so the four points lie in
+four banks whenever ``B`` and ``C`` are neighbouring bits or are bits 0 and 9, which covers every pass below. Each
+bank then serves one read and one write a cycle, reads on port A and writes on port B.
+
+Pass 0: lag product and forward stage 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For n = 0 to 1,023, with ``x[n] = B[n]`` and ``x[n - L] = A[1024 + n - L]`` where ``n < L``:
+
+* ``y_re[n] = x_re[n] x_re[n-L] + x_im[n] x_im[n-L]``
+* ``y_im[n] = x_im[n] x_re[n-L] - x_re[n] x_im[n-L]``
+
+Every component lies within +-32,258, so ``y`` is exact in 16 bits. The fused first stage writes, for n = 0 to 511,
+
+* ``X[n] = H(y[n] + y[n+512])``
+* ``X[n+512] = R15(H(y[n] - y[n+512]) W^n)``
+
+Forward stages
+~~~~~~~~~~~~~~
+
+Stage s (s = 1 to 8, pass s) has span ``h = 2^(9-s)``. For every group start ``g`` (a multiple of ``2h``) and
+``m = 0`` to ``h - 1``, with ``i = g + m`` and ``j = i + h``:
+
+* ``X[i] = H(X[i] + X[j])``
+* ``X[j] = R15(H(X[i] - X[j]) W^(m 2^s))``
+
+Stage 9 (pass 9) pairs ``i`` (even) with ``j = i + 1``. After it, position ``p`` holds natural bin ``bitrev10(p)``.
+With ``k = bitrev10(i)``, which is below 512:
+
+* ``X[i] = H(X[i] + X[j])``
+* ``X[j] = R15(H(X[i] - X[j]) S[(k + 512 - r) mod 1024])`` in a search,
+  ``X[j] = H(X[i] - X[j])`` in a fit.
+
+The magnitudes stay within 32,258 through the forward stages, so no stage needs saturation.
+
+Inverse stages
+~~~~~~~~~~~~~~
+
+Inverse stage t (t = 0 to 9, pass 10 + t) has span ``h = 2^t`` and works on ``i = g + m`` and ``j = i + h`` as above.
+Stage 0 pairs ``i`` (even) with ``j = i + 1``, and with ``k = bitrev10(i)``:
+
+* ``u = SAT(R15(X[i] S[(k - r) mod 1024]))``, ``v = X[j]``
+* ``X[i] = SAT(u + v)``, ``X[j] = SAT(u - v)``
+
+Stages 1 to 9:
+
+* ``u = X[i]``, ``v = SAT(R15(X[j] conj(W^(m 2^(9-t)))))``
+* stages 1 to 4: ``X[i] = SAT(u + v)``, ``X[j] = SAT(u - v)``
+* stages 5 to 9: ``X[i] = H(u + v)``, ``X[j] = H(u - v)``
+
+Stages 0 to 4 of the inverse transform do not halve. A full halving in all twenty stages would leave a weak
+correlation peak below one LSB and bury it in rounding noise. The first five inverse stages therefore keep their
+gain and saturate instead, and the inverse transform scales by 1/32 in all.
+
+Energy and surface
+~~~~~~~~~~~~~~~~~~
+
+The outputs of inverse stage 9 are not written back. Output ``X[i]`` is code-phase bin ``i``, and its energy is
+``E = X_re[i]^2 + X_im[i]^2``. The surface energy is ``min(E >>> 4, 2^24 - 1)``.
+
+In the first rate bin of a search the surface entry of every code-phase bin is written with the surface energy and
+``r``. In every later rate bin it is replaced only when the new surface energy is strictly greater, so the earliest
+rate bin wins a tie.
+
+Peak tracker
+~~~~~~~~~~~~
+
+Code-phase bin ``i`` is a local maximum when its surface energy is strictly greater than that of bin
+``(i - 1) mod 1024`` and at least that of bin ``(i + 1) mod 1024``. The tracker returns the eight local maxima of
+greatest surface energy, in descending order of energy, and among equal energies in ascending code phase. Where
+fewer than eight local maxima exist, the remaining records have the valid bit clear and zero code phase, rate and
+energy.
+
+Fit arithmetic
+~~~~~~~~~~~~~~
+
+Record sample ``s`` (0 to 2,047) is ``A[s]`` below 1,024 and ``B[s - 1024]`` from there on. Chip ``c[m]``
+(m = 0 to 4,095) is bit ``m mod 64`` of chip-table word ``m / 64``; a 0 bit is +1 and a 1 bit is -1. With the
+command's code offset ``o``, pair ``p`` (0 to 1,023) gives
+
+* ``z[p] = c[(o + 2p) mod 4096] x[2p] + c[(o + 2p + 1) mod 4096] x[2p + 1]``
+
+The phase accumulator starts each reread at ``phi = 0`` and ``omega = omega0``, and steps once a pair:
+``phi <- phi + omega``, ``omega <- omega + alpha``, both modulo 2^32, after the pair has used ``phi``.
+``omega0`` is the command's frequency term ``f`` sign-extended and shifted left by 16, and ``alpha`` the command's
+rate term ``a`` sign-extended and shifted left by 8. The second reread starts with ``omega0 + d 2^22``.
+
+The rotation of pair ``p`` takes ``q = phi[31:22]``. It is ``T = W^q`` for ``q`` below 512 and ``T = -W^(q-512)``
+from there on, and the point is ``pt[p] = R9(z[p] T)``. Its magnitude is at most 22,976.
+
+After the forward transform of the first reread, position ``p`` holds bin ``bitrev10(p)``. The Doppler bin ``d`` is
+the first bin of greatest energy ``E`` in the order 0, 512, 1, 513, ..., 511, 1023. The fit record reports
+``E >>> 17`` of that bin.
+
+The second reread forms the segment sums ``G[g] = sum of pt[p]`` for ``p = 128 g`` to ``128 g + 127``
+(g = 0 to 7), exact in 23 bits.
+
+CORDIC
+~~~~~~
+
+The angle ``theta[g]`` of each segment sum is found by vectoring on 26-bit ``(x, y) = (G_re, G_im)`` with angle
+``z = 0``. If ``x < 0``, then ``(x, y) <- (-x, -y)`` and ``z = 32768``. Then for i = 0 to 14: when ``y >= 0``,
+``(x, y, z) <- (x + (y >>> i), y - (x >>> i), z + a[i])``, otherwise
+``(x, y, z) <- (x - (y >>> i), y + (x >>> i), z - a[i])``, where ``z`` is taken modulo 65,536 and ``a[i]`` is
+``round(65536 atan(2^-i) / (2 pi))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+   * - ``a[i]``
+     - 8192
+     - 4836
+     - 2555
+     - 1297
+     - 651
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+     - 3
+     - 1
+     - 1
+
+Slope fit
+~~~~~~~~~
+
+The phases are unwrapped by their differences: ``D[g]`` is ``theta[g] - theta[g-1]`` as a signed 16-bit value, and
+``P[0] = 0``, ``P[g] = P[g-1] + D[g]``. The least-squares slope of ``P`` against ``g`` is
+``N / 84`` with ``N = sum of (2g - 7) P[g]``. The record carries
+``slope = (780 N + 2^15) >>> 16``, taken as a signed 16-bit value, in CORDIC angle units per segment, and
+``theta[0]``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+     - users
+   * - ``u_smp0``, ``u_smp1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - sample banks: bank 0 the first halves of A and B, bank 1 the second halves, two samples a word
+     - capture writes; pass 0 and the fit read one word from each bank a cycle; register port
+   * - ``u_wrk0`` to ``u_wrk3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - the 1,024-point work array, one complex word a location, by the bank mapping
+     - lanes through the crossbar (read on port A, write on port B); the fit's first reread writes; register port
+   * - ``u_csp``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - product-code spectrum, two bins a word
+     - passes 9 and 10; register port
+   * - ``u_srf``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - surface, code-phase bins ``w`` and ``w + 512`` in word ``w``
+     - pass 19 read-modify-write; peak tracker; register port
+   * - ``u_chp``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 4,096 chips, one bit each
+     - the fit's rereads; register port
+   * - ``u_twd``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 512 twiddles, two a word
+     - every transform stage; the fit's rate wipe; register port
+
+Each memory has one user at a time, and the sequencer's phases keep them apart. A unit drives its request lines low
+whenever it is not accessing, and the requests of all users are ORed at the macro. Read data is registered by
+flip-flops at the macro's output pins, so read data is used two cycles after its address. ``A_DLY`` and ``B_DLY``
+are tied high and the BIST inputs are tied off. The macros have no reset, and their contents survive every reset.
+
+Every SRAM clock pin takes an ungated early tap of the core clock tree, and each access is selected by the memory
+enable. A table that the register port loads while the engine is idle is therefore written whichever clock gates are
+closed.
+
+Schedule
+--------
+
+Two butterfly lanes each take one radix-2 butterfly a cycle. In forward stage 0 they take adjacent butterflies, so
+their twiddles ``W^n`` and ``W^(n+1)`` share a twiddle word. In forward stages 1 to 8 and inverse stages 1 to 8 they
+take the same twiddle index in adjacent groups. In passes 9 and 10 they take the butterflies of natural bins ``k``
+and ``k + 1``, so both spectrum bins of a cycle lie in one spectrum word, or for an odd ``r`` in that word and the one
+read just before, which a carry register holds. Pass 19 issues one butterfly every second cycle, because the surface
+is single-port and takes one read-modify-write each two cycles.
+
+A lane's work-bank read to work-bank write spans at most nine clock edges, the registered read data included, and a
+pass starts when the previous pass has written its last word. The lane pipelines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass type
+     - stages after the read address
+   * - forward
+     - SRAM read, read register, crossbar with the add and subtract, three multiplier stages, round, write register
+   * - inverse
+     - SRAM read, read register, crossbar, three multiplier stages, add and subtract with rounding and saturation,
+       write register
+   * - pass 0
+     - sample-bank read, read register, lag multiply, add and subtract, three multiplier stages, round and write
+       register
+
+The 16 x 16 complex multipliers are radix-4 Booth in three stages.
+
+.. list-table:: Cycles of one rate bin
+   :header-rows: 1
+
+   * - pass
+     - work
+     - two lanes
+     - one lane
+   * - 0
+     - lag product fused into stage 0, delay lines primed
+     - 256 + 8 + 9
+     - 512 + 8 + 9
+   * - 1 to 8
+     - forward stages
+     - 8 x 265
+     - 8 x 521
+   * - 9
+     - forward stage 9, spectrum on the upper output
+     - 265
+     - 521
+   * - 10
+     - inverse stage 0, spectrum on the lower input
+     - 265
+     - 521
+   * - 11 to 18
+     - inverse stages
+     - 8 x 265
+     - 8 x 521
+   * - 19
+     - inverse stage 9, energy and surface update
+     - 1,024 + 9
+     - 1,024 + 9
+   * - all
+     -
+     - about 6,080
+     - about 10,950
+
+The throughput bound is ``bin_cycles x lanes`` at most 13,200, where ``bin_cycles`` is the mean number of core
+cycles from the start of one rate bin to the start of the next in a search of at least four bins. A fit takes two
+rereads of 1,024 cycles and one forward transform, about 4,800 cycles.
+
+Lanes
+~~~~~
+
+The parameter ``LANES`` (1 or 2) sets the number of butterfly lanes and is reported in the ID register. The number
+of lanes moves the size of the block most, and the bin time scales inversely with it. The delivered value and the
+cell count behind it are given in runs/.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - core
+     - ``clk_core``
+     - 8.47 ns
+     - every unit but the two below
+   * - front end
+     - ``clk_fe``
+     - 48.876 ns (20.46 MHz)
+     - front-end receiver and the write side of the sample FIFO
+   * - register
+     - ``clk_reg``
+     - 40 ns
+     - register port
+
+The three clocks are asynchronous to each other in the functional mode. Samples cross through the sample FIFO, an
+eight-entry memory of flip-flops with Gray-coded pointers. The capture arm crosses to ``clk_fe`` as a synchronized
+level. Register accesses cross by a four-phase request and acknowledge, with address, write data and read data held
+stable while their request or acknowledge is high, so that only the request and the acknowledge are synchronized.
+Every synchronizer has two stages.
+
+Clock gating
+~~~~~~~~~~~~
+
+The core tree is gated near its root, one clock gate (sg13g2_slgcp_1, test enable on ``scan_en``) for each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - units
+   * - lane 0, lane 1
+     - ``coho_lane``, one gate each
+   * - transform
+     - ``coho_fft_ctrl``, ``coho_bank_xbar``, ``coho_lag_product``
+   * - capture
+     - ``coho_capture``
+   * - magnitude
+     - ``coho_magnitude``, ``coho_peak_track``
+   * - fit
+     - ``coho_wipe``, ``coho_cordic``, ``coho_slope_fit``
+   * - table path
+     - the memory datapath of ``coho_reg_bridge``
+
+The sequencer, the register handshakes, the synchronizers, the SRAM wrappers with their read registers and the
+gate-enable flip-flops stay ungated. The sequencer raises a group's enable at least two cycles before the group's
+start pulse and keeps it at least two cycles past the group's done pulse. The last enable flip-flop of each gate sits
+beside the gate on the ungated trunk, so the late leaf clock of the sequencer does not eat into the gating check.
+
+In the front end, the input register and the FIFO write side are gated off while no capture is armed. The input
+register's valid flag is on the ungated clock and is cleared while unarmed.
+
+The insertion delay of the core clock is at most 3.0 ns. The result output registers take their clock from an early
+branch of about 2 ns. In the ECO revision the result output delay tightens to 4.2 ns, which leaves
+8.47 - 4.24 - 0.25 = 3.98 ns from the clock port to the output. A launch at the full 3.0 ns insertion with 5% OCV
+would leave only about 0.8 ns for clock to output and the wire to the north pins, and the ECO may not touch the
+clock tree, so the early branch must be built into the base revision.
+
+Resets
+~~~~~~
+
+Each domain has its own reset, asserted asynchronously and released through a two-stage reset synchronizer in that
+domain. A reset of one domain enters another domain only through a synchronizer of that domain, at assertion as well
+as at release, so a running domain never sees an asynchronous change. The sample FIFO is reset as a unit: each side is
+cleared by its own reset and by the other side's reset, synchronized. What each reset alone does and the minimum
+reset length (200 ns with all clocks running) are given in the interface specification.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - meaning
+     - clocks
+   * - ``func``
+     - functional, ``scan_en`` and ``test_mode`` low
+     - as above
+   * - ``shift``
+     - scan shift, ``scan_en`` and ``test_mode`` high
+     - all three clock ports at 40 ns (25 MHz), in phase
+
+Scan is inserted after synthesis as eight chains of near-equal length, ordered by placement. A chain crosses a clock
+domain only through a lockup latch (sg13g2_dllrq_1) and never ends on the first stage of a synchronizer.
+``test_mode`` bypasses the reset synchronizers. The scan ports are declared in the RTL with the outputs tied low.
