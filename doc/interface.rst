@@ -181,10 +181,10 @@ command is delivered before the first record of the next.
      - opcode 2
    * - 43:40
      - tag
-   * - 39:28
+   * - 39:36
+     - ignored
+   * - 35:12
      - rate term ``a``, signed
-   * - 27:12
-     - frequency term ``f``, signed
    * - 11:0
      - code offset ``o``
 

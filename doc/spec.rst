@@ -53,7 +53,7 @@ code phase as eight result records.
 Fit
 ~~~
 
-A fit command gives a code offset, a frequency term and a rate term. It uses the blocks stored by the last search.
+A fit command gives a code offset and a rate term. It uses the blocks stored by the last search.
 
 #. First reread: blocks A and B are read as 1,024 sample pairs. Each pair is code-wiped with the chip table, summed,
    and rate-wiped with the phase accumulator. The 1,024 points are written to the work array in natural order.
@@ -85,7 +85,7 @@ Number formats
    * - lag product, work word, point
      - 16-bit I and Q
    * - twiddle ``W^k``, spectrum bin ``S[k]``
-     - 16-bit I and Q, 1.0 is 32,768; magnitude at most 32,767
+     - 16-bit I and Q, 1.0 is 32,768; magnitude at most 32,768
    * - energy ``E``
      - 31-bit unsigned, ``re^2 + im^2`` of a 16-bit complex value
    * - surface energy
@@ -210,13 +210,17 @@ command's code offset ``o``, pair ``p`` (0 to 1,023) gives
 
 The phase accumulator starts each reread at ``phi = 0`` and ``omega = omega0``, and steps once a pair:
 ``phi <- phi + omega``, ``omega <- omega + alpha``, both modulo 2^32, after the pair has used ``phi``.
-``omega0`` is the command's frequency term ``f`` sign-extended and shifted left by 16, and ``alpha`` the command's
-rate term ``a`` sign-extended and shifted left by 8. The second reread starts with ``omega0 + d 2^22``.
+``alpha`` is the command's rate term ``a`` sign-extended and shifted left by 8. ``omega0`` is 0 in the first reread
+and ``d 2^22`` in the second. The fit needs no frequency term, because the Doppler transform covers every frequency.
+A rate bin ``r`` at lag ``L`` is a phase acceleration of ``r 2^24 / L`` units a pair squared, so ``a`` covers more
+than the full range of ``r`` with a step of ``L / 256`` of a rate bin.
 
 The rotation of pair ``p`` takes ``q = phi[31:22]``. It is ``T = W^q`` for ``q`` below 512 and ``T = -W^(q-512)``
-from there on, and the point is ``pt[p] = R9(z[p] T)``. Its magnitude is at most 22,976.
+from there on, and the point is ``pt[p] = R9(z[p] T)``. Its components are at most 22,989 in magnitude.
 
-After the forward transform of the first reread, position ``p`` holds bin ``bitrev10(p)``. The Doppler bin ``d`` is
+The forward transform of the first reread is the search's forward transform with ``pt`` in place of ``y``: stage 0
+applies the pass-0 formulas to ``pt``, and stage 9 takes no spectrum. After it, position ``p`` holds bin
+``bitrev10(p)``. The Doppler bin ``d`` is
 the first bin of greatest energy ``E`` in the order 0, 512, 1, 513, ..., 511, 1023. The fit record reports
 ``E >>> 17`` of that bin.
 
