@@ -1,5 +1,5 @@
 module coho_acq #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input  wire        clk_core,
     input  wire        clk_fe,
@@ -599,7 +599,9 @@ module coho_acq #(
         .mag_done(mag_done)
     );
 
-    coho_lag_product u_lag_product (
+    coho_lag_product #(
+        .LANES(LANES)
+    ) u_lag_product (
         .clk(gclk_xform),
         .lag(lag),
         .smp0_rdata(smp0_rdata),
