@@ -71,7 +71,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=fit",
+   "+test=back2back",
+   "+test=tables",
+   "+test=corners +also=saturate",
+   "+test=lag4 +also=weak",
+   "+test=commands",
+   "+test=reset_core",
+   "+test=reset_fe",
+   "+test=reset_reg",
+   "+test=reset_random +seed=1",
+   "+test=reset_random +seed=2"
   ]
  },
  "spec": "doc/spec.rst",

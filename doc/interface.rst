@@ -148,13 +148,21 @@ end or the core is in reset and while the sample FIFO is full, and high otherwis
 the port can fill it, so during a capture no sample is lost and ``s_axis_tready`` stays high. While no capture is
 armed, samples are accepted and dropped.
 
+When an idle engine accepts a search, its capture opens by the 16th rising edge of ``clk_fe`` after the command
+transfer, and every sample transferred from then on is stored, from A[0], until 2,048 are held. A sample transferred
+earlier is stored only if the arm has already crossed to the front end. A host that needs a known first sample
+therefore pauses the stream for 16 ``clk_fe`` cycles after the transfer. The arm rises 32 core cycles after the
+capture starts, so that the front end always sees it fall between two captures.
+
 Commands
 --------
 
 A command is transferred on a rising edge of ``clk_core`` at which ``cmd_valid`` and ``cmd_ready`` are both high.
 The engine holds one command in its input buffer while it executes another. ``cmd_ready`` is low while the buffer is
-full and during a core reset. Commands execute one at a time in the order received, and every result record of a
-command is delivered before the first record of the next.
+full and during a core reset. While the buffer is empty but a command in it could not start at once, because a
+command is running or a granted register access is open, ``cmd_ready`` is high in every second cycle, so an offered
+command is taken within two cycles. Commands execute one at a time in the order received, and every result record of
+a command is delivered before the first record of the next.
 
 .. list-table:: Search command (opcode 1)
    :header-rows: 1
@@ -287,7 +295,8 @@ refused. A granted access completes before the next command starts.
    * - 0x0002
      - STATUS
      - read
-     - bit 0 a command is running, bit 1 the command buffer is full, bit 2 a capture is armed
+     - bit 0 a command is running, bit 1 the command buffer is full, bit 2 a capture is running (set up to 40 core
+       cycles before the front end is armed)
    * - 0x0400 to 0x05FF
      - SMP0
      - read, write while idle

@@ -354,7 +354,7 @@ pass starts when the previous pass has written its last word. The lane pipelines
 
 The 16 x 16 complex multipliers are radix-4 Booth in three stages.
 
-.. list-table:: Cycles of one rate bin
+.. list-table:: Cycles of one rate bin, as built
    :header-rows: 1
 
    * - pass
@@ -363,43 +363,51 @@ The 16 x 16 complex multipliers are radix-4 Booth in three stages.
      - one lane
    * - 0
      - lag product fused into stage 0, delay lines primed
-     - 256 + 8 + 9
-     - 512 + 8 + 9
+     - 272
+     - 528
    * - 1 to 8
      - forward stages
-     - 8 x 265
-     - 8 x 521
+     - 8 x 264
+     - 8 x 520
    * - 9
-     - forward stage 9, spectrum on the upper output
+     - forward stage 9, spectrum on the upper output, one priming read of the spectrum
      - 265
      - 521
    * - 10
-     - inverse stage 0, spectrum on the lower input
+     - inverse stage 0, spectrum on the lower input, one priming read
      - 265
      - 521
    * - 11 to 18
      - inverse stages
-     - 8 x 265
-     - 8 x 521
+     - 8 x 264
+     - 8 x 520
    * - 19
-     - inverse stage 9, energy and surface update
-     - 1,024 + 9
-     - 1,024 + 9
+     - inverse stage 9, energy and surface update, to the done pulse
+     - about 1,036
+     - about 1,036
    * - all
-     -
-     - about 6,080
-     - about 10,950
+     - from the bin's start pulse to its done pulse
+     - 6,064
+     - 10,928
+
+The figures come from the transform unit's testbench (tests/unit/transform). A pass starts in the cycle after the
+previous pass's last write. With one lane, pass 0 uses each sample word for two butterflies on successive cycles, so
+the second butterfly's write follows the word's read by ten edges. The sample banks are not written in pass 0, so
+this does not touch the in-place schedule.
 
 The throughput bound is ``bin_cycles x lanes`` at most 13,200, where ``bin_cycles`` is the mean number of core
 cycles from the start of one rate bin to the start of the next in a search of at least four bins. A fit takes two
-rereads of 1,024 cycles and one forward transform, about 4,800 cycles.
+rereads of about 1,040 and 1,070 cycles and one forward transform, whose stage 9 issues one butterfly every second
+cycle so that one energy unit serves the Doppler search: about 5,700 cycles with one lane and 3,400 with two.
 
 Lanes
 ~~~~~
 
 The parameter ``LANES`` (1 or 2) sets the number of butterfly lanes and is reported in the ID register. The number
-of lanes moves the size of the block most, and the bin time scales inversely with it. The delivered value and the
-cell count behind it are given in runs/.
+of lanes moves the size of the block most, and the bin time scales inversely with it. The delivered block has one
+lane. At the first synthesis the design came to about 43,200 cells with two lanes and 36,900 with one, so one lane
+lies nearest the planned 33,000 cells (runs/synthesis.rst). With one lane a rate bin takes 10,928 cycles, within
+the bound of 13,200.
 
 Clocks
 ------
