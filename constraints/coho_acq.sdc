@@ -29,7 +29,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test controls
-# The flow mode leaves scan_en and test_mode free, so that repair after the tree also sees the shift paths.
+# The flow mode leaves scan_en and test_mode free, so that repair in the flow buffers the scan enable and also
+# sees the shift paths.
 if {$mode eq "func"} {
   # functional operation, scan multiplexers on their functional inputs
   set_case_analysis 0 [get_ports scan_en]
@@ -98,8 +99,12 @@ set_output_delay {*}$core_reference -max [expr {0.40 * $core_period}] [get_ports
 set_output_delay {*}$core_reference -min 0.0 [get_ports {scan_out[*]}]
 
 # resets
-# Each reset is asserted asynchronously and released through a two-stage synchronizer in its domain, so it has no
-# clock of its own. The bound keeps the assertion within one core cycle of the port at every flop it reaches.
+# Each reset is asserted asynchronously and released through a two-stage synchronizer in its domain. The port gets a
+# zero input delay in its domain only so that its paths have an arrival. The bound below holds them instead of a
+# budget, and keeps the assertion within one core cycle of the port at every flop it reaches.
+set_input_delay {*}$core_reference 0.0 [get_ports rst_core_n]
+set_input_delay {*}$fe_reference 0.0 [get_ports rst_fe_n]
+set_input_delay {*}$reg_reference 0.0 [get_ports rst_reg_n]
 set reset_inputs [get_ports {rst_core_n rst_fe_n rst_reg_n}]
 set_max_delay -ignore_clock_latency 8.0 -from $reset_inputs
 # the release is retimed by the synchronizer, so no hold relation to the port exists

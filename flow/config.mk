@@ -11,17 +11,15 @@ export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 export SDC_FILE = $(PROJECT_DIR)/constraints/coho_acq.sdc
 
 # macros
-MACROS_PDK = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-MACROS_PLATFORM = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-export ADDITIONAL_LEFS = $(foreach m,$(MACROS_PDK),$(SRAM_DIR)/lef/$(m).lef) \
-                         $(foreach m,$(MACROS_PLATFORM),$(PLATFORM_DIR)/lef/$(m).lef)
-MACRO_LIBS_SLOW = $(foreach m,$(MACROS_PDK),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
-                  $(foreach m,$(MACROS_PLATFORM),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-MACRO_LIBS_FAST = $(foreach m,$(MACROS_PDK),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
-                  $(foreach m,$(MACROS_PLATFORM),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+# All five take the PDK's views. The platform's copies of the 64-bit macros give A_DOUT a max_capacitance of
+# 6.4e-14 pF, which stops repair_design (RSZ-0169). They are otherwise the same.
+MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+         RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
+MACRO_LIBS_SLOW = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+MACRO_LIBS_FAST = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_LIBS = $(MACRO_LIBS_SLOW)
-export ADDITIONAL_GDS = $(foreach m,$(MACROS_PDK),$(SRAM_DIR)/gds/$(m).gds) \
-                        $(foreach m,$(MACROS_PLATFORM),$(PLATFORM_DIR)/gds/$(m).gds)
+export ADDITIONAL_GDS = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
 
 # corners
 export CORNERS = slow fast
@@ -33,5 +31,4 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8470
-export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0

@@ -1,0 +1,109 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+THREADS ?= 8
+BUILD ?= build/flow
+RTL_DIR ?= $(CURDIR)/rtl
+export FLOW_HOME ?= /opt/orfs/flow
+
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export NUM_CORES = $(THREADS)
+include flow/config.mk
+
+export FLOW_BUILD = $(abspath $(BUILD))
+ORFS_WORK = $(FLOW_BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/coho_acq/base
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) RTL_DIR=$(RTL_DIR)
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+RTL = $(sort $(wildcard $(RTL_DIR)/*.v))
+FLOW_TCL = flow/config.mk flow/open.tcl flow/settings.tcl constraints/coho_acq.sdc
+
+# A stage runs again only when the content of one of its inputs changes. Each stage keeps the sha256 of its
+# inputs in a stamp, and the stamp is rewritten only when that list differs.
+define stamp
+	@mkdir -p $(BUILD)/logs
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A stage's log and its wall time, in seconds, go to build/flow/logs.
+define run_stage
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	echo $$(( $$(date +%s) - start )) > $(BUILD)/logs/$(1).seconds; \
+	if [ $$status -ne 0 ]; then tail -40 $(BUILD)/logs/$(1).log; exit $$status; fi
+	@echo "   $$(cat $(BUILD)/logs/$(1).seconds) s, log $(BUILD)/logs/$(1).log"
+endef
+
+.PHONY: synth floorplan scan pdn place report check-constraints check-placement check-floorplan clean-flow FORCE
+FORCE:
+
+synth: $(BUILD)/synth.odb
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+report: $(BUILD)/reports/timing.rpt
+
+# synthesis
+$(BUILD)/synth.stamp: $(RTL) flow/config.mk FORCE
+	$(stamp)
+
+$(BUILD)/synth.odb: $(BUILD)/synth.stamp
+	@test -n "$(RTL)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
+	$(call run_stage,synth,$(ORFS) clean_synth synth)
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# floorplan, macros, pins
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.odb flow/floorplan.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# scan flops, which must be swapped before the grid exists
+$(BUILD)/scan.stamp: $(BUILD)/floorplan.odb flow/scan.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/scan.odb: $(BUILD)/scan.stamp
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+# power grid
+$(BUILD)/pdn.stamp: $(BUILD)/scan.odb flow/pdn.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+# global placement, chain stitching, repair, detailed placement
+$(BUILD)/place.stamp: $(BUILD)/pdn.odb flow/place.tcl flow/scan_chains.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+
+# timing and congestion at placement
+$(BUILD)/report.stamp: $(BUILD)/place.odb flow/report.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/reports/timing.rpt: $(BUILD)/report.stamp
+	@mkdir -p $(BUILD)/reports
+	$(call run_stage,report,$(OPENROAD) flow/report.tcl)
+
+# checks on the placed design
+CHECK_MODE ?= func
+CHECK_SETTINGS ?= flow/settings.tcl
+
+check-constraints: $(BUILD)/place.odb
+	CHECK_DB=$(FLOW_BUILD)/place.odb CHECK_MODE=$(CHECK_MODE) $(OPENROAD) scripts/check_constraints.tcl
+
+check-placement: $(BUILD)/place.odb
+	CHECK_DB=$(FLOW_BUILD)/place.odb $(OPENROAD) scripts/check_placement.tcl
+
+check-floorplan: $(BUILD)/place.odb
+	CHECK_DB=$(FLOW_BUILD)/place.odb CHECK_SETTINGS=$(CHECK_SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(BUILD)

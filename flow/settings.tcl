@@ -1,0 +1,45 @@
+# floorplan
+set utilization 0.52
+set aspect_ratio 1.4
+set die_margin_x 20.16
+set die_margin_y 22.68
+set scan_flop_growth_um2 15.0
+set repair_growth 1.18
+set row_height 3.78
+set site_width 0.48
+set south_channel 170.0
+set north_channel 100.0
+set west_gap 40.0
+set middle_gap 80.0
+set row_gap 40.0
+set east_strip_min 220.0
+set result_span 550.0
+set macro_halo 5.0
+set pin_front_depth 20.0
+set pin_front_density 30.0
+
+# pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# power
+set rail_layer Metal1
+set strap_layer_horizontal Metal5
+set strap_layer_vertical TopMetal1
+set ring_layers {Metal5 TopMetal1}
+
+# placement
+set place_density 0.60
+set flow_max_slew_ns 0.5
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set top_supply_layer TopMetal1
+
+# scan
+set scan_chains 8
+set scan_band 60.0
+set lockup_cell sg13g2_dllrq_1
+set sync_first_stage {*stage1_q*}
