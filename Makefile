@@ -107,3 +107,28 @@ check-floorplan: $(BUILD)/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# reference model and its cases
+.PHONY: model test signoff-ci signoff-early
+model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py
+
+# sign-off groups that need no layout, then the flow through placement and its checks
+SIGNOFF_OUT = build/signoff
+
+signoff-ci:
+	signoff run signoff/coho_acq.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+
+signoff-early: $(BUILD)/place.odb
+	signoff run signoff/coho_acq.toml --early $(BUILD)/place.odb --out $(SIGNOFF_OUT)/early
+
+test:
+	python3 model/test_model.py
+	$(MAKE) signoff-ci
+	$(MAKE) place
+	$(MAKE) CHECK_MODE=func check-constraints
+	$(MAKE) CHECK_MODE=shift check-constraints
+	$(MAKE) check-placement
+	$(MAKE) check-floorplan
+	$(MAKE) signoff-early

@@ -39,7 +39,7 @@ with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which 
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: lock, design and bench checks of `signoff`, then the flow through global placement and the floorplan check |
+| `make test` | the test command: the model's self-checks, the lock, design, bench and mutant checks of `signoff`, the flow through placement, the constraint, placement and floorplan checks, and `signoff --early` on the placed database |
 | `make model` | regenerates tests/cases/ from the reference model |
 | `make place` | synthesis, floorplan, scan, power grid and placement into build/flow/ |
 | `make signoff` | every stage and the full sign-off |
