@@ -3,6 +3,8 @@ import os
 import random
 import sys
 
+import numpy
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import coho_model as model
@@ -399,6 +401,50 @@ def case_badcmd():
     write_case("badcmd", writes, samples, commands, records, truth)
 
 
+def case_clip():
+    # a unit-magnitude spectrum matched to a full-scale code lines up every bin at the peak, so
+    # the last inverse stage gives nearly 32,258 and the surface energy clips
+    code = random_code(CODE_SEED)
+    lag = 1
+    delay = 200
+    samples = []
+    for n in range(2048):
+        level = 127 * code[(n + delay) % 1024]
+        samples.append((level, level))
+    spectrum = numpy.conj(numpy.fft.fft(numpy.array(model.product_code(code, lag), dtype=float)))
+    values = []
+    for bin_value in spectrum:
+        angle = math.atan2(bin_value.imag, bin_value.real)
+        re = model.round_half_away(32767 * math.cos(angle))
+        im = model.round_half_away(32767 * math.sin(angle))
+        while re * re + im * im > 32767 * 32767:
+            re -= (re > 0) - (re < 0)
+            im -= (im > 0) - (im < 0)
+        values.append((re, im))
+    writes = model.memory_writes(model.REG_TWD, model.pair_words(model.twiddle_values()))
+    writes += model.memory_writes(model.REG_CSP, model.pair_words(values))
+    writes.append((model.REG_LAG, lag))
+    commands = [model.search_command(10, 0, 1)]
+    engine, records = run(writes, samples, commands)
+    check_overflow(engine)
+    counters = engine.counters[0]
+    found = strongest(records)
+    assert counters.largest_inverse > 16384, counters.largest_inverse
+    assert found["energy"] == 2 ** 24 - 1, found
+
+    truth = [
+        "signal: x[n] = 127 (1 + j) c[(n + %d) mod 1024], no noise, so y[n] = 32258 c[n] c[n - 1]" % delay,
+        "spectrum: unit magnitude (32767) with the phase of the conjugate product-code spectrum, loaded in place of",
+        "  the usual one, so every bin adds in phase at code-phase bin %d" % ((-delay) % 1024),
+        "search: L = 1, rate bin 0 only",
+        "model: largest inverse output component %d, surface energy of rank 0 clipped to 2^24 - 1"
+        % counters.largest_inverse,
+        "model records:",
+    ]
+    truth += describe(records) + ["model counters:"] + counter_lines(engine)
+    write_case("clip", writes, samples, commands, records, truth)
+
+
 def main():
     case_search_strong()
     case_fit()
@@ -408,6 +454,7 @@ def main():
     case_saturate()
     case_back2back()
     case_badcmd()
+    case_clip()
     print("weak: fixed point %s, floating point %s" % ("found" if fixed_hit else "missed",
                                                        "found" if float_hit else "missed"))
 

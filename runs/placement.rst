@@ -10,8 +10,9 @@ floorplan. Placement timing at the slow corner was 1.98 ns short. The worst path
     u_reg_bridge.xrdata (12)                  -1.15  one-cycle read select over all ten read registers
     g_lane*.u_lane.out_j_q (136)              -0.92  ln_swap fanout into the swap mux and a ripple add
 
-The lag-product control was pipelined, the register bridge now gathers read data by floorplan region in one cycle
-and selects in the next, and the lane control is registered in each lane. From run 2 on, placement met 8.47 ns.
+The transform unit's RTL was reworked on these paths before run 2, and the register bridge now gathers read data by
+floorplan region in one cycle and selects in the next. From run 2 on, placement met 8.47 ns within 0.1 ns, and
+from run 6 on with no negative slack.
 
 Runs 2 to 6 worked on congestion. The global-route estimate overflowed mainly on Metal4, vertically, in front of
 the pins of the middle north row and over it. Strips of 30% density in front of every macro pin edge (run 3) and

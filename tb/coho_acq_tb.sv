@@ -100,7 +100,7 @@ module coho_acq_tb;
     endfunction
 
     // a protocol monitor reports its first violation and counts the rest
-    localparam int MONITORS = 18;
+    localparam int MONITORS = 20;
     int monitor_hits [MONITORS] = '{default: 0};
     string monitor_names [MONITORS] = '{default: ""};
 
@@ -216,10 +216,6 @@ module coho_acq_tb;
         repeat (cycles) @(negedge clk_core);
     endtask
 
-    task automatic wait_fe(input int cycles);
-        repeat (cycles) @(negedge clk_fe);
-    endtask
-
     task automatic wait_reg(input int cycles);
         repeat (cycles) @(negedge clk_reg);
     endtask
@@ -275,6 +271,8 @@ module coho_acq_tb;
         bit last_valid;
         real accept_time;
         real front_time;
+        bit access_hold;
+        int access_mark;
         real first_record_time;
         real last_record_time;
 
@@ -291,6 +289,8 @@ module coho_acq_tb;
             last_valid = 1'b1;
             accept_time = 0.0;
             front_time = 0.0;
+            access_hold = 1'b0;
+            access_mark = 0;
             first_record_time = 0.0;
             last_record_time = 0.0;
         endfunction
@@ -361,6 +361,12 @@ module coho_acq_tb;
         current.last_energy = record[23:0];
     endfunction
 
+    // The buffer may hold a command until this time. A command is taken from it at once when the engine is free,
+    // and START_SLACK covers the registered cmd_ready and the sequencer's own step.
+    localparam int START_SLACK = 4;
+    real buffer_free_time = 0.0;
+    bit buffer_access_hold = 1'b0;
+
     function automatic void complete_front();
         expected_command current;
         current = expectations.pop_front();
@@ -368,6 +374,7 @@ module coho_acq_tb;
         current.last_record_time = $realtime;
         if (expectations.size() > 0) begin
             expectations[0].front_time = $realtime;
+            buffer_free_time = $realtime + START_SLACK * core_period;
         end
     endfunction
 
@@ -414,6 +421,19 @@ module coho_acq_tb;
         end
         expectations.delete();
         shadow[ADDR_LAG] = 32'd1;
+        buffer_free_time = 0.0;
+        buffer_access_hold = 1'b0;
+    end
+
+    // an acknowledge shows that the core has closed the access, so a waiting command may start
+    real ack_rise_time = 0.0;
+
+    always @(posedge reg_ack) begin
+        ack_rise_time = $realtime;
+        if (buffer_access_hold) begin
+            buffer_access_hold = 1'b0;
+            buffer_free_time = $realtime + START_SLACK * core_period;
+        end
     end
 
     always @(posedge rst_core_n) begin
@@ -459,7 +479,10 @@ module coho_acq_tb;
         return filler_state ^ 16'h00FF;
     endfunction
 
-    always @(negedge clk_fe) begin
+    // Each beat changes at a random time between two rising edges, before or after the falling edge, so an
+    // input register that loads on the wrong edge takes a wrong sample.
+    always @(posedge clk_fe) begin
+        #(2.0 + $urandom_range(40));
         if (!(beat_valid && !beat_taken)) begin
             beat_taken = 1'b0;
             beat_case = 1'b0;
@@ -591,7 +614,20 @@ module coho_acq_tb;
                 commands_accepted++;
                 expectation.accept_time = $realtime;
                 if (expectations.size() == 0) begin
+                    // an open register request may be granted ahead of the command, which then waits for it
                     expectation.front_time = $realtime;
+                    expectation.access_hold = reg_req && !reg_ack;
+                    expectation.access_mark = reg_resets;
+                    buffer_access_hold = expectation.access_hold;
+                    buffer_free_time = $realtime + START_SLACK * core_period;
+                    if (buffer_free_time < last_record_time + 2 * START_SLACK * core_period) begin
+                        buffer_free_time = last_record_time + 2 * START_SLACK * core_period;
+                    end
+                    if (buffer_access_hold) begin
+                        buffer_free_time = 1.0e18;
+                    end
+                end else begin
+                    buffer_free_time = 1.0e18;
                 end
                 if (fe_reset_lenient && captures(command) && (!rst_fe_n || $realtime - fe_reset_rise < 1000.0)) begin
                     expectation.capture_may_fail = 1'b1;
@@ -657,37 +693,62 @@ module coho_acq_tb;
         end
     endtask
 
-    // The interface gives no time from a command to its capture, so the bench waits until STATUS shows the
-    // capture armed and then lets the arm cross its two-stage synchronizer into clk_fe.
-    localparam int ARM_CROSSING = 3;
+    // A search opens its capture by the 16th clk_fe edge after it starts. An idle engine starts it at the
+    // transfer. A buffered search starts once its predecessor's last record is taken, or once the register
+    // access that held it is acknowledged, so the pause counts from there.
+    localparam int CAPTURE_OPEN_EDGES = 16;
 
-    task automatic wait_armed(input expected_command expectation);
-        logic [31:0] status;
-        int polls;
-        polls = 0;
-        status = 32'd0;
-        while (!expectation.done && !expectation.flushed && !status[2]) begin
-            reg_read(ADDR_STATUS, status, 0);
-            polls++;
-            if (!status[2] && !expectation.done && !expectation.flushed && polls > 50) begin
-                fail($sformatf("%s: STATUS never showed the capture armed", expectation.label));
+    int fe_rises = 0;
+    real fe_rise_times [64];
+
+    always @(posedge clk_fe) begin
+        fe_rises++;
+        fe_rise_times[fe_rises % 64] = $realtime;
+    end
+
+    function automatic int fe_edges_since(input real start);
+        int count;
+        count = 0;
+        for (int i = fe_rises; i > 0 && i > fe_rises - 64; i--) begin
+            if (fe_rise_times[i % 64] <= start) begin
                 break;
             end
+            count++;
         end
-        if (status[2] && !status[0]) begin
-            fail("STATUS shows a capture armed but no command running");
+        return count;
+    endfunction
+
+    task automatic wait_capture_open(input expected_command expectation);
+        logic [31:0] status;
+        real start;
+        wait_started(expectation);
+        start = expectation.front_time;
+        if (expectation.access_hold) begin
+            while (!expectation.done && !expectation.flushed && ack_rise_time <= expectation.accept_time
+                   && reg_resets == expectation.access_mark) begin
+                @(negedge clk_core);
+            end
+            // a register reset drops the acknowledge, and the next access is served only after the old one
+            if (reg_resets != expectation.access_mark) begin
+                reg_read(ADDR_STATUS, status, 0);
+            end
+            if (ack_rise_time > start) begin
+                start = ack_rise_time;
+            end
         end
-        wait_fe(ARM_CROSSING + $urandom_range(2));
+        while (!expectation.done && !expectation.flushed && fe_edges_since(start) < CAPTURE_OPEN_EDGES) begin
+            @(posedge clk_fe);
+            #1.0;
+        end
     endtask
 
-    // the stream pauses before the command and resumes once it is armed, so the first sample of the block is known
+    // the stream pauses before the command and resumes once the capture is open, so the first sample is known
     task automatic search_with_capture(input logic [47:0] command, input expected_command expectation,
                                        input int base);
         wait_stream_drained();
         pause_stream();
         send_command(command, expectation);
-        wait_started(expectation);
-        wait_armed(expectation);
+        wait_capture_open(expectation);
         if (!expectation.done && !expectation.flushed) begin
             for (int i = 0; i < BLOCK_SAMPLES; i++) begin
                 sample_queue.push_back(case_samples[base + i][15:0]);
@@ -1052,7 +1113,26 @@ module coho_acq_tb;
         end
     end
 
+    // A second command waits in the buffer behind a running one. With the buffer empty, cmd_ready may fall in
+    // every other cycle while the engine is busy or a granted access is open, and stays high otherwise.
+    bit ready_before = 1'b0;
+    int ready_low_empty = 0;
+    bit buffer_empty_before = 1'b0;
+    bit buffer_full;
+    bit buffer_empty;
+    bit engine_free;
+    real reg_reset_rise = -1.0e9;
+
+    always @(posedge rst_reg_n) begin
+        reg_reset_rise = $realtime;
+    end
+
     always @(negedge clk_core) begin
+        buffer_full = expectations.size() >= 2;
+        buffer_empty = expectations.size() <= 1 && $realtime > buffer_free_time;
+        engine_free = expectations.size() == 0 && last_record_time < $realtime - 20.0 * core_period
+                      && !reg_req && !reg_ack && last_ack_fall_time < $realtime - 40.0 * core_period
+                      && reg_reset_rise < $realtime - 100.0 * core_period;
         if (monitor_on) begin
             if (!rst_core_n && core_low_before) begin
                 if (cmd_ready !== 1'b0) begin
@@ -1068,12 +1148,23 @@ module coho_acq_tb;
                 if (res_valid === 1'b1 && $isunknown(res_data)) begin
                     monitor_fail(14, "res_data unknown while res_valid is high");
                 end
-                if (core_quiet_edges >= 8 && !cmd_valid && !command_busy && expectations.size() == 0
-                    && cmd_ready !== 1'b1 && last_record_time < $realtime - 20.0 * core_period) begin
-                    monitor_fail(15, "cmd_ready low with the engine idle");
+                if (core_quiet_edges >= 8 && buffer_full && cmd_ready !== 1'b0) begin
+                    monitor_fail(18, "cmd_ready high while the buffer holds a command");
+                end
+                if (core_quiet_edges >= 8 && buffer_empty && buffer_empty_before && cmd_ready !== 1'b1
+                    && !ready_before) begin
+                    monitor_fail(15, "cmd_ready low in two cycles in a row with the buffer empty");
+                end
+                if (core_quiet_edges >= 8 && buffer_empty && engine_free && cmd_ready !== 1'b1) begin
+                    monitor_fail(19, "cmd_ready low with the engine idle and no register access open");
                 end
             end
         end
+        if (monitor_on && rst_core_n && core_quiet_edges >= 8 && buffer_empty && cmd_ready !== 1'b1) begin
+            ready_low_empty++;
+        end
+        ready_before = cmd_ready === 1'b1;
+        buffer_empty_before = buffer_empty && rst_core_n && core_quiet_edges >= 8;
         core_low_before = !rst_core_n;
     end
 
@@ -1440,8 +1531,7 @@ module coho_acq_tb;
         hold_after = -1;
 
         step("second search", 1000.0);
-        wait_started(second);
-        wait_armed(second);
+        wait_capture_open(second);
         for (int i = 0; i < BLOCK_SAMPLES; i++) begin
             sample_queue.push_back(case_samples[base_second + i][15:0]);
         end
@@ -1595,10 +1685,9 @@ module coho_acq_tb;
         wait_stream_drained();
         pause_stream();
         send_command(command, search);
-        wait_started(search);
-        wait_armed(search);
+        wait_capture_open(search);
         probed.delete();
-        check_status(3'b101, 3'b101, "capture armed");
+        check_status(3'b101, 3'b101, "capture open");
         probe_refused("during the capture");
         for (int i = 0; i < BLOCK_SAMPLES; i++) begin
             sample_queue.push_back(case_samples[base + i][15:0]);
@@ -1629,11 +1718,13 @@ module coho_acq_tb;
             end
         end
 
-        collision_sweep();
+        collision_sweep(1'b0, base);
+        collision_sweep(1'b1, base);
     endtask
 
-    // a fit against a table write, the command moved one core cycle at a time across the request
-    task automatic collision_sweep();
+    // A fit against a table write or a read of a table the fit uses, the command moved one core cycle at a time
+    // across the request. A granted read must return the stored word even though the fit starts right after it.
+    task automatic collision_sweep(input bit reads, input int base);
         expected_command fit;
         logic [47:0] command;
         logic [63:0] record;
@@ -1654,12 +1745,19 @@ module coho_acq_tb;
             bit err;
             bit aborted;
             logic [31:0] rdata;
-            step($sformatf("collision at %0d cycles", k), 200.0);
+            step($sformatf("%s collision at %0d cycles", reads ? string'("read") : string'("write"), k), 200.0);
             command[43:40] = 4'(k + 3);
             record[59:56] = 4'(k + 3);
-            fit = expect_records($sformatf("fit %0d cycles from a table write", k), command);
+            fit = expect_records($sformatf("fit %0d cycles from a table %s", k, access_name(!reads)), command);
             fit.records.push_back(record);
-            if (k % 2 == 0) begin
+            if (reads) begin
+                case ((k + 3) % 3)
+                    0: address = (k % 2 == 0 ? BASE_SMP0 : BASE_SMP1) + 14'($urandom_range(511));
+                    1: address = BASE_TWD + 14'($urandom_range(511));
+                    default: address = BASE_CHP + 14'($urandom_range(127));
+                endcase
+                value = $urandom;
+            end else if (k % 2 == 0) begin
                 address = BASE_CHP + 14'($urandom_range(127));
                 value = shadow[address];
             end else begin
@@ -1670,7 +1768,7 @@ module coho_acq_tb;
             @(negedge clk_reg);
             request_time = $realtime + REG_PERIOD;
             fork
-                reg_access(1'b1, address, value, rdata, err, aborted);
+                reg_access(!reads, address, value, rdata, err, aborted);
                 begin
                     #(request_time + REG_PERIOD / 2.0 + (k - 1) * core_period - $realtime);
                     send_command(command, fit);
@@ -1682,13 +1780,22 @@ module coho_acq_tb;
             end else begin
                 granted++;
             end
-            reg_read(address, rdata, 0);
+            if (reads && !err && address < BASE_WRK && rdata !== sample_word(base, address)) begin
+                fail($sformatf("read of %h next to a fit returned %h, the block holds %h", address, rdata,
+                               sample_word(base, address)));
+            end
+            if (!reads) begin
+                reg_read(address, rdata, 0);
+            end
         end
-        note($sformatf("collision sweep: %0d accesses refused, %0d granted", refused, granted));
+        note($sformatf("%s collision sweep: %0d accesses refused, %0d granted", reads ? string'("read")
+                       : string'("write"), refused, granted));
         if (refused == 0 || granted == 0) begin
             fail("collision sweep did not cross the arbitration point");
         end
-        reg_write(ADDR_LAG, case_lag_value, 0);
+        if (!reads) begin
+            reg_write(ADDR_LAG, case_lag_value, 0);
+        end
     endtask
 
     // full-scale samples, with the stored words read back saturated
@@ -1717,6 +1824,13 @@ module coho_acq_tb;
         load_case("lag4");
         apply_case_registers(1'b1);
         check_read(ADDR_LAG, 32'd4, 32'h1F, "LAG of the lag4 case");
+        run_case(1'b1, 1'b0);
+
+        // lag 1 with a matched unit spectrum, whose peak clips the surface energy
+        step("lag 1", 1000.0);
+        load_case("clip");
+        apply_case_registers(1'b1);
+        check_read(ADDR_LAG, 32'd1, 32'h1F, "LAG of the clip case");
         run_case(1'b1, 1'b0);
     endtask
 
@@ -2458,6 +2572,7 @@ module coho_acq_tb;
             fail("records outstanding at the end");
         end
         note($sformatf("cmd_ready rose at most %0d cycles after a core reset", ready_after_reset_max));
+        note($sformatf("cmd_ready was low in %0d cycles with the buffer empty", ready_low_empty));
         note($sformatf("%0d commands, %0d records, %0d mismatching, %0d register accesses granted, %0d refused",
                        commands_accepted, records_taken, record_mismatches, accesses_granted, accesses_refused));
         finish_bench();
