@@ -41,28 +41,30 @@ fix, and says so where that run has not been made yet.
      - serious
      - The FIFO is reset as a unit by both resets, each synchronized into the side it clears; an interrupted
        capture ends with error record 3.
-     - bench run ``test=resets``
+     - bench runs ``test=reset_fe`` and ``test=reset_core``
    * - R5
      - The spectrum is computed for one lag, but the lag was a command field, so a search with another lag returns
        noise peaks without an error.
      - serious
      - The lag is the LAG register, written with the spectrum; the search command carries no lag.
-     - bench run ``test=cases`` (case lag4)
+     - bench run ``test=lag4``
    * - R6
      - The forward butterfly forms ``a - b`` before the twiddle multiply and the stage list had no slot for it; the
        fused middle pass needed eleven cycles.
      - serious
      - The forward add and subtract share the crossbar stage, the inverse ones the rounding stage; passes 9 and 10
        are plain passes whose multipliers take the spectrum.
-     - RTL assertion on every lane write (at most nine cycles after its read), active in every bench run;
-       placed timing of the crossbar stage in runs/
+     - RTL assertions on every lane write (at most nine edges after its read) and on distinct banks, checked
+       in the transform unit testbench (tests/unit/transform, Verilator with assertions on); signoff's build
+       of the top-level bench does not enable assertions. Placed timing: runs/placement.rst
    * - R7
      - With the wipe unit in the south channel, north-south wires pass only through the two gaps of the
        middle-south row, about 300 tracks for 305 to 350 wires.
      - serious
      - The wipe unit sits at the west end of the lane channel beside the sample banks and takes at most eight chip
        bits a cycle through the west gap.
-     - global-route congestion map of the first placed run, runs/
+     - global-route estimate of every placed run, runs/placement.rst: the overflow that remains lies over the
+       middle south row, so this case is still open
    * - R8
      - A table write refused during a command is acknowledged and the host cannot tell.
      - minor
@@ -77,38 +79,40 @@ fix, and says so where that run has not been made yet.
      - ``x[n] = x[n-L] = -128-128j`` gives a lag product of 32,768, one more than a 16-bit word holds.
      - minor
      - Samples saturate to -127 to +127 on entry.
-     - bench run ``test=cases`` (case corners)
+     - bench run ``test=corners``
    * - R11
      - 0.99 mm2 of macros and 0.81 to 0.85 mm2 of cells at 52% need a core of 3.54 mm2; the earlier die size was
        the core's.
      - minor
      - Core about 2,225 x 1,590 um, die with a 20 um margin, fixed at RTL freeze from the measured area.
-     - floorplan check on the placed database
+     - scripts/check_floorplan.tcl on the placed database, in CI
    * - R12
      - The SRAM clock-to-output was taken at the table's best case; at realistic slew and load the 512-word macros
        give 6.5 ns, 6.8 ns derated.
      - minor
      - The plan carries the realistic figures; read data is registered at the pins and SRAM clocks take an early
        tap.
-     - placed timing of the SRAM read paths at the slow corner, runs/
+     - placed timing of the SRAM read paths at the slow corner, runs/placement.rst (6.79 ns clock to output on
+       the spectrum read path, met)
    * - C1
      - A signal of amplitude 5 with 5 LSB of noise gives a correlation peak of about 0.8 LSB when all twenty
        stages halve, and inverse-stage rounding adds 0.6 LSB of noise, so the peak is lost.
      - serious
      - Inverse stages 0 to 4 keep their gain and saturate; the energy is taken as ``E >>> 4``.
-     - bench run ``test=cases`` (case weak) and the model's floating-point comparison
+     - bench run ``test=lag4`` (case weak) and the model's floating-point comparison, tests/cases/weak/truth.txt
    * - C2
      - A register request made during a core reset would wait forever if it were never acknowledged.
      - serious
      - A request held through a core reset is carried out after the reset ends and then acknowledged.
-     - bench run ``test=resets``
+     - bench run ``test=reset_core``
    * - C3
      - An asynchronous reset of one domain changes FIFO flags and handshake state inside the setup window of a
        running domain.
      - serious
      - A foreign reset reaches a running domain only through that domain's synchronizer, at assertion and release;
        the handshake address and data flip-flops have no reset.
-     - bench run ``test=resets``
+     - bench runs ``test=reset_fe``, ``test=reset_core``, ``test=reset_reg`` and ``test=reset_random``; timing
+       analysis does not see this case
    * - C4
      - The lag could be written during a search while the spectrum write is refused, so later rate bins use the
        wrong lag.
