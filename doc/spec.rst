@@ -281,6 +281,79 @@ The phases are unwrapped by their differences: ``D[g]`` is ``theta[g] - theta[g-
 ``slope = (780 N + 2^15) >>> 16``, taken as a signed 16-bit value, in CORDIC angle units per segment, and
 ``theta[0]``.
 
+Reference model and test cases
+------------------------------
+
+The reference model (model/coho_model.py) computes every result record from the table memories, the LAG register,
+the sample stream and the commands, exactly as the Arithmetic section defines it. It uses plain Python integers, so
+every product and sum is exact before the stated rounding. The tables are held as memory words, written through
+the register addresses of the interface specification and decoded on each read, so the model also checks the word
+formats. A search stores the captured blocks in the sample-bank words and writes the surface words, and a fit reads
+its blocks back from the sample banks. The model counts SAT events by inverse stage, and it counts any forward word
+that leaves 16 bits. Such a word wraps, because the forward stages have no saturation.
+
+A floating-point search, with the same saturated samples, exact FFTs and the unquantized product-code spectrum,
+runs beside it to show where fixed point loses detection.
+
+The test cases are written by model/gen_cases.py into tests/cases, one folder each, in the file format that the
+testbench reads. The generator uses fixed seeds and its own Gaussian source, so two runs give identical files. A
+signal is a +-1 code of period 1,024 with a carrier of phase ``phi0``, frequency ``f`` and rate ``rho``:
+
+``x[n] = A c[(n + tau) mod 1024] exp(j (phi0 + 2 pi f n + pi rho n^2))``
+
+with complex Gaussian noise added and each component rounded and clipped to -128 to +127. The lag product of this
+signal is the product code ``c[n] c[n - L]`` times a tone of ``rho L`` cycles a sample, so rate bin ``r`` is
+``rho = r / (1024 L)``. The correlation peak lies at code-phase bin ``(-tau) mod 1024``. The twiddle table is
+``exp(-j 2 pi k / 1024)`` scaled by 32,767 and rounded half away from zero. The spectrum is the conjugate FFT of
+the product code, scaled so that its largest bin has magnitude 32,767. The chip table holds the code four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - content
+     - checked in the generator
+   * - ``search_strong``
+     - A = 110, noise 10 LSB, L = 8, rate bins -2 to 2 (tone 0.15 bin above bin 1), also the sustained workload
+     - rank 0 at code-phase bin 724 and rate bin 1, at least one -128 component
+   * - ``fit``
+     - the same capture and search at rate bin 1.15, then a fit whose rate term wipes that rate
+     - Doppler bin 76, slope and ``theta[0]`` within four standard deviations of the phase noise
+   * - ``weak``
+     - A = 5, noise 5 LSB (lag-product signal 25, noise 71 rms), rate bins -2 to 0
+     - rank 0 of the model and of the floating-point search compared
+   * - ``corners``
+     - components of -128, -127 and +127 only, with x = -128-128j across the block boundary, one rate bin
+     - no forward word overflow
+   * - ``lag4``
+     - spectrum and LAG for L = 4, rate bins 4 and 5
+     - rank 0 at the true code phase and rate bin 5
+   * - ``saturate``
+     - a code of period 32, whose 32 spectrum bins add coherently in the unhalved inverse stages, one rate bin
+     - SAT events in inverse stages 3 and 4
+   * - ``back2back``
+     - two searches on one stream, one rate bin each (bins 2 and -3)
+     - rank 0 of each search at its own signal's code phase and rate bin
+   * - ``badcmd``
+     - an unknown opcode and a search with a count of zero
+     - error records 1 and 2
+   * - ``clip``
+     - samples 127(1 + j) times the code with no noise, L = 1, a unit-magnitude matched spectrum, one rate bin
+     - rank 0 surface energy clipped to 2^24 - 1
+
+A search with a count of zero captures nothing. The ``badcmd`` case still carries one block of filler samples,
+which the engine drops while no capture is armed.
+
+The self-checks in model/test_model.py cover the twiddle, spectrum, chip and sample words, a tone through the
+forward transform, a forward and inverse transform with a unit spectrum, the direction of the spectrum shift, the
+CORDIC against ``atan2`` and the slope fit. ``python3 model/test_model.py`` exits non-zero when a check fails.
+
+Note that ``H`` rounds half up, which adds a mean of a quarter LSB a stage. With a flat spectrum that bias gathers
+near code-phase bin 0 (about 18 LSB after the inverse transform). With a product-code spectrum it is spread like
+the code and stays below one LSB. The CORDIC angle error is at most 3.7 units (the rounding of the angle table plus
+the angle left after the last step) for vectors of magnitude 30,000 or more, and it grows for smaller vectors because
+the shifts truncate.
+
 Memories
 --------
 
@@ -503,3 +576,63 @@ Modes and scan
 Scan is inserted after synthesis as eight chains of near-equal length, ordered by placement. A chain crosses a clock
 domain only through a lockup latch (sg13g2_dllrq_1) and never ends on the first stage of a synchronizer.
 ``test_mode`` bypasses the reset synchronizers. The scan ports are declared in the RTL with the outputs tied low.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 1.4, long side east-west. The core is sized for 52% utilization, counting the
+standard cells, taps and macros over the core area. The ten macros take 988,381 um2. The floorplan stage takes the
+synthesized cell area, adds the growth of scan (15 um2 a flip-flop) and of repair and the clock tree (18%), and
+divides the sum by 0.52. With one lane the macro rows need more width than that area gives, so the core is widened
+to the rows and kept at 1.4:1. The margin between core and die is 20.16 um in x and 22.68 um in y (whole tracks and
+whole rows), which leaves room for the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, north to south
+     - macros, west to east
+     - orientation
+   * - north band, flush with the north edge
+     - ``u_csp``, ``u_twd``, then 550 um kept free for the ECO result pins
+     - R0
+   * - middle north
+     - ``u_smp0`` (flush west), ``u_wrk0``, ``u_wrk1``
+     - R0
+   * - middle south
+     - ``u_smp1`` (flush west), ``u_wrk2``, ``u_wrk3``
+     - MX
+   * - south band, flush with the south edge
+     - ``u_chp``, the south pin span, ``u_srf`` (flush east)
+     - MX
+
+Every macro has its signal pins on one long edge, and the orientations turn every edge towards the channel that
+uses it: the middle rows face the lane channel, the north band faces the north channel and the south band the south
+channel. The lane channel holds the capture unit at its west mouth beside the sample pins, the wipe unit at its west
+end beside the sample banks, the lag product, the lane and the crossbar. The gap between the work banks is the
+widest, because the twiddle, spectrum and energy buses cross there to the outer channels. The east strip, at least
+220 um wide, holds the sequencer, the peak tracker, the CORDIC fit and the interface registers, with the result
+registers at its north-east corner so that they reach the east pins and the north pins alike. A strip of 20 um at 30%
+density in front of every macro pin edge keeps room for the pins' escapes. The channel widths and gaps are set in
+flow/settings.tcl and the measured outline of each run is in runs/.
+
+Pins are on Metal2 (vertical edges) and Metal3 (horizontal edges). Samples are on the west edge across the lane
+channel, commands in the lower and results in the upper part of the east edge, and the register port, scan, clocks
+and resets in the south span between the chip table and the surface bank, with ``clk_core`` at its middle. Signals
+route on Metal1 to Metal5.
+
+Power
+-----
+
+The grid has Metal1 followpin rails, horizontal Metal5 straps of 1.2 um at a pitch of 30.24 um, vertical TopMetal1
+straps of 4 um at a pitch of 37.8 um, and a ring of Metal5 and TopMetal1. The Metal5 straps run in the middle of a
+row between two rails, because a strap over a rail blocks that rail's vias up to TopMetal1. Over the SRAMs the
+Metal5 straps take vias down to the macros' Metal4 supply pins, and ``VDDARRAY!`` is joined to ``VDD``. The block's
+supply pins are its TopMetal1 straps, and TopMetal2 stays empty, so TM2.bR does not apply inside the block.
+
+The static drop limit is 3% per rail (36 mV at 1.2 V). The drop of the block and that of the chip's grid add, so the
+chip must keep its own part of the limit. The block's drop is computed with feed points on the TopMetal1 straps at
+an assumed TopMetal2 strap pitch, which the integration notes state. Idle standard-cell power, with samples
+streaming and no command pending, must be at most 15% of the full-load power. The clock gates of the core and the
+front end are what keep it there, because the sequencer, the synchronizers and the SRAM clock pins are the only
+loads of the core tree that run while idle.
