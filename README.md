@@ -11,11 +11,23 @@ phase slope with a CORDIC. The block is one flat level, `coho_acq`, in IHP SG13G
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 8.47 ns | see runs/runs.rst | |
+| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | WNS 0.000 ns at placement (worst slack +0.83 ns); -0.89 ns with global-route parasitics | runs/placement.rst, run 8, commit a241c2a |
+| front-end and register clocks | 48.876 ns and 40 ns, asynchronous | constrained; crossings bounded at 8 ns | constraints/coho_acq.sdc, `signoff --early` in CI |
+| port budgets | samples 45%, register port 50%, commands and results 40% | in the SDC through `at_mean_arrival`, judged by `signoff --early` | CI |
+| throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | bench run `test=workload` under `signoff`, commit 2a87302 |
+| size | about 33,000 cells | 35,127 cells with one lane (41,354 with two) | runs/synthesis.rst, scripts/count_cells.sh |
+| outline | 1.4:1, 52% utilization | 2,207.04 x 1,576.26 um die, 51.0% at placement | runs/placement.rst, run 8 |
+| pin edges, macro rows, layers, eight chains | as the specification | met | scripts/check_floorplan.tcl, CI |
+| core insertion delay | at most 3.0 ns | not measured: no clock tree yet | |
+| idle standard-cell power | at most 15% of full load | not measured | |
+| static IR drop | 3% per rail | not measured | |
+| testbench | self-checking, twelve runs, 40 s | 12 runs pass in 28 s; mutants caught 27 of 30 and 18 of 20; coverage 99.4% of lines and 98.9% of branches (not yet in CI) | `signoff --only design,bench,mutants`, commit 2a87302 |
 
-The design is not signed off. What is open is listed in signoff/pending and in runs/.
+The design is not signed off. It has been placed but not yet taken through the clock tree and routing, so no
+timing, layout, power or deck check of `signoff` has been run on it. The block has no hardened partition, so flat
+timing is the sign-off's own.
 
 ## Layout of the repository
 
