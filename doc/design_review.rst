@@ -120,11 +120,14 @@ fix, and says so where that run has not been made yet.
      - LAG is held in the core domain and refused with ``reg_err`` while a command runs.
      - bench run ``test=tables``
    * - C5
-     - The ECO result output budget of 4.2 ns leaves about 0.8 ns after a 3.0 ns launch with 5% OCV, and the ECO may
-       not touch the clock tree.
-     - serious
-     - The result output registers are clocked from an early branch of about 2 ns in the base tree.
-     - not built yet: clock-tree stage and the ECO revision's timing
+     - Measured from the clock port, the ECO result output budget of 4.2 ns leaves about 0.8 ns after a 3.0 ns
+       launch with 5% OCV, and the ECO may not touch the clock tree.
+     - none
+     - The case does not hold here: the specification's port budgets count from the mean clock arrival at the
+       registers, so 4.02 ns remain from the mean launch at any insertion delay. The result registers stay within
+       300 ps of the mean.
+     - clock-tree stage: result registers at 2.25 to 2.42 ns against a mean of 2.54 ns at the slow corner; the ECO
+       revision's timing is not built yet
    * - C6
      - A command and a table access can both be granted in one cycle by two units that each obey their own rule.
      - minor

@@ -542,11 +542,12 @@ beside the gate on the ungated trunk, so the late leaf clock of the sequencer do
 In the front end, the input register and the FIFO write side are gated off while no capture is armed. The input
 register's valid flag is on the ungated clock and is cleared while unarmed.
 
-The insertion delay of the core clock is at most 3.0 ns. The result output registers take their clock from an early
-branch of about 2 ns. In the ECO revision the result output delay tightens to 4.2 ns, which leaves
-8.47 - 4.24 - 0.25 = 3.98 ns from the clock port to the output. A launch at the full 3.0 ns insertion with 5% OCV
-would leave only about 0.8 ns for clock to output and the wire to the north pins, and the ECO may not touch the
-clock tree, so the early branch must be built into the base revision.
+The insertion delay of the core clock is at most 3.0 ns. Port budgets count from the mean clock arrival at the
+registers, and every port register lies within 300 ps of that mean. In the ECO revision the result output delay
+tightens to 4.2 ns, which leaves 8.47 - 4.2 - 0.25 = 4.02 ns from the mean launch for clock to output and the wire
+to the north pins, whatever the insertion delay. The result registers therefore stay on the ordinary leaves of the
+tree. An early branch of about 2 ns, as once planned, would put them some 0.5 ns off the mean and would need hold
+buffers on the outputs at the fast corner.
 
 Resets
 ~~~~~~
