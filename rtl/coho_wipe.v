@@ -50,8 +50,13 @@ module coho_wipe (
     reg  [1:0]  state_q;
     reg  [2:0]  step_q;
     reg  [9:0]  pair_q;
-    reg  [31:0] phi_q;
-    reg  [31:0] omega_q;
+    reg         issue_d_q;
+    reg  [15:0] phi_low_q;
+    reg  [15:0] phi_high_q;
+    reg         phi_carry_q;
+    reg  [15:0] omega_low_q;
+    reg  [15:0] omega_high_q;
+    reg         omega_carry_q;
 
     // chip fetch
     reg  [8:0]  fetch_byte_q;
@@ -72,23 +77,31 @@ module coho_wipe (
     reg  [7:0]  twd_addr_q;
 
     // pair pipeline
-    reg  [4:0]  meta0_q;
+    reg  [2:0]  meta0_q;
     reg  [4:0]  meta1_q;
     reg  [4:0]  meta2_q;
-    reg         valid0_q;
-    reg         valid1_q;
-    reg         valid2_q;
-    reg         valid3_q;
-    reg         valid4_q;
-    reg         valid5_q;
+    reg         meta3_q;
+    reg  [8:0]  valid_q;
     reg  signed [9:0]  z_re_q;
     reg  signed [9:0]  z_im_q;
+    reg  [4:0]  re_one_q;
+    reg  [4:0]  re_two_q;
+    reg  [4:0]  re_negative_q;
+    reg  [4:0]  im_one_q;
+    reg  [4:0]  im_two_q;
+    reg  [4:0]  im_negative_q;
     reg  signed [15:0] t_re_q;
     reg  signed [15:0] t_im_q;
     reg  [24:0] re_sum_q;
     reg  [24:0] re_carry_q;
     reg  [24:0] im_sum_q;
     reg  [24:0] im_carry_q;
+    reg  [4:0]  re_low_q;
+    reg  [4:0]  im_low_q;
+    reg  [11:0] re_high_sum_q;
+    reg  [11:0] re_high_carry_q;
+    reg  [11:0] im_high_sum_q;
+    reg  [11:0] im_high_carry_q;
     reg  [15:0] pt_re_q;
     reg  [15:0] pt_im_q;
     reg  [9:0]  point_q;
@@ -96,12 +109,21 @@ module coho_wipe (
     // outputs of the point stage
     reg  [3:0]  wrk_men_q;
     reg  [7:0]  wrk_addr_q;
-    reg         write_q;
+    reg  [31:0] bank_word_q;
     reg         done_q;
     reg         seg_first_q;
+    reg         seg_first_d_q;
     reg         seg_last_q;
-    reg  [22:0] acc_re_q;
-    reg  [22:0] acc_im_q;
+    reg  [11:0] acc_re_low_q;
+    reg  [11:0] acc_im_low_q;
+    reg         acc_re_carry_q;
+    reg         acc_im_carry_q;
+    reg  [3:0]  pt_re_top_q;
+    reg  [3:0]  pt_im_top_q;
+    reg  [10:0] acc_re_high_q;
+    reg  [10:0] acc_im_high_q;
+    reg  [11:0] acc_re_held_q;
+    reg  [11:0] acc_im_held_q;
     reg         seg_valid_q;
 
     wire        issue;
@@ -124,8 +146,12 @@ module coho_wipe (
     wire signed [9:0]  term_q0;
     wire signed [9:0]  term_i1;
     wire signed [9:0]  term_q1;
-    wire [24:0] t_re_ext;
-    wire [24:0] t_im_ext;
+    wire [16:0] t_re_ext;
+    wire [16:0] t_im_ext;
+    wire [16:0] phi_low_next;
+    wire [16:0] phi_high_next;
+    wire [16:0] omega_low_next;
+    wire [16:0] omega_high_next;
     wire [10:0] z_re_digits;
     wire [10:0] z_im_digits;
     wire [4:0]  re_one;
@@ -140,13 +166,18 @@ module coho_wipe (
     wire [24:0] re_carry;
     wire [24:0] im_sum;
     wire [24:0] im_carry;
-    wire [24:0] sum_re;
-    wire [24:0] sum_im;
+    wire [13:0] low_re;
+    wire [13:0] low_im;
+    wire [12:0] high_re;
+    wire [12:0] high_im;
     wire        bank0;
     wire        bank1;
     wire [1:0]  bank;
-    wire [22:0] pt_re_ext;
-    wire [22:0] pt_im_ext;
+    wire        write;
+    wire [12:0] acc_re_low_next;
+    wire [12:0] acc_im_low_next;
+    wire [11:0] acc_re_high_next;
+    wire [11:0] acc_im_high_next;
 
     assign omega0 = fit_second ? {dop_bin, 22'd0} : 32'd0;
     assign alpha = {fit_rate, 8'd0};
@@ -187,13 +218,34 @@ module coho_wipe (
     end
 
     // phase accumulator
+    // The upper halves of phi and omega step one cycle after the lower halves and take the lower carries from
+    // registers. The twiddle read of a pair is issued from phi[31:16] one cycle after the pair's sample read.
+    assign phi_low_next = {1'b0, phi_low_q} + {1'b0, omega_low_q};
+    assign omega_low_next = {1'b0, omega_low_q} + {1'b0, alpha[15:0]};
+    assign phi_high_next = {phi_high_q, 1'b1} + {omega_high_q, phi_carry_q};
+    assign omega_high_next = {omega_high_q, 1'b1} + {alpha[31:16], omega_carry_q};
+
     always @(posedge clk) begin
         if (fit_start) begin
-            phi_q <= 32'd0;
-            omega_q <= omega0;
+            phi_low_q <= 16'd0;
+            phi_carry_q <= 1'b0;
+            omega_low_q <= omega0[15:0];
+            omega_carry_q <= 1'b0;
         end else if (issue) begin
-            phi_q <= phi_q + omega_q;
-            omega_q <= omega_q + alpha;
+            phi_low_q <= phi_low_next[15:0];
+            phi_carry_q <= phi_low_next[16];
+            omega_low_q <= omega_low_next[15:0];
+            omega_carry_q <= omega_low_next[16];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fit_start) begin
+            phi_high_q <= 16'd0;
+            omega_high_q <= omega0[31:16];
+        end else if (issue_d_q) begin
+            phi_high_q <= phi_high_next[16:1];
+            omega_high_q <= omega_high_next[16:1];
         end
     end
 
@@ -242,29 +294,28 @@ module coho_wipe (
     // pair p is samples 2p and 2p+1, in bank p[8] at word {p[9], p[7:0]}; twiddle word phi[30:23]
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            issue_d_q <= 1'b0;
             smp_men_q <= 2'b00;
             smp_addr_q <= 9'd0;
             twd_men_q <= 1'b0;
             twd_addr_q <= 8'd0;
-            valid0_q <= 1'b0;
-            valid1_q <= 1'b0;
-            valid2_q <= 1'b0;
+            valid_q <= 9'd0;
         end else begin
+            issue_d_q <= issue;
             smp_men_q <= issue ? {pair_q[8], ~pair_q[8]} : 2'b00;
             smp_addr_q <= issue ? {pair_q[9], pair_q[7:0]} : 9'd0;
-            twd_men_q <= issue;
-            twd_addr_q <= issue ? phi_q[30:23] : 8'd0;
-            valid0_q <= issue;
-            valid1_q <= valid0_q;
-            valid2_q <= valid1_q;
+            twd_men_q <= issue_d_q;
+            twd_addr_q <= issue_d_q ? phi_high_q[14:7] : 8'd0;
+            valid_q <= {valid_q[7:0], issue};
         end
     end
 
     // meta: {bank, q[9], q[0], chips}
     always @(posedge clk) begin
-        meta0_q <= {pair_q[8], phi_q[31], phi_q[22], chip_pair};
-        meta1_q <= meta0_q;
+        meta0_q <= {pair_q[8], chip_pair};
+        meta1_q <= {meta0_q[2], phi_high_q[15], phi_high_q[6], meta0_q[1:0]};
         meta2_q <= meta1_q;
+        meta3_q <= meta2_q[2];
     end
 
     // code wipe
@@ -281,23 +332,18 @@ module coho_wipe (
     assign term_q0 = sign0 ? -q0 : q0;
     assign term_i1 = sign1 ? -i1 : i1;
     assign term_q1 = sign1 ? -q1 : q1;
-    assign twiddle = meta2_q[2] ? twd_rdata[63:32] : twd_rdata[31:0];
 
     always @(posedge clk) begin
         z_re_q <= term_i0 + term_i1;
         z_im_q <= term_q0 + term_q1;
-        t_re_q <= twiddle[15:0];
-        t_im_q <= twiddle[31:16];
     end
 
-    // rotation rows
-    // The complex product is summed as radix-4 Booth rows of the twiddle in carry-save form, and the stage ends
-    // before the carry-propagate add. A negative row enters as its complement, with its +1 in a correction row.
-    // Rows are 25 bits wide because only bits 24:9 of the sum are kept.
-    assign t_re_ext = {{9{t_re_q[15]}}, t_re_q};
-    assign t_im_ext = {{9{t_im_q[15]}}, t_im_q};
+    // booth digits of z
+    // The digits are registered with the twiddle, which arrives one cycle after the samples, so the rows stage
+    // starts from flops instead of from the z adders.
     assign z_re_digits = {z_re_q, 1'b0};
     assign z_im_digits = {z_im_q, 1'b0};
+    assign twiddle = meta3_q ? twd_rdata[63:32] : twd_rdata[31:0];
 
     genvar digit;
     generate
@@ -308,10 +354,6 @@ module coho_wipe (
             wire        im_b2;
             wire        im_b1;
             wire        im_b0;
-            wire [24:0] rr;
-            wire [24:0] ii;
-            wire [24:0] ri;
-            wire [24:0] ir;
             assign re_b2 = z_re_digits[2*digit + 2];
             assign re_b1 = z_re_digits[2*digit + 1];
             assign re_b0 = z_re_digits[2*digit];
@@ -322,32 +364,71 @@ module coho_wipe (
             assign re_two[digit] = (re_b2 & ~re_b1 & ~re_b0) | (~re_b2 & re_b1 & re_b0);
             assign im_one[digit] = im_b1 ^ im_b0;
             assign im_two[digit] = (im_b2 & ~im_b1 & ~im_b0) | (~im_b2 & im_b1 & im_b0);
-
-            // -z_im t_im takes the digits of z_im with the opposite sign
-            assign rr = re_one[digit] ? t_re_ext : (re_two[digit] ? {t_re_ext[23:0], 1'b0} : 25'd0);
-            assign ii = im_one[digit] ? t_im_ext : (im_two[digit] ? {t_im_ext[23:0], 1'b0} : 25'd0);
-            assign ri = re_one[digit] ? t_im_ext : (re_two[digit] ? {t_im_ext[23:0], 1'b0} : 25'd0);
-            assign ir = im_one[digit] ? t_re_ext : (im_two[digit] ? {t_re_ext[23:0], 1'b0} : 25'd0);
-            assign re_rows[digit*25 +: 25] = (rr ^ {25{re_b2}}) << (2*digit);
-            assign re_rows[(digit+5)*25 +: 25] = (ii ^ {25{~im_b2}}) << (2*digit);
-            assign im_rows[digit*25 +: 25] = (ri ^ {25{re_b2}}) << (2*digit);
-            assign im_rows[(digit+5)*25 +: 25] = (ir ^ {25{im_b2}}) << (2*digit);
             assign re_negative[digit] = re_b2;
             assign im_negative[digit] = im_b2;
         end
     endgenerate
 
-    // corrections and rounding
-    assign re_rows[10*25 +: 25] = {16'd0, re_negative[4], 1'b0, re_negative[3], 1'b0, re_negative[2], 1'b0,
-                                   re_negative[1], 1'b0, re_negative[0]};
-    assign re_rows[11*25 +: 25] = {16'd0, ~im_negative[4], 1'b0, ~im_negative[3], 1'b0, ~im_negative[2], 1'b0,
-                                   ~im_negative[1], 1'b0, ~im_negative[0]};
-    assign re_rows[12*25 +: 25] = 25'd256;
-    assign im_rows[10*25 +: 25] = {16'd0, re_negative[4], 1'b0, re_negative[3], 1'b0, re_negative[2], 1'b0,
-                                   re_negative[1], 1'b0, re_negative[0]};
-    assign im_rows[11*25 +: 25] = {16'd0, im_negative[4], 1'b0, im_negative[3], 1'b0, im_negative[2], 1'b0,
-                                   im_negative[1], 1'b0, im_negative[0]};
-    assign im_rows[12*25 +: 25] = 25'd256;
+    always @(posedge clk) begin
+        re_one_q <= re_one;
+        re_two_q <= re_two;
+        re_negative_q <= re_negative;
+        im_one_q <= im_one;
+        im_two_q <= im_two;
+        im_negative_q <= im_negative;
+        t_re_q <= twiddle[15:0];
+        t_im_q <= twiddle[31:16];
+    end
+
+    // rotation rows
+    // The complex product is summed as radix-4 Booth rows of the twiddle in carry-save form, and the stage ends
+    // before the carry-propagate add. A negative row enters as its complement, with its +1 in a correction row.
+    // Rows are 25 bits wide because only bits 24:9 of the sum are kept. Each row is a 17-bit signed value whose
+    // sign bit enters inverted and unextended, and the constant row takes 2^16 off every row at its weight.
+    assign t_re_ext = {t_re_q[15], t_re_q};
+    assign t_im_ext = {t_im_q[15], t_im_q};
+
+    generate
+        for (digit = 0; digit < 5; digit = digit + 1) begin : g_row
+            wire [16:0] rr;
+            wire [16:0] ii;
+            wire [16:0] ri;
+            wire [16:0] ir;
+            wire [16:0] rr_row;
+            wire [16:0] ii_row;
+            wire [16:0] ri_row;
+            wire [16:0] ir_row;
+
+            // One and two never hold together, so the selection is a plain and-or.
+            assign rr = ({17{re_one_q[digit]}} & t_re_ext) | ({17{re_two_q[digit]}} & {t_re_q, 1'b0});
+            assign ii = ({17{im_one_q[digit]}} & t_im_ext) | ({17{im_two_q[digit]}} & {t_im_q, 1'b0});
+            assign ri = ({17{re_one_q[digit]}} & t_im_ext) | ({17{re_two_q[digit]}} & {t_im_q, 1'b0});
+            assign ir = ({17{im_one_q[digit]}} & t_re_ext) | ({17{im_two_q[digit]}} & {t_re_q, 1'b0});
+
+            // -z_im t_im takes the digits of z_im with the opposite sign
+            assign rr_row = rr ^ {17{re_negative_q[digit]}};
+            assign ii_row = ii ^ {17{~im_negative_q[digit]}};
+            assign ri_row = ri ^ {17{re_negative_q[digit]}};
+            assign ir_row = ir ^ {17{im_negative_q[digit]}};
+            assign re_rows[digit*25 +: 25] = {8'd0, ~rr_row[16], rr_row[15:0]} << (2*digit);
+            assign re_rows[(digit+5)*25 +: 25] = {8'd0, ~ii_row[16], ii_row[15:0]} << (2*digit);
+            assign im_rows[digit*25 +: 25] = {8'd0, ~ri_row[16], ri_row[15:0]} << (2*digit);
+            assign im_rows[(digit+5)*25 +: 25] = {8'd0, ~ir_row[16], ir_row[15:0]} << (2*digit);
+        end
+    endgenerate
+
+    // corrections, rounding and sign constant
+    // 25'h1560100 is 256 - 2 (2^16 + 2^18 + 2^20 + 2^22 + 2^24) modulo 2^25.
+    assign re_rows[10*25 +: 25] = {16'd0, re_negative_q[4], 1'b0, re_negative_q[3], 1'b0, re_negative_q[2], 1'b0,
+                                   re_negative_q[1], 1'b0, re_negative_q[0]};
+    assign re_rows[11*25 +: 25] = {16'd0, ~im_negative_q[4], 1'b0, ~im_negative_q[3], 1'b0, ~im_negative_q[2], 1'b0,
+                                   ~im_negative_q[1], 1'b0, ~im_negative_q[0]};
+    assign re_rows[12*25 +: 25] = 25'h1560100;
+    assign im_rows[10*25 +: 25] = {16'd0, re_negative_q[4], 1'b0, re_negative_q[3], 1'b0, re_negative_q[2], 1'b0,
+                                   re_negative_q[1], 1'b0, re_negative_q[0]};
+    assign im_rows[11*25 +: 25] = {16'd0, im_negative_q[4], 1'b0, im_negative_q[3], 1'b0, im_negative_q[2], 1'b0,
+                                   im_negative_q[1], 1'b0, im_negative_q[0]};
+    assign im_rows[12*25 +: 25] = 25'h1560100;
 
     coho_carry_save #(
         .ROWS(13),
@@ -375,12 +456,26 @@ module coho_wipe (
     end
 
     // R9 rounding
-    assign sum_re = re_sum_q + re_carry_q;
-    assign sum_im = im_sum_q + im_carry_q;
+    // The carry-propagate add is split at bit 13 over two cycles. Bits 12:9 and the carry are kept from the lower
+    // half, and the upper half takes the carry as its carry-in.
+    assign low_re = {1'b0, re_sum_q[12:0]} + {1'b0, re_carry_q[12:0]};
+    assign low_im = {1'b0, im_sum_q[12:0]} + {1'b0, im_carry_q[12:0]};
 
     always @(posedge clk) begin
-        pt_re_q <= sum_re[24:9];
-        pt_im_q <= sum_im[24:9];
+        re_low_q <= low_re[13:9];
+        im_low_q <= low_im[13:9];
+        re_high_sum_q <= re_sum_q[24:13];
+        re_high_carry_q <= re_carry_q[24:13];
+        im_high_sum_q <= im_sum_q[24:13];
+        im_high_carry_q <= im_carry_q[24:13];
+    end
+
+    assign high_re = {re_high_sum_q, 1'b1} + {re_high_carry_q, re_low_q[4]};
+    assign high_im = {im_high_sum_q, 1'b1} + {im_high_carry_q, im_low_q[4]};
+
+    always @(posedge clk) begin
+        pt_re_q <= {high_re[12:1], re_low_q[3:0]};
+        pt_im_q <= {high_im[12:1], im_low_q[3:0]};
     end
 
     // work-bank mapping of point x
@@ -388,52 +483,70 @@ module coho_wipe (
     assign bank1 = point_q[0] ^ point_q[2] ^ point_q[4] ^ point_q[6] ^ point_q[8];
     assign bank = {bank1, bank0};
 
+    // work-bank writes and segment flags
+    assign write = valid_q[7] & ~fit_second;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid3_q <= 1'b0;
-            valid4_q <= 1'b0;
-            valid5_q <= 1'b0;
             point_q <= 10'd0;
             wrk_men_q <= 4'd0;
             wrk_addr_q <= 8'd0;
-            write_q <= 1'b0;
+            bank_word_q <= 32'd0;
             done_q <= 1'b0;
-            seg_first_q <= 1'b0;
+            seg_first_q <= 1'b1;
+            seg_first_d_q <= 1'b0;
             seg_last_q <= 1'b0;
         end else begin
-            valid3_q <= valid2_q;
-            valid4_q <= valid3_q;
-            valid5_q <= valid4_q;
             if (fit_start) begin
                 point_q <= 10'd0;
-            end else if (valid4_q) begin
+                seg_first_q <= 1'b1;
+            end else if (valid_q[7]) begin
                 point_q <= point_q + 10'd1;
+                seg_first_q <= (point_q[6:0] == 7'd127);
             end
-            write_q <= valid4_q & ~fit_second;
-            wrk_men_q <= (valid4_q & ~fit_second) ? (4'd1 << bank) : 4'd0;
-            wrk_addr_q <= (valid4_q & ~fit_second) ? point_q[9:2] : 8'd0;
-            done_q <= valid4_q & ~fit_second & (point_q == 10'd1023);
-            seg_first_q <= (point_q[6:0] == 7'd0);
-            seg_last_q <= valid4_q & fit_second & (point_q[6:0] == 7'd127);
+            wrk_men_q <= write ? (4'd1 << bank) : 4'd0;
+            wrk_addr_q <= write ? point_q[9:2] : 8'd0;
+            bank_word_q <= write ? {pt_im_q, pt_re_q} : 32'd0;
+            done_q <= write & (point_q == 10'd1023);
+            seg_first_d_q <= seg_first_q;
+            seg_last_q <= valid_q[7] & fit_second & (point_q[6:0] == 7'd127);
         end
     end
 
     // segment sums
-    assign pt_re_ext = {{7{pt_re_q[15]}}, pt_re_q};
-    assign pt_im_ext = {{7{pt_im_q[15]}}, pt_im_q};
+    // The sums are split into 12 and 11 bits. The upper part adds the top of the point and the lower carry one
+    // cycle after the lower part, and the held lower part lines up with it for the output. The first point of a
+    // segment is selected after the adders, so the select fans out beside the carry chain.
+    assign acc_re_low_next = {1'b0, acc_re_low_q} + {1'b0, pt_re_q[11:0]};
+    assign acc_im_low_next = {1'b0, acc_im_low_q} + {1'b0, pt_im_q[11:0]};
+    assign acc_re_high_next = {acc_re_high_q, 1'b1} + {{7{pt_re_top_q[3]}}, pt_re_top_q, acc_re_carry_q};
+    assign acc_im_high_next = {acc_im_high_q, 1'b1} + {{7{pt_im_top_q[3]}}, pt_im_top_q, acc_im_carry_q};
+
+    always @(posedge clk) begin
+        if (valid_q[7]) begin
+            acc_re_low_q <= seg_first_q ? pt_re_q[11:0] : acc_re_low_next[11:0];
+            acc_im_low_q <= seg_first_q ? pt_im_q[11:0] : acc_im_low_next[11:0];
+            acc_re_carry_q <= ~seg_first_q & acc_re_low_next[12];
+            acc_im_carry_q <= ~seg_first_q & acc_im_low_next[12];
+            pt_re_top_q <= pt_re_q[15:12];
+            pt_im_top_q <= pt_im_q[15:12];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (valid_q[8]) begin
+            acc_re_high_q <= seg_first_d_q ? {{7{pt_re_top_q[3]}}, pt_re_top_q} : acc_re_high_next[11:1];
+            acc_im_high_q <= seg_first_d_q ? {{7{pt_im_top_q[3]}}, pt_im_top_q} : acc_im_high_next[11:1];
+            acc_re_held_q <= acc_re_low_q;
+            acc_im_held_q <= acc_im_low_q;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             seg_valid_q <= 1'b0;
         end else begin
-            seg_valid_q <= valid5_q & seg_last_q;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (valid5_q) begin
-            acc_re_q <= (seg_first_q ? 23'd0 : acc_re_q) + pt_re_ext;
-            acc_im_q <= (seg_first_q ? 23'd0 : acc_im_q) + pt_im_ext;
+            seg_valid_q <= valid_q[8] & seg_last_q;
         end
     end
 
@@ -466,11 +579,11 @@ module coho_wipe (
 
     assign wrk_b_men = wrk_men_q;
     assign wrk_b_addr = {4{wrk_addr_q}};
-    assign wrk_b_wdata = {4{write_q ? {pt_im_q, pt_re_q} : 32'd0}};
+    assign wrk_b_wdata = {4{bank_word_q}};
 
     assign wipe_done = done_q;
     assign seg_valid = seg_valid_q;
-    assign seg_re = acc_re_q;
-    assign seg_im = acc_im_q;
+    assign seg_re = {acc_re_high_q, acc_re_held_q};
+    assign seg_im = {acc_im_high_q, acc_im_held_q};
 
 endmodule
