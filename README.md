@@ -23,7 +23,7 @@ phase slope with a CORDIC. The block is one flat level, `coho_acq`, in IHP SG13G
 | core insertion delay | at most 3.0 ns | not measured: no clock tree yet | |
 | idle standard-cell power | at most 15% of full load | not measured | |
 | static IR drop | 3% per rail | not measured | |
-| testbench | self-checking, twelve runs, 40 s | 12 runs pass in 28 s; mutants caught 27 of 30 and 18 of 20; coverage 99.4% of lines and 98.9% of branches (not yet in CI) | `signoff --only design,bench,mutants`, commit 2a87302 |
+| testbench | self-checking, twelve runs, 40 s | 12 runs pass in 28 s; mutants caught 26 of 30 and 18 of 20; coverage 99.4% of lines and 98.9% of branches | `signoff --only lock,design,bench,coverage,mutants` in CI, on the RTL of the wipe pipeline commit |
 
 The design is not signed off. It has been placed but not yet taken through the clock tree and routing, so no
 timing, layout, power or deck check of `signoff` has been run on it. The block has no hardened partition, so flat
@@ -51,7 +51,7 @@ with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which 
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: the model's self-checks, the lock, design, bench and mutant checks of `signoff`, the flow through placement, the constraint, placement and floorplan checks, and `signoff --early` on the placed database |
+| `make test` | the test command: the model's self-checks, the lock, design, bench, coverage and mutant checks of `signoff`, the flow through placement, the constraint, placement and floorplan checks, and `signoff --early` on the placed database |
 | `make model` | regenerates tests/cases/ from the reference model |
 | `make place` | synthesis, floorplan, scan, power grid and placement into build/flow/ |
 | `make signoff` | every stage and the full sign-off |
