@@ -39,6 +39,11 @@ endef
 .PHONY: synth floorplan scan pdn place report check-constraints check-placement check-floorplan clean-flow FORCE
 FORCE:
 
+.PHONY: cts route final signoff
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.gds
+
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
@@ -92,6 +97,43 @@ $(BUILD)/reports/timing.rpt: $(BUILD)/report.stamp
 	@mkdir -p $(BUILD)/reports
 	$(call run_stage,report,$(OPENROAD) flow/report.tcl)
 
+# clock tree, repair at both corners
+$(BUILD)/cts.stamp: $(BUILD)/place.odb flow/cts.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+# global route, antennas, fill, detailed route
+$(BUILD)/route.stamp: $(BUILD)/cts.odb flow/route.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+# database, DEF, netlist and timing of the routed design
+$(BUILD)/final.stamp: $(BUILD)/route.odb flow/final.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+
+# GDS
+# KLayout reads the LEFs named in the .lyt relative to the DEF's folder, and a DEF streamed with wrong paths
+# loses its vias with warnings only, so the .lyt is written for the build folder.
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	$(call run_stage,gds,klayout -zz -rd design_name=coho_acq -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd in_files="$(GDS_INPUTS)" -rd seal_file= -rd layer_map= -rd out_file=$(FLOW_BUILD)/final.tmp.gds \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+	mv $(BUILD)/final.tmp.gds $@
+
 # checks on the placed design
 CHECK_MODE ?= func
 CHECK_SETTINGS ?= flow/settings.tcl
@@ -118,7 +160,11 @@ model:
 SIGNOFF_OUT = build/signoff
 
 signoff-ci:
-	signoff run signoff/coho_acq.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run signoff/coho_acq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
+
+# every stage to GDS, then the full sign-off run
+signoff: $(BUILD)/final.gds
+	signoff run signoff/coho_acq.toml --out $(SIGNOFF_OUT)/coho_acq
 
 signoff-early: $(BUILD)/place.odb
 	signoff run signoff/coho_acq.toml --early $(BUILD)/place.odb --out $(SIGNOFF_OUT)/early

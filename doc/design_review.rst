@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, in three independent passes: ordinary operation,
 limits and errors and mode changes, and budgets. A second reading of the plan and the requirements followed. Each
 fault below was shown by a concrete failing case. The cover column names the bench run or flow run that exercises the
-fix, and says so where that run has not been made yet.
+fix, and says so where that run has not been made yet. Every bench run named below passes (runs/bench.rst).
 
 .. list-table::
    :header-rows: 1

@@ -152,6 +152,16 @@ foreach inst [$block getInsts] {
   $front setMaxDensity $pin_front_density
 }
 
+# routing gaps
+# Every north-south wire between the channels passes a gap of a middle row, because the macros block Metal1 to
+# Metal4. Cells in a gap took the tracks that the buses need and pulled their own nets in, so no cell is placed
+# there.
+foreach gap [row_gaps] {
+  lassign $gap x0 y0 x1 y1
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
 # pins
 # South pins take the span between the chip table and the surface bank, with the clock ports at its middle.
 set south_left [expr {$mx + $wide_size + 20.0}]

@@ -23,3 +23,29 @@ proc save_stage {db} {
   write_db $::build/$db.odb.tmp
   file rename -force $::build/$db.odb.tmp $::build/$db.odb
 }
+
+# gaps of the middle rows, west to east, as {x0 y0 x1 y1} in um, over the height that both neighbours share
+proc row_gaps {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set gaps {}
+  foreach {west east} {u_smp1 u_wrk2 u_wrk2 u_wrk3 u_smp0 u_wrk0 u_wrk0 u_wrk1} {
+    set boxes {}
+    foreach prefix [list $west $east] {
+      set found {}
+      foreach inst [$block getInsts] {
+        if {[$inst isBlock] && [string match $prefix.* [$inst getName]]} {
+          lappend found [$inst getBBox]
+        }
+      }
+      if {[llength $found] != 1} {
+        error "row_gaps: [llength $found] macros match $prefix"
+      }
+      lappend boxes [lindex $found 0]
+    }
+    lassign $boxes left right
+    lappend gaps [list [expr {[$left xMax] / $dbu}] [expr {max([$left yMin], [$right yMin]) / $dbu}] \
+      [expr {[$right xMin] / $dbu}] [expr {min([$left yMax], [$right yMax]) / $dbu}]]
+  }
+  return $gaps
+}

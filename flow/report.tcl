@@ -21,6 +21,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 check_setup -verbose > $reports/check_setup.rpt
 report_design_area >> $reports/summary.rpt
 
+# picture
+# save_image draws without a display on Qt's offscreen platform.
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/placed.png
+
 # congestion estimate
 # Metal2 and Metal3 are derated hardest, since crowding them is what slows the detailed router here. The
 # estimate stops after ten rounds of rip-up, because fifty took over 20 minutes on a placement that overflowed.

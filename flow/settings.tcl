@@ -9,8 +9,8 @@ set row_height 3.78
 set site_width 0.48
 set south_channel 170.0
 set north_channel 100.0
-set west_gap 40.0
-set middle_gap 80.0
+set west_gap 60.0
+set middle_gap 100.0
 set row_gap 40.0
 set east_strip_min 220.0
 set result_span 550.0
@@ -33,10 +33,25 @@ set place_density 0.60
 set flow_max_slew_ns 0.5
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# clock tree
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set sram_branch_buffer sg13g2_buf_16
+set setup_margin 0.05
+set hold_margin 0.05
+
 # routing
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set top_supply_layer TopMetal1
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # scan
 set scan_chains 8

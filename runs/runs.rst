@@ -91,4 +91,5 @@ no DRC count exists.
      -
      - 50%
 
-Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8).
+Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), bench.rst (testbench,
+coverage and mutants).
