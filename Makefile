@@ -164,6 +164,8 @@ signoff-ci:
 
 # every stage to GDS, then the full sign-off run
 signoff: $(BUILD)/final.gds
+	scripts/four_state.sh
+	scripts/scan_shift.sh $(BUILD)/final.odb
 	signoff run signoff/coho_acq.toml --out $(SIGNOFF_OUT)/coho_acq
 
 signoff-early: $(BUILD)/place.odb
