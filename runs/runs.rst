@@ -2,9 +2,9 @@ Runs
 ====
 
 Every run below was made with the flow in this repository on 8 threads, at the slow corner (1.08 V, 125 C) with 5%
-OCV, the specification's uncertainties and ideal clocks. Slack at placement is from the placement report, and "GR"
-from the global-route estimate of flow/report.tcl. No run has reached the clock tree yet, so hold is not timed and
-no DRC count exists.
+OCV and the specification's uncertainties, with ideal clocks up to placement and the built tree from run C2 on.
+Slack at placement is from the placement report, and "GR" from global routing. Hold is timed from the clock-tree
+runs on. No run has finished detailed routing yet, so no DRC count exists.
 
 .. list-table::
    :header-rows: 1
@@ -91,5 +91,42 @@ no DRC count exists.
      -
      - 50%
 
-Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), bench.rst (testbench,
+   * - P3
+     - gaps 60 and 100 um (two-stage wipe not yet in)
+     - placement
+     - worst slack +0.986
+     - not timed
+     - 0 / 0 / 1
+     - -1.13 / -7.5
+     -
+     - 49%
+   * - C2
+     - clock tree on P3, repair at both corners
+     - clock tree
+     - -0.665 -> +0.058
+     - +0.051
+     -
+     -
+     -
+     - 49%
+   * - R1
+     - global route and repair on C2
+     - global route
+     - -0.083 (GR parasitics)
+     - +0.050
+     - 0 / 0 / 0
+     - -0.083
+     - not run
+     - 49%
+   * - R2
+     - pipelined wipe, tree, global route
+     - global route (stopped, GRT-0116)
+     - +0.043 after the tree
+     - hold repaired, 330 buffers
+     - 1 gcell
+     -
+     - not run
+     - 49.9%
+
+Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), bench.rst (testbench,
 coverage and mutants).
