@@ -67,6 +67,16 @@ Run R1 reached a global route with no overflow (4,088,188 um of wire) and repair
 (``[ERROR DRT-0509] -bottom_routing_layer is deprecated``). Run R2, on the pipelined wipe, placed at 49.9% and built
 the tree with latencies of 0.60 (SRAM) to 2.78 ns, then stopped on ``[ERROR GRT-0116] Global routing finished with
 congestion`` with one gcell left beside ``u_smp1`` on Metal5. Run R3 routes with congestion allowed and hands a
-total overflow of at most 10 to the detailed router.
+total overflow of at most 10 to the detailed router. On global-route parasitics it found 353 hold violations,
+the worst at the work banks' address pins:
+
+::
+
+    0 |       0 |       0 |            0 |    +0.0% |  -1.909 | -144.383 | u_wrk2.u_macro/B_ADDR[3]
+
+After the tree the same pins met hold with 0.05 ns to spare. The cause is the hand-built SRAM clock branch: one
+buf_16 for each middle row drives seven clock pins over up to about 1.1 mm of unbuffered wire, so its latency moves
+most when routed wire replaces the estimate. The branch needs a buffer at each macro's clock pin and distance
+buffers, or the tree builder once CTS-0065 is understood.
 
 Not yet run: detailed routing to completion, extraction, GDS, DRC, LVS, IR drop, power and the full sign-off.

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+set ::clock_tree_built 1
+open_stage route func
+
+set reports $build/reports
+file mkdir $reports
+
+# views
+# They are written ahead of extraction, which drops the router's patches from the session.
+save_stage final
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+
+# picture
+# save_image draws without a display on Qt's offscreen platform.
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/routed.png
+
+# timing on extracted parasitics
+# One extraction serves both corners here. Sign-off extracts each corner with its own rules.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 20 -endpoint_path_count 1 -format end \
+    > $reports/final_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 20 -endpoint_path_count 1 -format end \
+    > $reports/final_hold_$corner.rpt
+}
+report_wns -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -max -digits 3
+report_wns -min -digits 3
+report_tns -min -digits 3
+report_worst_slack -min -digits 3
+report_clock_latency > $reports/final_latency.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+report_design_area
