@@ -80,3 +80,5 @@ most when routed wire replaces the estimate. The branch needs a buffer at each m
 buffers, or the tree builder once CTS-0065 is understood.
 
 Not yet run: detailed routing to completion, extraction, GDS, DRC, LVS, IR drop, power and the full sign-off.
+
+The layout picture (runs/layout.png) is the clock-tree database of run R2, drawn by scripts/layout_picture.py.

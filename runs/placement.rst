@@ -43,4 +43,3 @@ that R7 of the design review warned of. Of the 394 overflowing nets, 183 belong 
 ``u_magnitude`` and 92 to ``u_wipe``. Runs 7 and 8 differ by a factor of 1.5 in overflow with nearly the same
 settings, so one run is not enough to judge a change. No clock tree, hold repair, routing, IR drop or DRC was run.
 
-The layout picture (runs/layout.png) is run 8's placed database, drawn by scripts/layout_picture.py.
