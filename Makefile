@@ -37,11 +37,14 @@ define run_stage
 endef
 
 .PHONY: synth floorplan scan pdn place report check-constraints check-placement check-floorplan clean-flow FORCE
+.PHONY: power-sources check-power-sources
 FORCE:
 
-.PHONY: cts route final signoff
+.PHONY: cts grt route eco final signoff
 cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.gds
 
 synth: $(BUILD)/synth.odb
@@ -104,15 +107,29 @@ $(BUILD)/cts.stamp: $(BUILD)/place.odb flow/cts.tcl $(FLOW_TCL) FORCE
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 
-# global route, antennas, fill, detailed route
-$(BUILD)/route.stamp: $(BUILD)/cts.odb flow/route.tcl $(FLOW_TCL) FORCE
+# macro diodes, global route, repair, antennas, fill
+$(BUILD)/grt.stamp: $(BUILD)/cts.odb flow/grt.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/grt.odb: $(BUILD)/grt.stamp
+	$(call run_stage,grt,$(OPENROAD) flow/grt.tcl)
+
+# detailed route, antennas left by the router
+$(BUILD)/route.stamp: $(BUILD)/grt.odb flow/route.tcl $(FLOW_TCL) FORCE
 	$(stamp)
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
+# timing repair on the routed parasitics
+$(BUILD)/eco.stamp: $(BUILD)/route.odb flow/eco.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+
 # database, DEF, netlist and timing of the routed design
-$(BUILD)/final.stamp: $(BUILD)/route.odb flow/final.tcl $(FLOW_TCL) FORCE
+$(BUILD)/final.stamp: $(BUILD)/eco.odb flow/final.tcl $(FLOW_TCL) FORCE
 	$(stamp)
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
@@ -147,6 +164,15 @@ check-placement: $(BUILD)/place.odb
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DB=$(FLOW_BUILD)/place.odb CHECK_SETTINGS=$(CHECK_SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl
 
+# feed points of the drop analysis, from the power grid
+power-sources: $(BUILD)/pdn.odb
+	POWER_DB=$(FLOW_BUILD)/pdn.odb POWER_OUT=$(CURDIR)/signoff/coho_acq.power.toml $(OPENROAD) scripts/power_sources.tcl
+
+check-power-sources: $(BUILD)/pdn.odb
+	POWER_DB=$(FLOW_BUILD)/pdn.odb POWER_OUT=$(FLOW_BUILD)/coho_acq.power.toml $(OPENROAD) scripts/power_sources.tcl
+	cmp signoff/coho_acq.power.toml $(BUILD)/coho_acq.power.toml || \
+	  { echo "signoff/coho_acq.power.toml does not follow the power grid: run make power-sources"; exit 1; }
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -163,10 +189,12 @@ signoff-ci:
 	signoff run signoff/coho_acq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
 # every stage to GDS, then the full sign-off run
+# The sign-off run follows the own checks even when one of them fails, and make fails afterwards.
 signoff: $(BUILD)/final.gds
-	scripts/four_state.sh
-	scripts/scan_shift.sh $(BUILD)/final.odb
-	signoff run signoff/coho_acq.toml --out $(SIGNOFF_OUT)/coho_acq
+	$(MAKE) check-power-sources
+	scripts/own_checks.sh $(BUILD); own=$$?; \
+	signoff run signoff/coho_acq.toml --out $(SIGNOFF_OUT)/coho_acq; status=$$?; \
+	test $$own -eq 0 && test $$status -eq 0
 
 signoff-early: $(BUILD)/place.odb
 	signoff run signoff/coho_acq.toml --early $(BUILD)/place.odb --out $(SIGNOFF_OUT)/early
@@ -179,4 +207,5 @@ test:
 	$(MAKE) CHECK_MODE=shift check-constraints
 	$(MAKE) check-placement
 	$(MAKE) check-floorplan
+	$(MAKE) check-power-sources
 	$(MAKE) signoff-early

@@ -83,8 +83,10 @@ set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
 clock_tree_synthesis {*}$cts_args
 
 # sram branch
-# It starts beside the root buffer on the port net, and one buffer serves each middle-row side of the lane
-# channel, at most seven clock pins each.
+# It starts beside the root buffer on the port net. Each macro gets a buffer of its own in front of its clock
+# pins, fed by a chain of repeaters along the channels, so that no clock wire runs more than about
+# sram_repeater_distance um unbuffered. Middle-row macros are reached along the lane channel; the macros at the
+# north and south edges through the middle gaps of the middle rows.
 set port_net [[$block findBTerm clk_core] getNet]
 set root_buffer ""
 foreach iterm [$port_net getITerms] {
@@ -102,34 +104,120 @@ $branch_net setSigType CLOCK
 $branch_root setLocation $root_buffer_x [expr {$root_buffer_y + round(3.78 * $dbu)}]
 $branch_root setPlacementStatus PLACED
 
-set middle_y [expr {$root_y * $dbu}]
-foreach side {north south} {
-  set pins {}
-  foreach iterm $sram_pins {
-    set north [expr {[[[$iterm getInst] getBBox] yMin] > $middle_y}]
-    if {$north == ($side eq "north")} {
-      lappend pins $iterm
+# areas where no repeater may stand: macros with their halo, and placement blockages
+set ::keep_out {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    lappend ::keep_out [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+      [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend ::keep_out [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+proc free_point {x y} {
+  foreach box $::keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
     }
   }
-  set x_sum 0.0
-  set y_sum 0.0
-  foreach iterm $pins {
-    set box [$iterm getBBox]
-    set x_sum [expr {$x_sum + [$box xMin]}]
-    set y_sum [expr {$y_sum + [$box yMin]}]
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_branch_buffer] sram_clock_$side]
-  set net [odb::dbNet_create $block sram_clock_$side]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $branch_net
-  [$buffer findITerm X] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  $buffer setLocation [expr {round($x_sum / [llength $pins])}] [expr {round($y_sum / [llength $pins])}]
-  $buffer setPlacementStatus PLACED
-  puts "cts: sram_clock_$side drives [llength $pins] clock pins"
+  return 1
 }
+
+# A buffer and its net are named apart, since a SPEF reader takes name:1 for a pin of an instance of that name.
+set sram_buffer_count 0
+proc sram_buffer {master net x y name} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  set out [odb::dbNet_create $block $name]
+  $out setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $out
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr ::sram_buffer_count
+  return $out
+}
+
+# Walks the waypoints in steps of 5 um and puts a repeater at the first free point once the wire since the last
+# buffer reaches the repeater distance. Returns the net at the last waypoint.
+proc sram_path {net points prefix} {
+  set since 0.0
+  set count 0
+  lassign [lindex $points 0] x y
+  foreach point [lrange $points 1 end] {
+    lassign $point tx ty
+    set length [expr {abs($tx - $x) + abs($ty - $y)}]
+    set steps [expr {max(1, int(ceil($length / 5.0)))}]
+    set dx [expr {($tx - $x) / $steps}]
+    set dy [expr {($ty - $y) / $steps}]
+    for {set i 0} {$i < $steps} {incr i} {
+      set x [expr {$x + $dx}]
+      set y [expr {$y + $dy}]
+      set since [expr {$since + abs($dx) + abs($dy)}]
+      if {$since >= $::sram_repeater_distance && [free_point $x $y]} {
+        set net [sram_buffer $::sram_repeater_buffer $net $x $y ${prefix}_rep$count]
+        incr count
+        set since 0.0
+      }
+    }
+  }
+  return $net
+}
+
+lassign [lindex [row_gaps] 1] south_gap_x0 south_gap_y0 south_gap_x1 south_gap_y1
+lassign [lindex [row_gaps] 3] north_gap_x0 north_gap_y0 north_gap_x1 north_gap_y1
+set gap_x [expr {($south_gap_x0 + $south_gap_x1) / 2.0}]
+set branch_x [expr {$root_buffer_x / double($dbu)}]
+set branch_y [expr {$root_buffer_y / double($dbu)}]
+set lane_y $root_y
+set macros {}
+foreach iterm $sram_pins {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $macros $inst] < 0} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set pins {}
+  set x_sum 0.0
+  foreach iterm $sram_pins {
+    if {[$iterm getInst] eq $inst} {
+      lappend pins $iterm
+      set x_sum [expr {$x_sum + ([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}]
+    }
+  }
+  set pin_x [expr {$x_sum / [llength $pins]}]
+  set box [$inst getBBox]
+  set name sram_clock_[lindex [split [$inst getName] .] 0]
+  # The pins lie on the edge that faces the logic: the bottom edge for R0, the top edge for MX.
+  if {[$inst getOrient] eq "MX"} {
+    set pin_y [expr {[$box yMax] / double($dbu)}]
+    set local_y [expr {$pin_y + $pin_front_depth + $sram_local_offset}]
+  } else {
+    set pin_y [expr {[$box yMin] / double($dbu)}]
+    set local_y [expr {$pin_y - $pin_front_depth - $sram_local_offset}]
+  }
+  if {[$box yMax] / double($dbu) >= $south_gap_y1 - 1.0 && [$box yMin] / double($dbu) <= $north_gap_y0 + 1.0} {
+    # middle rows: along the lane channel
+    set points [list [list $branch_x $branch_y] [list $pin_x $lane_y] [list $pin_x $local_y]]
+  } else {
+    # edge rows: through the middle gaps, then along the channel in front of the macro
+    set points [list [list $branch_x $branch_y] [list $gap_x $lane_y] [list $gap_x $local_y] [list $pin_x $local_y]]
+  }
+  set net [sram_path $branch_net $points $name]
+  set local [sram_buffer $sram_local_buffer $net $pin_x $local_y $name]
+  foreach iterm $pins {
+    $iterm connect $local
+  }
+  puts "cts: $name drives [llength $pins] clock pins"
+}
+puts "cts: $sram_buffer_count buffers in the sram branch"
 detailed_placement
 
 # constraints on the built tree

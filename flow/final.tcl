@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-open_stage route func
+open_stage eco func
 
 set reports $build/reports
 file mkdir $reports

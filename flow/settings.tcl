@@ -39,7 +39,10 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
-set sram_branch_buffer sg13g2_buf_16
+set sram_repeater_buffer sg13g2_buf_8
+set sram_repeater_distance 200.0
+set sram_local_buffer sg13g2_buf_8
+set sram_local_offset 5.0
 set setup_margin 0.05
 set hold_margin 0.05
 

@@ -1,4 +1,4 @@
-include = "signoff/coho_acq.limits.toml"
+include = ["signoff/coho_acq.limits.toml", "signoff/coho_acq.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -41,3 +41,8 @@ reason = "scan chains are stitched by placement after synthesis; functional mode
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain crosses from one clock domain to another"
+
+# full load: one rate bin of the workload's search
+[power]
+from_ns = "busy_start_ns"
+to_ns = "bin_end_ns"

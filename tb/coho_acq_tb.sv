@@ -1458,6 +1458,7 @@ module coho_acq_tb;
         $display("FIGURE idle_end_ns %0d", int'(idle_end));
         $display("FIGURE busy_start_ns %0d", int'(busy_start));
         $display("FIGURE busy_end_ns %0d", int'(busy_end));
+        $display("FIGURE bin_end_ns %0d", int'(busy_start + bin_cycles * core_period));
     endtask
 
     // search, fit, and the fit repeated with a second one waiting in the buffer

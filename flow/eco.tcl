@@ -1,0 +1,66 @@
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+set ::clock_tree_built 1
+open_stage route flow
+
+set block [ord::get_db_block]
+set reports $build/reports
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# timing on the routed parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: before repair, setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+
+# repair
+# Only cells that repair adds, resizes or moves lose their wires, and the router joins them again.
+if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  detailed_placement
+
+  set changed 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $changed cells added, resized or moved, [dict size $nets] nets routed again"
+
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+}
+
+save_stage eco

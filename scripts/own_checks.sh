@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# the project's own checks on the final layout: scripts/own_checks.sh [BUILD_DIR]
+# Every check runs, each into build/checks/NAME.log. A failing check that signoff/pending lists is reported
+# as open; any other failure makes the run fail.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build="${1:-build/flow}"
+logs=build/checks
+mkdir -p "$logs"
+
+run() {
+  local name=$1
+  shift
+  "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && grep -q "^PASS" "$logs/$name.log"; then
+    echo "PASS  $name"
+    return
+  fi
+  tail -3 "$logs/$name.log" | sed 's/^/      /'
+  if grep -q "^$name " signoff/pending; then
+    echo "OPEN  $name (listed in signoff/pending)"
+  else
+    echo "FAIL  $name, log $logs/$name.log"
+    failed="$failed $name"
+  fi
+}
+
+failed=""
+run four_state scripts/four_state.sh
+run scan_shift scripts/scan_shift.sh "$build/final.odb"
+run insertion_delay scripts/insertion_delay.sh "$build/final.odb" "$build/final.spef"
+run utilization env CHECK_DB="$build/final.odb" timeout 600 openroad -no_init -exit -threads 2 scripts/check_utilization.tcl
+run topmetal2 klayout -b -r scripts/check_topmetal2.py -rd gds="$build/final.gds"
+run idle_power scripts/idle_power.sh "$build/final.odb" "$build/final.spef"
+
+if [ -n "$failed" ]; then
+  echo "own checks failed:$failed"
+  exit 1
+fi
+echo "own checks: no failure outside signoff/pending"
