@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set reports $build/reports
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_max_transition $flow_max_slew_ns [current_design]
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -20,7 +21,10 @@ set hold_before [sta::worst_slack -min]
 puts [format "eco: before repair, setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
 
 # repair
-# Only cells that repair adds, resizes or moves lose their wires, and the router joins them again.
+# Only cells that repair adds, resizes or moves lose their wires, and the router joins them again. Setup repair
+# does not rebuffer here, because the rebuffer move needs global routes of the nets it changes and stopped with
+# RSZ-0074 on a net that it had made itself. repair_design buffers the long nets instead.
+set eco_setup_moves "unbuffer,sizeup,swap,clone"
 if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -29,7 +33,8 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $eco_setup_moves
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   detailed_placement
 
