@@ -132,3 +132,25 @@ if {$mode ne "shift"} {
   # no hold relation between asynchronous clocks
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 }
+
+# functional inputs in shift
+# In shift every scan flop loads its scan input, so a D pin captures nothing, and the clocks, in phase at 25 MHz,
+# reach the domains with different insertion delays. Hold is not checked on D pins from another clock. The scan
+# paths between domains pass lockup latches into the SCD pins and keep their checks.
+if {$mode eq "shift"} {
+  foreach capture {clk_core clk_fe clk_reg} {
+    set data_pins {}
+    foreach cell [all_registers -clock $capture -edge_triggered -cells] {
+      set pin [get_pins -quiet [get_full_name $cell]/D]
+      if {[llength $pin]} {
+        lappend data_pins {*}$pin
+      }
+    }
+    foreach launch {clk_core clk_fe clk_reg} {
+      if {$launch ne $capture} {
+        # functional crossing into a scan flop that is loading its scan input
+        set_false_path -hold -from [get_clocks $launch] -to $data_pins
+      }
+    }
+  }
+}

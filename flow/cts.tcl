@@ -7,6 +7,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_max_transition $flow_max_slew_ns [current_design]
+set clock_split_buffer sg13g2_buf_8
 
 # tree root
 # The core tree starts in the middle of the lane channel, above the middle gap of the south row.
@@ -81,6 +82,94 @@ set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets]
 clock_tree_synthesis {*}$cts_args
+
+# fanout and reach of the built nets
+# The builder left some roots of the small trees with 32 loads, over IHP's fanout limit of 8, and hung a few
+# flops on upper nets 250 um from their driver, where the clock edge is slow. Such loads are split into groups of
+# at most eight within about 100 um by halving along the longer side, and each group gets a buffer of its own.
+proc load_groups {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $::clock_group_size && $width + $height <= $::clock_group_span} {
+    return [list $loads]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+set clock_group_size 8
+set clock_group_span 100.0
+set clock_reach 120.0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$iterm isOutputSignal]} {
+      set driver [list $iterm $x $y]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign $driver driver_iterm driver_x driver_y
+  # Only sinks count as far: a trunk buffer that drives the next buffer over a long wire is what the builder
+  # intends.
+  set far {}
+  foreach load $loads {
+    set master [[[lindex $load 0] getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+      continue
+    }
+    if {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y) > $clock_reach} {
+      lappend far $load
+    }
+  }
+  if {[llength $loads] > $clock_group_size} {
+    set moved $loads
+  } elseif {[llength $far]} {
+    set moved $far
+  } else {
+    continue
+  }
+  foreach group [load_groups $moved] {
+    if {[llength $group] == 1 && [lsearch -exact $far [lindex $group 0]] < 0} {
+      continue
+    }
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach load $group {
+      set x_sum [expr {$x_sum + [lindex $load 1]}]
+      set y_sum [expr {$y_sum + [lindex $load 2]}]
+    }
+    set name clock_split_$split_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] ${name}_buffer]
+    set out [odb::dbNet_create $block $name]
+    $out setSigType CLOCK
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation [expr {round($x_sum / [llength $group] * $dbu)}] [expr {round($y_sum / [llength $group] * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr split_buffers
+  }
+}
+puts "cts: $split_buffers buffers split wide or far clock nets"
 
 # sram branch
 # It starts beside the root buffer on the port net. Each macro gets a buffer of its own in front of its clock

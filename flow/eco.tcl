@@ -14,7 +14,7 @@ foreach {layer adjustment} $routing_adjustments {
 
 # timing on the routed parasitics
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $build/route_$corner.spef
 }
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
@@ -63,6 +63,17 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
 
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+  # antennas on the rerouted nets
+  set round 0
+  while {[check_antennas -report_file $reports/eco_antennas.rpt] && $round < 3} {
+    incr round
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    check_placement -verbose
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  }
+  puts "eco: $round rounds of antenna repair"
+
   filler_placement $fill_cells
   global_connect
   check_placement -verbose

@@ -19,12 +19,13 @@ save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/G
   $reports/routed.png
 
 # timing on extracted parasitics
-# One extraction serves both corners here. Sign-off extracts each corner with its own rules.
+# The nominal extraction serves the own checks, and its scaled copies the corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
+foreach corner {slow fast} factor [list $rc_slow $rc_fast] {
+  exec python3 $project/flow/scale_spef.py $build/final.spef $build/final_$corner.spef $factor
+  read_spef -corner $corner $build/final_$corner.spef
 }
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -group_path_count 20 -endpoint_path_count 1 -format end \

@@ -59,8 +59,9 @@ save_stage route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
+foreach corner {slow fast} factor [list $rc_slow $rc_fast] {
+  exec python3 $project/flow/scale_spef.py $build/route.spef $build/route_$corner.spef $factor
+  read_spef -corner $corner $build/route_$corner.spef
 }
 report_wns -max -digits 3
 report_tns -max -digits 3

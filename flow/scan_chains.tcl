@@ -107,14 +107,59 @@ foreach item [lsort -integer -index 0 $keyed] {
   lappend ordered [lindex $item 1]
 }
 
+# synchronizer pairs
+# A first stage may feed nothing but its second stage, so the chain runs from each first stage straight into
+# the second stage that its Q drives.
+set second_of {}
+foreach flop $ordered {
+  set inst [lindex $flop 0]
+  if {![string match $sync_first_stage [$inst getName]]} {
+    continue
+  }
+  set found ""
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+      set found [[$iterm getInst] getName]
+    }
+  }
+  if {$found eq ""} {
+    error "scan: no second stage after [$inst getName]"
+  }
+  dict set second_of [$inst getName] $found
+}
+set seconds [dict values $second_of]
+set paired {}
+set by_name {}
+foreach flop $ordered {
+  dict set by_name [[lindex $flop 0] getName] $flop
+}
+foreach flop $ordered {
+  set name [[lindex $flop 0] getName]
+  if {$name in $seconds} {
+    continue
+  }
+  lappend paired $flop
+  if {[dict exists $second_of $name]} {
+    lappend paired [dict get $by_name [dict get $second_of $name]]
+  }
+}
+if {[llength $paired] != [llength $ordered]} {
+  error "scan: [llength $paired] flops after pairing, [llength $ordered] before"
+}
+set ordered $paired
+puts "scan: [dict size $second_of] synchronizer pairs kept together"
+
 # chains
-# Within a chain the domains follow one another in a fixed order, so each chain changes clock at most
-# twice, and only between the core and one of the slow clocks.
+# Within a chain the domains follow one another in a fixed order, and the chain returns to the core for its
+# last flop, so each chain changes clock at most three times, and only between the core and a slow clock.
 set total [llength $ordered]
 set first 0
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last [expr {($chain + 1) * $total / $scan_chains - 1}]
+  if {$last < $total - 1 && [dict exists $second_of [[lindex $ordered $last 0] getName]]} {
+    incr last
+  }
   set piece [lrange $ordered $first $last]
   set first [expr {$last + 1}]
   set members {}
@@ -126,27 +171,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # A chain never ends on a synchronizer's first stage, so such a last flop swaps with the nearest earlier one
-  # of its domain.
-  set end [expr {[llength $members] - 1}]
-  if {[string match $sync_first_stage [[lindex $members $end 0] getName]]} {
-    set swapped 0
-    for {set k [expr {$end - 1}]} {$k >= 0} {incr k -1} {
-      set candidate [lindex $members $k]
-      if {[lindex $candidate 1] ne [lindex $members $end 1]} {
-        break
-      }
-      if {![string match $sync_first_stage [[lindex $candidate 0] getName]]} {
-        set members [lreplace $members $k $k [lindex $members $end]]
-        set members [lreplace $members $end $end $candidate]
-        set swapped 1
-        break
-      }
-    }
-    if {!$swapped} {
-      error "scan: chain $chain can only end on a synchronizer's first stage"
+  # The scan output is timed against the core clock, so every chain ends on a core flop that is no synchronizer
+  # stage. The last such flop moves to the end, behind the register-port flops.
+  set end ""
+  for {set k [expr {[llength $members] - 1}]} {$k >= 0} {incr k -1} {
+    set candidate [lindex $members $k]
+    set name [[lindex $candidate 0] getName]
+    if {[lindex $candidate 1] eq "clk_core" && ![dict exists $second_of $name] && $name ni $seconds} {
+      set end $k
+      break
     }
   }
+  if {$end eq ""} {
+    error "scan: chain $chain has no core flop to end on"
+  }
+  set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
 
   set previous ""
   foreach flop $members {

@@ -47,6 +47,9 @@ set setup_margin 0.05
 set hold_margin 0.05
 
 # routing
+# interconnect corners about the nominal extraction
+set rc_slow 1.11
+set rc_fast 0.89
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set top_supply_layer TopMetal1
