@@ -534,10 +534,16 @@ The core tree is gated near its root, one clock gate (sg13g2_slgcp_1, test enabl
    * - table path
      - the memory datapath of ``coho_reg_bridge``
 
-The sequencer, the register handshakes, the synchronizers, the SRAM wrappers with their read registers and the
-gate-enable flip-flops stay ungated. The sequencer raises a group's enable at least two cycles before the group's
-start pulse and keeps it at least two cycles past the group's done pulse. The last enable flip-flop of each gate sits
-beside the gate on the ungated trunk, so the late leaf clock of the sequencer does not eat into the gating check.
+The sequencer, the register handshakes, the synchronizers and the gate-enable flip-flops stay ungated. The table
+path gate also clocks the register bridge's read gather registers, which load only during a table access. The
+sequencer raises a group's enable at least two cycles before the group's start pulse and keeps it at least two
+cycles past the group's done pulse. The last enable flip-flop of each gate sits beside the gate on the ungated
+trunk, so the late leaf clock of the sequencer does not eat into the gating check.
+
+Each SRAM wrapper has a clock gate of its own for its read registers, placed beside its macro. Its enable is the
+read request that the macro samples (``men`` and ``ren``, or ``a_men`` for a work bank), so the registers take a
+clock edge only in the cycle after a read. The macro's outputs change only on a read and hold through writes and
+idle cycles, so every user sees the same data as with an ungated register.
 
 In the front end, the input register and the FIFO write side are gated off while no capture is armed. The input
 register's valid flag is on the ungated clock and is cleared while unarmed.
@@ -548,6 +554,12 @@ tightens to 4.2 ns, which leaves 8.47 - 4.2 - 0.25 = 4.02 ns from the mean launc
 to the north pins, whatever the insertion delay. The result registers therefore stay on the ordinary leaves of the
 tree. An early branch of about 2 ns, as once planned, would put them some 0.5 ns off the mean and would need hold
 buffers on the outputs at the fast corner.
+
+The SRAM clock pins leave the register tree before it is built and hang on a branch of their own, which starts on
+the port net beside the root buffer. Each macro has one buffer (sg13g2_buf_4) in front of its clock pins, and a chain
+of repeaters (sg13g2_buf_4, one every 200 um of wire) feeds it along the lane channel, or through the middle gaps for
+the macros of the north and south bands. No clock wire to a macro then runs more than about 200 um unbuffered, and
+the macros are clocked ahead of the registers, which helps the read paths and the address hold.
 
 Resets
 ~~~~~~
@@ -632,8 +644,10 @@ Metal5 straps take vias down to the macros' Metal4 supply pins, and ``VDDARRAY!`
 supply pins are its TopMetal1 straps, and TopMetal2 stays empty, so TM2.bR does not apply inside the block.
 
 The static drop limit is 3% per rail (36 mV at 1.2 V). The drop of the block and that of the chip's grid add, so the
-chip must keep its own part of the limit. The block's drop is computed with feed points on the TopMetal1 straps at
-an assumed TopMetal2 strap pitch, which the integration notes state. Idle standard-cell power, with samples
+chip must keep its own part of the limit. The block's drop is computed with feed points on the TopMetal1 straps
+where the chip's TopMetal2 straps would cross them: each rail's straps every 150 um, the first VDD strap 75 um above
+the core's lower edge and each VSS strap half a pitch above a VDD strap. scripts/power_sources.tcl writes these
+points from the power grid into signoff/coho_acq.power.toml. Idle standard-cell power, with samples
 streaming and no command pending, must be at most 15% of the full-load power. The clock gates of the core and the
 front end are what keep it there, because the sequencer, the synchronizers and the SRAM clock pins are the only
 loads of the core tree that run while idle.

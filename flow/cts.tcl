@@ -17,17 +17,34 @@ set root_x [expr {($south_x0 + $south_x1) / 2.0}]
 set root_y [expr {($south_y1 + $north_y0) / 2.0}]
 
 # clock gates at the root
-# Each core gate and the enable flop that feeds it sit at the root, so that every gated branch starts there
-# and the enable reaches its gate over a short wire.
-set gates {}
+# Each group gate and the enable flop that feeds it sit at the root, so that every gated branch starts there
+# and the enable reaches its gate over a short wire. The read gates of the memory wrappers stay beside their
+# macros, where placement put them.
+set wrappers {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match u_fe_rx.* [$inst getName]]} {
+  if {[$inst isBlock]} {
+    lappend wrappers [lindex [split [$inst getName] .] 0]
+  }
+}
+set gates {}
+set read_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_fe_rx.* [$inst getName]]} {
+    continue
+  }
+  if {[lindex [split [$inst getName] .] 0] in $wrappers} {
+    incr read_gates
+  } else {
     lappend gates $inst
   }
 }
 if {[llength $gates] != 6} {
-  error "cts: [llength $gates] core clock gates found (6)"
+  error "cts: [llength $gates] core group clock gates found (6)"
 }
+if {$read_gates != [llength $wrappers]} {
+  error "cts: $read_gates memory read gates found ([llength $wrappers])"
+}
+puts "cts: $read_gates memory read gates left in place"
 # Synthesis merged some equal enable flops, and a buffer can stand between flop and gate, so the flop is found
 # through buffers.
 set column 0
@@ -77,10 +94,11 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_pins] sram clock pins"
 
 # register tree
-# IHP's fanout limit of 8 holds on clock nets too, so leaf clusters have eight sinks at most.
+# IHP's fanout limit of 8 holds on clock nets too, so leaf clusters have eight sinks at most. The tree takes
+# no dummy loads, because they only add switched capacitance to branches that run while the engine is idle.
 set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets]
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load]
 clock_tree_synthesis {*}$cts_args
 
 # fanout and reach of the built nets

@@ -34,14 +34,14 @@ set flow_max_slew_ns 0.5
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # clock tree
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 200
-set sram_repeater_buffer sg13g2_buf_8
+set cts_buffer_distance 400
+set sram_repeater_buffer sg13g2_buf_4
 set sram_repeater_distance 200.0
-set sram_local_buffer sg13g2_buf_8
+set sram_local_buffer sg13g2_buf_4
 set sram_local_offset 5.0
 set setup_margin 0.05
 set hold_margin 0.05

@@ -357,6 +357,8 @@ module coho_acq #(
         .ADDR_BITS(9)
     ) u_smp0 (
         .clk(clk_core),
+        .rst_n(rst_core_sync_n),
+        .scan_en(scan_en),
         .men(cap_smp0_men | xf_smp0_men | wp_smp0_men | br_smp0_men),
         .wen(cap_smp0_wen | xf_smp0_wen | wp_smp0_wen | br_smp0_wen),
         .ren(cap_smp0_ren | xf_smp0_ren | wp_smp0_ren | br_smp0_ren),
@@ -372,6 +374,8 @@ module coho_acq #(
         .ADDR_BITS(9)
     ) u_smp1 (
         .clk(clk_core),
+        .rst_n(rst_core_sync_n),
+        .scan_en(scan_en),
         .men(cap_smp1_men | xf_smp1_men | wp_smp1_men | br_smp1_men),
         .wen(cap_smp1_wen | xf_smp1_wen | wp_smp1_wen | br_smp1_wen),
         .ren(cap_smp1_ren | xf_smp1_ren | wp_smp1_ren | br_smp1_ren),
@@ -383,6 +387,8 @@ module coho_acq #(
 
     coho_sram_2p_256x32 u_wrk0 (
         .clk(clk_core),
+        .rst_n(rst_core_sync_n),
+        .scan_en(scan_en),
         .a_men(xf_wrk_a_men[0] | br_wrk_a_men[0]),
         .a_addr(xf_wrk_a_addr[7:0] | br_wrk_a_addr[7:0]),
         .a_rdata(wrk_a_rdata[31:0]),
@@ -393,6 +399,8 @@ module coho_acq #(
 
     coho_sram_2p_256x32 u_wrk1 (
         .clk(clk_core),
+        .rst_n(rst_core_sync_n),
+        .scan_en(scan_en),
         .a_men(xf_wrk_a_men[1] | br_wrk_a_men[1]),
         .a_addr(xf_wrk_a_addr[15:8] | br_wrk_a_addr[15:8]),
         .a_rdata(wrk_a_rdata[63:32]),
@@ -403,6 +411,8 @@ module coho_acq #(
 
     coho_sram_2p_256x32 u_wrk2 (
         .clk(clk_core),
+        .rst_n(rst_core_sync_n),
+        .scan_en(scan_en),
         .a_men(xf_wrk_a_men[2] | br_wrk_a_men[2]),
         .a_addr(xf_wrk_a_addr[23:16] | br_wrk_a_addr[23:16]),
         .a_rdata(wrk_a_rdata[95:64]),
@@ -413,6 +423,8 @@ module coho_acq #(
 
     coho_sram_2p_256x32 u_wrk3 (
         .clk(clk_core),
+        .rst_n(rst_core_sync_n),
+        .scan_en(scan_en),
         .a_men(xf_wrk_a_men[3] | br_wrk_a_men[3]),
         .a_addr(xf_wrk_a_addr[31:24] | br_wrk_a_addr[31:24]),
         .a_rdata(wrk_a_rdata[127:96]),
@@ -427,6 +439,8 @@ module coho_acq #(
         .ADDR_BITS(9)
     ) u_csp (
         .clk(clk_core),
+        .rst_n(rst_core_sync_n),
+        .scan_en(scan_en),
         .men(xf_csp_men | br_csp_men),
         .wen(xf_csp_wen | br_csp_wen),
         .ren(xf_csp_ren | br_csp_ren),
@@ -442,6 +456,8 @@ module coho_acq #(
         .ADDR_BITS(9)
     ) u_srf (
         .clk(clk_core),
+        .rst_n(rst_core_sync_n),
+        .scan_en(scan_en),
         .men(mg_srf_men | pk_srf_men | br_srf_men),
         .wen(mg_srf_wen | pk_srf_wen | br_srf_wen),
         .ren(mg_srf_ren | pk_srf_ren | br_srf_ren),
@@ -457,6 +473,8 @@ module coho_acq #(
         .ADDR_BITS(6)
     ) u_chp (
         .clk(clk_core),
+        .rst_n(rst_core_sync_n),
+        .scan_en(scan_en),
         .men(wp_chp_men | br_chp_men),
         .wen(wp_chp_wen | br_chp_wen),
         .ren(wp_chp_ren | br_chp_ren),
@@ -472,6 +490,8 @@ module coho_acq #(
         .ADDR_BITS(8)
     ) u_twd (
         .clk(clk_core),
+        .rst_n(rst_core_sync_n),
+        .scan_en(scan_en),
         .men(xf_twd_men | wp_twd_men | br_twd_men),
         .wen(xf_twd_wen | wp_twd_wen | br_twd_wen),
         .ren(xf_twd_ren | wp_twd_ren | br_twd_ren),

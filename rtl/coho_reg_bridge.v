@@ -172,7 +172,8 @@ module coho_reg_bridge #(
     assign status_word = {29'd0, cap_armed, buf_full, busy};
 
     // read data select, gathered by floorplan region first because the read registers sit across the die
-    always @(posedge clk) begin
+    // The table path clock runs from LOAD to past GATHER, so it also clocks these registers in FETCH.
+    always @(posedge gclk_tab) begin
         if (state == FETCH) begin
             west_q <= ({32{select_q[SMP0]}} & smp0_rdata) |
                       ({32{select_q[SMP1]}} & smp1_rdata) |

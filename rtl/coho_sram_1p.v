@@ -4,6 +4,8 @@ module coho_sram_1p #(
     parameter ADDR_BITS = 9
 ) (
     input  wire                 clk,
+    input  wire                 rst_n,
+    input  wire                 scan_en,
     input  wire                 men,
     input  wire                 wen,
     input  wire                 ren,
@@ -14,6 +16,7 @@ module coho_sram_1p #(
 );
 
     wire [BITS-1:0] dout;
+    wire            gclk_read;
 
     // macro by size; bist port tied off, delay select high as the datasheet asks
     generate
@@ -49,7 +52,16 @@ module coho_sram_1p #(
     endgenerate
 
     // read register at the macro pins
-    always @(posedge clk) begin
+    // The macro changes its outputs only on a read, so the register takes a clock only in the cycle after one.
+    coho_clock_gate u_read_gate (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(men & ren),
+        .scan_en(scan_en),
+        .gclk(gclk_read)
+    );
+
+    always @(posedge gclk_read) begin
         rdata <= dout;
     end
 

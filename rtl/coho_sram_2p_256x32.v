@@ -1,5 +1,7 @@
 module coho_sram_2p_256x32 (
     input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        a_men,
     input  wire [7:0]  a_addr,
     output reg  [31:0] a_rdata,
@@ -10,6 +12,7 @@ module coho_sram_2p_256x32 (
 
     wire [31:0] a_dout;
     wire [31:0] b_dout;
+    wire        gclk_read;
 
     // port a reads, port b writes
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -22,7 +25,16 @@ module coho_sram_2p_256x32 (
     );
 
     // read register at the macro pins
-    always @(posedge clk) begin
+    // Port a changes its outputs only on a read, so the register takes a clock only in the cycle after one.
+    coho_clock_gate u_read_gate (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(a_men),
+        .scan_en(scan_en),
+        .gclk(gclk_read)
+    );
+
+    always @(posedge gclk_read) begin
         a_rdata <= a_dout;
     end
 

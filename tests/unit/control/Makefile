@@ -32,7 +32,7 @@ peak:
 	mkdir -p $(BUILD)/tb_peak_track
 	python3 peak_reference.py $(BUILD)/tb_peak_track
 	$(IVERILOG) -s tb_peak_track -o $(BUILD)/tb_peak_track/tb_peak_track.vvp tb_peak_track.v \
-		$(RTL)/coho_peak_track.v $(RTL)/coho_sram_1p.v $(MACROS)
+		$(RTL)/coho_peak_track.v $(RTL)/coho_sram_1p.v $(RTL)/coho_clock_gate.v $(MACROS) $(CELLS)
 	$(call run_bench,tb_peak_track,)
 
 sequencer:

@@ -63,7 +63,7 @@ module tb_peak_track;
 
     // the top ORs every user's bus
     coho_sram_1p #(.WORDS(512), .BITS(64), .ADDR_BITS(9)) u_srf (
-        .clk(clk),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
         .men(srf_men | bench_men),
         .wen(srf_wen | bench_wen),
         .ren(srf_ren),

@@ -133,29 +133,36 @@ module tb_register;
     end
 
     coho_sram_1p #(.WORDS(512), .BITS(32), .ADDR_BITS(9)) u_smp0 (
-        .clk(clk_core), .men(smp0_men), .wen(smp0_wen), .ren(smp0_ren), .addr(smp0_addr), .wdata(smp0_wdata),
+        .clk(clk_core), .rst_n(rst_core_n), .scan_en(1'b0),
+        .men(smp0_men), .wen(smp0_wen), .ren(smp0_ren), .addr(smp0_addr), .wdata(smp0_wdata),
         .bm(smp0_bm), .rdata(smp0_rdata));
     coho_sram_1p #(.WORDS(512), .BITS(32), .ADDR_BITS(9)) u_smp1 (
-        .clk(clk_core), .men(smp1_men), .wen(smp1_wen), .ren(smp1_ren), .addr(smp1_addr), .wdata(smp1_wdata),
+        .clk(clk_core), .rst_n(rst_core_n), .scan_en(1'b0),
+        .men(smp1_men), .wen(smp1_wen), .ren(smp1_ren), .addr(smp1_addr), .wdata(smp1_wdata),
         .bm(smp1_bm), .rdata(smp1_rdata));
     coho_sram_1p #(.WORDS(512), .BITS(64), .ADDR_BITS(9)) u_csp (
-        .clk(clk_core), .men(csp_men), .wen(csp_wen), .ren(csp_ren), .addr(csp_addr), .wdata(csp_wdata),
+        .clk(clk_core), .rst_n(rst_core_n), .scan_en(1'b0),
+        .men(csp_men), .wen(csp_wen), .ren(csp_ren), .addr(csp_addr), .wdata(csp_wdata),
         .bm(csp_bm), .rdata(csp_rdata));
     coho_sram_1p #(.WORDS(512), .BITS(64), .ADDR_BITS(9)) u_srf (
-        .clk(clk_core), .men(srf_men), .wen(srf_wen), .ren(srf_ren), .addr(srf_addr), .wdata(srf_wdata),
+        .clk(clk_core), .rst_n(rst_core_n), .scan_en(1'b0),
+        .men(srf_men), .wen(srf_wen), .ren(srf_ren), .addr(srf_addr), .wdata(srf_wdata),
         .bm(srf_bm), .rdata(srf_rdata));
     coho_sram_1p #(.WORDS(64), .BITS(64), .ADDR_BITS(6)) u_chp (
-        .clk(clk_core), .men(chp_men), .wen(chp_wen), .ren(chp_ren), .addr(chp_addr), .wdata(chp_wdata),
+        .clk(clk_core), .rst_n(rst_core_n), .scan_en(1'b0),
+        .men(chp_men), .wen(chp_wen), .ren(chp_ren), .addr(chp_addr), .wdata(chp_wdata),
         .bm(chp_bm), .rdata(chp_rdata));
     coho_sram_1p #(.WORDS(256), .BITS(64), .ADDR_BITS(8)) u_twd (
-        .clk(clk_core), .men(twd_men), .wen(twd_wen), .ren(twd_ren), .addr(twd_addr), .wdata(twd_wdata),
+        .clk(clk_core), .rst_n(rst_core_n), .scan_en(1'b0),
+        .men(twd_men), .wen(twd_wen), .ren(twd_ren), .addr(twd_addr), .wdata(twd_wdata),
         .bm(twd_bm), .rdata(twd_rdata));
 
     genvar bank;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_wrk
             coho_sram_2p_256x32 u_wrk (
-                .clk(clk_core), .a_men(wrk_a_men[bank]), .a_addr(wrk_a_addr[8 * bank +: 8]),
+                .clk(clk_core), .rst_n(rst_core_n), .scan_en(1'b0),
+                .a_men(wrk_a_men[bank]), .a_addr(wrk_a_addr[8 * bank +: 8]),
                 .a_rdata(wrk_a_rdata[32 * bank +: 32]), .b_men(wrk_b_men[bank]), .b_addr(wrk_b_addr[8 * bank +: 8]),
                 .b_wdata(wrk_b_wdata[32 * bank +: 32]));
         end

@@ -54,19 +54,23 @@ module tb_fit;
     );
 
     coho_sram_1p #(.WORDS(512), .BITS(32), .ADDR_BITS(9)) u_smp0 (
-        .clk(clk), .men(smp0_men), .wen(smp0_wen), .ren(smp0_ren), .addr(smp0_addr), .wdata(smp0_wdata),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
+        .men(smp0_men), .wen(smp0_wen), .ren(smp0_ren), .addr(smp0_addr), .wdata(smp0_wdata),
         .bm(smp0_bm), .rdata(smp0_rdata)
     );
     coho_sram_1p #(.WORDS(512), .BITS(32), .ADDR_BITS(9)) u_smp1 (
-        .clk(clk), .men(smp1_men), .wen(smp1_wen), .ren(smp1_ren), .addr(smp1_addr), .wdata(smp1_wdata),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
+        .men(smp1_men), .wen(smp1_wen), .ren(smp1_ren), .addr(smp1_addr), .wdata(smp1_wdata),
         .bm(smp1_bm), .rdata(smp1_rdata)
     );
     coho_sram_1p #(.WORDS(64), .BITS(64), .ADDR_BITS(6)) u_chp (
-        .clk(clk), .men(chp_men), .wen(chp_wen), .ren(chp_ren), .addr(chp_addr), .wdata(chp_wdata),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
+        .men(chp_men), .wen(chp_wen), .ren(chp_ren), .addr(chp_addr), .wdata(chp_wdata),
         .bm(chp_bm), .rdata(chp_rdata)
     );
     coho_sram_1p #(.WORDS(256), .BITS(64), .ADDR_BITS(8)) u_twd (
-        .clk(clk), .men(twd_men), .wen(twd_wen), .ren(twd_ren), .addr(twd_addr), .wdata(twd_wdata),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
+        .men(twd_men), .wen(twd_wen), .ren(twd_ren), .addr(twd_addr), .wdata(twd_wdata),
         .bm(twd_bm), .rdata(twd_rdata)
     );
 

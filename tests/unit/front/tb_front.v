@@ -81,11 +81,13 @@ module tb_front;
     );
 
     coho_sram_1p #(.WORDS(512), .BITS(32), .ADDR_BITS(9)) u_smp0 (
-        .clk(clk_core), .men(smp0_men), .wen(smp0_wen), .ren(smp0_ren), .addr(smp0_addr), .wdata(smp0_wdata),
+        .clk(clk_core), .rst_n(rst_core_n), .scan_en(1'b0),
+        .men(smp0_men), .wen(smp0_wen), .ren(smp0_ren), .addr(smp0_addr), .wdata(smp0_wdata),
         .bm(smp0_bm), .rdata(smp0_rdata)
     );
     coho_sram_1p #(.WORDS(512), .BITS(32), .ADDR_BITS(9)) u_smp1 (
-        .clk(clk_core), .men(smp1_men), .wen(smp1_wen), .ren(smp1_ren), .addr(smp1_addr), .wdata(smp1_wdata),
+        .clk(clk_core), .rst_n(rst_core_n), .scan_en(1'b0),
+        .men(smp1_men), .wen(smp1_wen), .ren(smp1_ren), .addr(smp1_addr), .wdata(smp1_wdata),
         .bm(smp1_bm), .rdata(smp1_rdata)
     );
 

@@ -75,23 +75,28 @@ module tb_transform;
 
     // memories
     coho_sram_1p #(.WORDS(512), .BITS(32), .ADDR_BITS(9)) u_smp0 (
-        .clk(clk), .men(smp0_men | tb_smp_men[0]), .wen(smp0_wen | tb_smp_wen[0]), .ren(smp0_ren | (tb_smp_men[0] & ~tb_smp_wen[0])),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
+        .men(smp0_men | tb_smp_men[0]), .wen(smp0_wen | tb_smp_wen[0]), .ren(smp0_ren | (tb_smp_men[0] & ~tb_smp_wen[0])),
         .addr(smp0_addr | tb_smp_addr[0]), .wdata(smp0_wdata | tb_smp_wdata[0]), .bm(smp0_bm | {32{tb_smp_wen[0]}}),
         .rdata(smp0_rdata));
     coho_sram_1p #(.WORDS(512), .BITS(32), .ADDR_BITS(9)) u_smp1 (
-        .clk(clk), .men(smp1_men | tb_smp_men[1]), .wen(smp1_wen | tb_smp_wen[1]), .ren(smp1_ren | (tb_smp_men[1] & ~tb_smp_wen[1])),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
+        .men(smp1_men | tb_smp_men[1]), .wen(smp1_wen | tb_smp_wen[1]), .ren(smp1_ren | (tb_smp_men[1] & ~tb_smp_wen[1])),
         .addr(smp1_addr | tb_smp_addr[1]), .wdata(smp1_wdata | tb_smp_wdata[1]), .bm(smp1_bm | {32{tb_smp_wen[1]}}),
         .rdata(smp1_rdata));
     coho_sram_1p #(.WORDS(256), .BITS(64), .ADDR_BITS(8)) u_twd (
-        .clk(clk), .men(twd_men | tb_tab_men[0]), .wen(twd_wen | tb_tab_wen[0]), .ren(twd_ren | tb_tab_ren[0]),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
+        .men(twd_men | tb_tab_men[0]), .wen(twd_wen | tb_tab_wen[0]), .ren(twd_ren | tb_tab_ren[0]),
         .addr(twd_addr | tb_tab_addr[0][7:0]), .wdata(twd_wdata | tb_tab_wdata[0]), .bm(twd_bm | {64{tb_tab_wen[0]}}),
         .rdata(twd_rdata));
     coho_sram_1p #(.WORDS(512), .BITS(64), .ADDR_BITS(9)) u_csp (
-        .clk(clk), .men(csp_men | tb_tab_men[1]), .wen(csp_wen | tb_tab_wen[1]), .ren(csp_ren | tb_tab_ren[1]),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
+        .men(csp_men | tb_tab_men[1]), .wen(csp_wen | tb_tab_wen[1]), .ren(csp_ren | tb_tab_ren[1]),
         .addr(csp_addr | tb_tab_addr[1]), .wdata(csp_wdata | tb_tab_wdata[1]), .bm(csp_bm | {64{tb_tab_wen[1]}}),
         .rdata(csp_rdata));
     coho_sram_1p #(.WORDS(512), .BITS(64), .ADDR_BITS(9)) u_srf (
-        .clk(clk), .men(srf_men | tb_tab_men[2]), .wen(srf_wen | tb_tab_wen[2]), .ren(srf_ren | tb_tab_ren[2]),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
+        .men(srf_men | tb_tab_men[2]), .wen(srf_wen | tb_tab_wen[2]), .ren(srf_ren | tb_tab_ren[2]),
         .addr(srf_addr | tb_tab_addr[2]), .wdata(srf_wdata | tb_tab_wdata[2]), .bm(srf_bm | {64{tb_tab_wen[2]}}),
         .rdata(srf_rdata));
 
@@ -99,7 +104,7 @@ module tb_transform;
     generate
         for (gb = 0; gb < 4; gb = gb + 1) begin : g_wrk
             coho_sram_2p_256x32 u_wrk (
-                .clk(clk),
+                .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
                 .a_men(wrk_rd_men[gb] | tb_rd_men[gb]), .a_addr(wrk_rd_addr[8*gb+:8] | tb_rd_addr[8*gb+:8]),
                 .a_rdata(wrk_rd_data[32*gb+:32]),
                 .b_men(wrk_wr_men[gb] | tb_wr_men[gb]), .b_addr(wrk_wr_addr[8*gb+:8] | tb_wr_addr[8*gb+:8]),
