@@ -63,8 +63,9 @@ fix, and says so where that run has not been made yet. Every bench run named bel
      - serious
      - The wipe unit sits at the west end of the lane channel beside the sample banks and takes at most eight chip
        bits a cycle through the west gap.
-     - global-route estimate of every placed run, runs/placement.rst: the overflow that remains lies over the
-       middle south row, so this case is still open
+     - global-route estimate of every placed run, runs/placement.rst and runs/clock_tree.rst: with the gaps widened
+       to 60 and 100 um (run P3) one overflowing gcell remained, and run R4 routed with no violation
+       (runs/first_pass.rst)
    * - R8
      - A table write refused during a command is acknowledged and the host cannot tell.
      - minor
@@ -93,7 +94,8 @@ fix, and says so where that run has not been made yet. Every bench run named bel
      - The plan carries the realistic figures; read data is registered at the pins and SRAM clocks take an early
        tap.
      - placed timing of the SRAM read paths at the slow corner, runs/placement.rst (6.79 ns clock to output on
-       the spectrum read path, met)
+       the spectrum read path, met); on the routed layout of run F1 the SRAM clock pins arrive at 1.10 to 2.06 ns
+       against 2.03 to 2.77 ns at the registers (scripts/insertion_delay.sh, slow corner)
    * - C1
      - A signal of amplitude 5 with 5 LSB of noise gives a correlation peak of about 0.8 LSB when all twenty
        stages halve, and inverse-stage rounding adds 0.6 LSB of noise, so the peak is lost.

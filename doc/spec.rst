@@ -12,6 +12,10 @@ The block is one flat level, ``coho_acq``, in IHP SG13G2 with ten SRAM macros, c
 delivered: the base revision, and ``coho_acq_eco``, in which the result port moves to the north edge. The ports,
 command and result formats and the register map are in the interface specification (doc/interface.rst).
 
+The RTL is frozen at commit 4e53d87, which gated the SRAM read registers after the first full pass to GDS measured
+the idle power over its limit. A later change to rtl/ needs a reason from a report, a review or a failing test, and
+is recorded in runs/.
+
 Processing
 ----------
 

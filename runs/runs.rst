@@ -2,9 +2,9 @@ Runs
 ====
 
 Every run below was made with the flow in this repository on 8 threads, at the slow corner (1.08 V, 125 C) with 5%
-OCV and the specification's uncertainties, with ideal clocks up to placement and the built tree from run C2 on.
+OCV and the specification's uncertainties, with ideal clocks up to placement and the built tree from run C2 on (runs C3 to E2 on 10 threads).
 Slack at placement is from the placement report, and "GR" from global routing. Hold is timed from the clock-tree
-runs on. No run has finished detailed routing yet, so no DRC count exists.
+runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off extracts its own corners.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +127,62 @@ runs on. No run has finished detailed routing yet, so no DRC count exists.
      -
      - not run
      - 49.9%
+   * - C3
+     - buffered SRAM clock branch (commit ca90f20)
+     - clock tree
+     - +0.043 after repair
+     - +0.050, 220 buffers
+     -
+     -
+     -
+     - 51%
+   * - G1
+     - diodes at every macro pin, antenna repair on the global route
+     - global route (stopped, GRT-0232)
+     - 0.000 (GR parasitics)
+     - -0.015
+     - 0 / 0 / 0
+     - 0.000
+     - not run
+     - 51%
+   * - G2
+     - congestion allowed for the antenna repair
+     - global route (stopped after 17 minutes in the maze router)
+     - 0.000 (GR parasitics)
+     - -0.015
+     - 0 / 0 / 0
+     - 0.000
+     - not run
+     - 51%
+   * - R4
+     - antenna repair moved after detailed routing
+     - detailed route
+     - -1.366 / -2.66 (own extraction)
+     - -0.145
+     - 1 gcell
+     - 0.000
+     - 0 router violations
+     - 52%
+   * - E1
+     - ECO with repair_timing on the routed database
+     - ECO (stopped, RSZ-0074)
+     - -1.366
+     - -0.145
+     -
+     -
+     -
+     - 52%
+   * - E2
+     - ECO by repair_design, sizing and hold buffers (commit c2ff3e9)
+     - GDS
+     - +0.110 (own extraction); -0.332 / -0.346 at sign-off
+     - +0.042 func; -1.416 in shift at sign-off
+     -
+     -
+     - 0 (``signoff`` drc)
+     - 52.13%
 
-Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), bench.rst (testbench,
-coverage and mutants).
+Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
+
+Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
+second pass), bench.rst (testbench, coverage and mutants).

@@ -11,24 +11,38 @@ phase slope with a CORDIC. The block is one flat level, `coho_acq`, in IHP SG13G
 
 ## Targets and results
 
+Figures are from run F1, the first full pass to GDS (runs/first_pass.rst), unless the source says otherwise.
+
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | WNS 0.000 ns at placement (run 8); +0.043 ns after the clock tree and repair (run R2); hold missed by 1.9 ns at the SRAM address pins on global-route parasitics (run R3), open | runs/placement.rst, runs/clock_tree.rst |
-| front-end and register clocks | 48.876 ns and 40 ns, asynchronous | constrained; crossings bounded at 8 ns | constraints/coho_acq.sdc, `signoff --early` in CI |
-| port budgets | samples 45%, register port 50%, commands and results 40% | in the SDC through `at_mean_arrival`, judged by `signoff --early` | CI |
-| throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | bench run `test=workload` under `signoff`, commit 2a87302 |
-| size | about 33,000 cells | 35,127 cells with one lane (41,354 with two) | runs/synthesis.rst, scripts/count_cells.sh |
-| outline | 1.4:1, 52% utilization | 2,244.00 x 1,602.72 um die, 49.9% expected after the tree (gaps widened for routing) | runs/clock_tree.rst, run R2 |
-| pin edges, macro rows, layers, eight chains | as the specification | met | scripts/check_floorplan.tcl, CI |
-| core insertion delay | at most 3.0 ns | 2.00 to 2.80 ns at the registers, mean 2.54 ns, slow corner, first tree; no own script on a final layout yet | runs/clock_tree.rst, run C2 |
-| idle standard-cell power | at most 15% of full load | not measured | |
-| static IR drop | 3% per rail | not measured | |
-| testbench | self-checking, twelve runs, 40 s | 12 runs pass in 28 s; mutants caught 26 of 30 and 18 of 20; coverage 99.4% of lines and 98.9% of branches | `signoff --only lock,design,bench,coverage,mutants` in CI, on the RTL of the wipe pipeline commit |
+| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | setup missed by 0.332 ns at 2 endpoints of the magnitude squarer; shift-mode hold missed on functional crossings and at `scan_out[0]` | `signoff` slack, run F1 |
+| front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns | `signoff` slack and constrained, run F1 |
+| port budgets | samples 45%, register port 50%, commands and results 40% | met | `signoff` sdc and slack, run F1 |
+| throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | bench run `test=workload` |
+| size | about 33,000 cells | 35,127 cells after synthesis with one lane | runs/synthesis.rst |
+| outline | 1.4:1, 52% utilization | 2,244.00 x 1,602.72 um die, 52.13% | scripts/check_utilization.tcl, run F1 |
+| core insertion delay | at most 3.0 ns | 2.769 ns slow, 1.409 ns fast (registers mean 2.290 ns slow) | scripts/insertion_delay.sh, run F1 |
+| idle standard-cell power | at most 15% of full load | 28.7% (14.04 of 48.86 mW, typical corner), missed | scripts/idle_power.sh, run F1 |
+| static IR drop | 3% per rail | met | `signoff` ir, run F1 |
+| signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | `signoff` routing, scripts/check_topmetal2.py, run F1 |
+| DRC and LVS | clean | LVS clean; DRC see runs/first_pass.rst | `signoff` drc and lvs, run F1 |
+| testbench | self-checking, twelve runs | 12 runs pass; mutants caught 26 of 30 and 18 of 20; coverage 99.4% of lines and 98.9% of branches | `signoff --only lock,design,bench,coverage,mutants` in CI |
 
-The design is not signed off. It has been placed and given a clock tree, but no run has finished detailed routing,
-so no timing, layout, power or deck check of `signoff` has been run on it. The own checks still to be written are
-listed in signoff/pending. The block has no hardened partition, so flat
-timing is the sign-off's own.
+The design is not signed off. Run F1 ended SIGNOFF FAIL; its failing checks, their causes and the plan for closure
+are in runs/first_pass.rst, and the items still open are listed in signoff/pending. The block has no hardened
+partition, so flat timing is the sign-off's own.
+
+The RTL is frozen at commit 4e53d87, which gated the SRAM read registers and the register bridge's read gather after
+run F1 measured the idle power at 28.7%. That RTL has passed the bench, coverage and mutant checks and the flow through
+placement in CI, and reached 14.7% idle power on its clock-tree database (estimated parasitics); it has not yet been
+routed, so the layout figures above are those of the RTL before it (commit be2841e).
+
+The `signoff` command does not measure every target. The project's own checks (scripts/own_checks.sh, run by
+`make signoff`) cover the rest: a scan shift through every chain of the final netlist (scripts/scan_shift.sh), a
+four-state reset simulation in Icarus (scripts/four_state.sh), core insertion delay at both corners
+(scripts/insertion_delay.sh), utilization and outline (scripts/check_utilization.tcl), no shape on TopMetal2
+(scripts/check_topmetal2.py) and the idle power ratio (scripts/idle_power.sh). The SDC sets no slew limit on clock
+paths, so no own clock-slew check is needed.
 
 ## Layout of the repository
 
@@ -55,6 +69,6 @@ with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which 
 | `make test` | the test command: the model's self-checks, the lock, design, bench, coverage and mutant checks of `signoff`, the flow through placement, the constraint, placement and floorplan checks, and `signoff --early` on the placed database |
 | `make model` | regenerates tests/cases/ from the reference model |
 | `make place` | synthesis, floorplan, scan, power grid and placement into build/flow/ |
-| `make signoff` | every stage and the full sign-off |
+| `make signoff` | every stage to GDS, the own checks and the full sign-off |
 
 build/ may be a link to a folder outside the checkout. Every result is rebuilt from the committed files.
