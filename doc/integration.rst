@@ -77,5 +77,7 @@ Power
 The block's supply nets are ``VDD`` and ``VSS`` at 1.2 V. The chip connects them from TopMetal2 straps to the
 block's vertical TopMetal1 straps. The block's static drop is computed with the feed points on the TopMetal1 straps
 where a TopMetal2 strap of the chip would cross them, with the chip's TopMetal2 straps of each rail assumed every
-150 um. No drop analysis of the block has been run yet. The drop limit of 3% per rail is shared with the chip's own
+150 um. With those points the block's own drop was 0.76 mV (0.06%) at 60.1 mW of full-load power in run F1, so
+nearly all of the 3% is left to the chip's grid, provided the chip's straps do meet the block's straps as assumed.
+The drop limit of 3% per rail is shared with the chip's own
 grid, so the chip must hold its part of the drop to what the block leaves.

@@ -1,4 +1,4 @@
-First full pass, runs C3 to F1
+First full pass, runs C3 to F2
 ==============================
 
 These runs took the placed design of run R2 through a rebuilt SRAM clock branch, global and detailed routing, a
@@ -130,3 +130,29 @@ Plan for closure
      - repair on the flow's extraction scaled to the corners (1.11 and 0.89); antenna repair after the ECO route
    * - idle power
      - gate the SRAM read registers and use smaller tree buffers; this changes the RTL
+
+Second pass (F2)
+----------------
+
+Run F2 carried the plan above, except idle power, through every stage again with the flow of commit 6109546 on the
+same RTL (be2841e). The chains keep each synchronizer's two stages adjacent (16 pairs) and end on a core flop (584
+or 585 flops, 6 lockup latches). The tree got 76 buffers for nets over eight loads and for sinks over 120 um from
+their driver, with insertion up to 2.78 ns after the tree. Route, ECO and final time the slow corner on the nominal
+extraction scaled by 1.11 and the fast corner by 0.89. Routed, the scaled slow corner read WNS -0.591 ns, and the ECO
+(515 nets buffered, 32 cells resized, 53 hold buffers, 2,420 nets rerouted, one round of antenna repair on 17 nets)
+ended at +0.126 ns setup and +0.031 ns hold on the flow's own extraction.
+
+In the sign-off of F2 slack, clocks, crossings, structure and antenna now pass, with lock, design, size, placement,
+bench, grid, parasitics, equiv, corners, coverage, constrained, exceptions and sdc. Electrical still fails:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst u_smp1.g_512x32.u_macro/A_DIN[9] 0.7307 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 14 pins over; worst _62215_/Y 333.2 fF (at most 300),
+         u_wrk3.u_macro/A_DOUT[22] 84.99 fF (at most 64)
+    fail fanout/func/slow_1p08V_125C: 2 pins over; worst sram_clock_root/X 10 (at most 8), clkbuf_0_clk_reg/X 9
+
+The SRAM branch root drives ten repeater chains, one for each macro, and the split of the ``clk_reg`` root left nine
+loads. The SRAM pins that miss are inputs and outputs whose routed nets are longer than repair estimated. The next
+pass needs a second level in the SRAM branch, a split that counts its own buffers, and a tighter slew and load at
+the macro pins in repair.

@@ -181,6 +181,15 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      -
      - 0 (``signoff`` drc)
      - 52.13%
+   * - F2
+     - chains, split clock nets, corner-scaled repair, shift exceptions (commit 6109546)
+     - GDS
+     - +0.126 (own extraction, slow x1.11); met at sign-off
+     - +0.031; met at sign-off
+     - 3 gcells
+     - 0.000
+     - see runs/first_pass.rst
+     - 52.17%
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 

@@ -11,31 +11,33 @@ phase slope with a CORDIC. The block is one flat level, `coho_acq`, in IHP SG13G
 
 ## Targets and results
 
-Figures are from run F1, the first full pass to GDS (runs/first_pass.rst), unless the source says otherwise.
+Figures are from run F2, the second full pass to GDS (runs/first_pass.rst), on the RTL before the freeze (commit
+be2841e), unless the source says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | setup missed by 0.332 ns at 2 endpoints of the magnitude squarer; shift-mode hold missed on functional crossings and at `scan_out[0]` | `signoff` slack, run F1 |
-| front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns | `signoff` slack and constrained, run F1 |
-| port budgets | samples 45%, register port 50%, commands and results 40% | met | `signoff` sdc and slack, run F1 |
+| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met in both modes at all three corners | `signoff` slack, run F2 |
+| front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns and listed | `signoff` slack, constrained and crossings, run F2 |
+| port budgets | samples 45%, register port 50%, commands and results 40% | met | `signoff` sdc and slack, run F2 |
+| slew, load and fanout | Liberty's limits, fanout 8 | missed at 4 SRAM inputs (slew), 14 pins (load) and 2 clock buffers (fanout) | `signoff` electrical, run F2 |
 | throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | bench run `test=workload` |
 | size | about 33,000 cells | 35,127 cells after synthesis with one lane | runs/synthesis.rst |
-| outline | 1.4:1, 52% utilization | 2,244.00 x 1,602.72 um die, 52.13% | scripts/check_utilization.tcl, run F1 |
-| core insertion delay | at most 3.0 ns | 2.769 ns slow, 1.409 ns fast (registers mean 2.290 ns slow) | scripts/insertion_delay.sh, run F1 |
-| idle standard-cell power | at most 15% of full load | 28.7% (14.04 of 48.86 mW, typical corner), missed | scripts/idle_power.sh, run F1 |
-| static IR drop | 3% per rail | met | `signoff` ir, run F1 |
-| signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | `signoff` routing, scripts/check_topmetal2.py, run F1 |
-| DRC and LVS | clean | LVS clean; DRC see runs/first_pass.rst | `signoff` drc and lvs, run F1 |
+| outline | 1.4:1, 52% utilization | 2,244.00 x 1,602.72 um die, 52.17% | scripts/check_utilization.tcl, run F2 |
+| core insertion delay | at most 3.0 ns | 2.771 ns slow, 1.397 ns fast (registers mean 2.358 ns slow) | scripts/insertion_delay.sh, run F2 |
+| idle standard-cell power | at most 15% of full load | 29.0% (14.23 of 49.09 mW, typical corner), missed; 14.7% on the frozen RTL's clock-tree database | scripts/idle_power.sh, runs F2 and commit 4e53d87 |
+| static IR drop | 3% per rail | 0.06% (run F1) | `signoff` ir |
+| signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | `signoff` routing, scripts/check_topmetal2.py |
+| DRC and LVS | clean | clean in run F1 | `signoff` drc and lvs |
 | testbench | self-checking, twelve runs | 12 runs pass; mutants caught 26 of 30 and 18 of 20; coverage 99.4% of lines and 98.9% of branches | `signoff --only lock,design,bench,coverage,mutants` in CI |
 
-The design is not signed off. Run F1 ended SIGNOFF FAIL; its failing checks, their causes and the plan for closure
-are in runs/first_pass.rst, and the items still open are listed in signoff/pending. The block has no hardened
+The design is not signed off. Run F1 ended SIGNOFF FAIL with seven failing checks; run F2 cleared all of them but
+electrical (runs/first_pass.rst), and the items still open are listed in signoff/pending. The block has no hardened
 partition, so flat timing is the sign-off's own.
 
 The RTL is frozen at commit 4e53d87, which gated the SRAM read registers and the register bridge's read gather after
 run F1 measured the idle power at 28.7%. That RTL has passed the bench, coverage and mutant checks and the flow through
-placement in CI, and reached 14.7% idle power on its clock-tree database (estimated parasitics); it has not yet been
-routed, so the layout figures above are those of the RTL before it (commit be2841e).
+placement in a clean-checkout run of .ci/run, and reached 14.7% idle power on its clock-tree database (estimated parasitics); it has not yet been
+routed, so the layout figures above are those of the RTL before it.
 
 The `signoff` command does not measure every target. The project's own checks (scripts/own_checks.sh, run by
 `make signoff`) cover the rest: a scan shift through every chain of the final netlist (scripts/scan_shift.sh), a
