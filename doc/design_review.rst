@@ -114,7 +114,8 @@ fix, and says so where that run has not been made yet. Every bench run named bel
      - A foreign reset reaches a running domain only through that domain's synchronizer, at assertion and release;
        the handshake address and data flip-flops have no reset.
      - bench runs ``test=reset_fe``, ``test=reset_core``, ``test=reset_reg`` and ``test=reset_random``; timing
-       analysis does not see this case
+       analysis does not see this case, and the sign-off's crossings check on run F2 found each reset, synchronizer
+       and held-data crossing in its listed scheme (structure only)
    * - C4
      - The lag could be written during a search while the spectrum write is refused, so later rate bins use the
        wrong lag.
