@@ -332,6 +332,7 @@ set ::clock_tree_built 1
 read_sdc $project/constraints/coho_acq.sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
+file mkdir $build/reports
 report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt
 
 # timing repair at both corners
