@@ -156,3 +156,12 @@ The SRAM branch root drives ten repeater chains, one for each macro, and the spl
 loads. The SRAM pins that miss are inputs and outputs whose routed nets are longer than repair estimated. The next
 pass needs a second level in the SRAM branch, a split that counts its own buffers, and a tighter slew and load at
 the macro pins in repair.
+
+Frozen RTL, clock tree (T1)
+---------------------------
+
+The frozen RTL (commit 4e53d87) was started through the flow in its own build folder on 6 threads. Its clock tree,
+with the lighter buffers and the split of wide and far nets (129 buffers), reached 2.952 ns of insertion at the slow
+corner (at ``u_chp`` ``A_CLK``, on the SRAM branch of buf_4) and 1.513 ns at the fast corner, on the placement
+estimate (scripts/insertion_delay.sh). Repair after the tree ended at WNS -0.011 ns on 29 scan-enable endpoints of
+the flow mode, with 361 hold buffers. Its routing had not finished when this record was written.
