@@ -142,8 +142,12 @@ extraction scaled by 1.11 and the fast corner by 0.89. Routed, the scaled slow c
 (515 nets buffered, 32 cells resized, 53 hold buffers, 2,420 nets rerouted, one round of antenna repair on 17 nets)
 ended at +0.126 ns setup and +0.031 ns hold on the flow's own extraction.
 
-In the sign-off of F2 slack, clocks, crossings, structure and antenna now pass, with lock, design, size, placement,
-bench, grid, parasitics, equiv, corners, coverage, constrained, exceptions and sdc. Electrical still fails:
+The full sign-off of F2 (``signoff run signoff/coho_acq.toml --record``, 62 minutes, of which DRC took most) ended
+SIGNOFF FAIL with 28 checks passed and one failed. Slack (setup +0.128 ns, hold +0.017 ns over both modes and three
+corners), clocks (clock-pin slew 71.5 ps at typical), crossings, structure and antenna now pass, with lock, design,
+size, placement, bench, grid, parasitics, equiv, corners, coverage, constrained, exceptions, sdc, gatesim, macros,
+power (60.36 mW), mutants, routing (no violation, 3,104,406 um), ir (0.78 mV, 0.07%), rtl, lvs, drc (no violation)
+and goals. The run wrote runs/signoff.csv. Electrical still fails:
 
 ::
 

@@ -25,13 +25,13 @@ be2841e), unless the source says otherwise.
 | outline | 1.4:1, 52% utilization | 2,244.00 x 1,602.72 um die, 52.17% | scripts/check_utilization.tcl, run F2 |
 | core insertion delay | at most 3.0 ns | 2.771 ns slow, 1.397 ns fast (registers mean 2.358 ns slow) | scripts/insertion_delay.sh, run F2 |
 | idle standard-cell power | at most 15% of full load | 29.0% (14.23 of 49.09 mW, typical corner), missed; 14.7% on the frozen RTL's clock-tree database | scripts/idle_power.sh, runs F2 and commit 4e53d87 |
-| static IR drop | 3% per rail | 0.06% (run F1) | `signoff` ir |
+| static IR drop | 3% per rail | 0.78 mV, 0.07% | `signoff` ir, run F2 |
 | signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | `signoff` routing, scripts/check_topmetal2.py |
-| DRC and LVS | clean | clean in run F1 | `signoff` drc and lvs |
+| DRC and LVS | clean | clean | `signoff` drc and lvs, run F2 |
 | testbench | self-checking, twelve runs | 12 runs pass; mutants caught 26 of 30 and 18 of 20; coverage 99.4% of lines and 98.9% of branches | `signoff --only lock,design,bench,coverage,mutants` in CI |
 
-The design is not signed off. Run F1 ended SIGNOFF FAIL with seven failing checks; run F2 cleared all of them but
-electrical (runs/first_pass.rst), and the items still open are listed in signoff/pending. The block has no hardened
+The design is not signed off. Run F1 ended SIGNOFF FAIL with seven failing checks; run F2 passed 28 checks and failed
+only electrical (runs/first_pass.rst). The items still open are listed in signoff/pending with their figures. The block has no hardened
 partition, so flat timing is the sign-off's own.
 
 The RTL is frozen at commit 4e53d87, which gated the SRAM read registers and the register bridge's read gather after
