@@ -8,8 +8,52 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # port buffers
 buffer_ports
 
+# read registers at the macro pins
+# Each register that an SRAM output feeds stands in front of its pin, held while the global placer runs, so that
+# the output drives a short wire; sign-off holds the read outputs to 64 fF. The pins face the logic: the bottom
+# edge for R0, the top edge for MX. The registers take the rows of the pin front in turn, and the detailed
+# placer spreads them along it.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set read_registers {}
+foreach macro [$block getInsts] {
+  if {![$macro isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set count 0
+  foreach pin [$macro getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+    foreach load [[$pin getNet] getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D" || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set row [expr {1 + $count % $read_register_rows}]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      if {[$macro getOrient] eq "MX"} {
+        set y [expr {[$box yMax] + round(($macro_halo + $row_height * ($row - 1)) * $dbu)}]
+      } else {
+        set y [expr {[$box yMin] - round(($macro_halo + $row_height * $row) * $dbu)}]
+      }
+      $inst setLocation [expr {$pin_x - $width / 2}] $y
+      $inst setPlacementStatus FIRM
+      lappend read_registers $inst
+      incr count
+    }
+  }
+  puts "place: [$macro getName] has $count read registers at its pins"
+}
+
 # global placement
 global_placement -density $place_density -timing_driven
+foreach inst $read_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # scan chains
 source [file join [file dirname [info script]] scan_chains.tcl]

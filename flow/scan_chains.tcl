@@ -191,7 +191,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach flop $members {
     lassign $flop inst domain x y
     if {$previous eq ""} {
-      set data [port_net "scan_in\[$chain\]"]
+      # The scan input gets a buffer of its own at its pin, since buffer_ports ran before the port had a load.
+      set port [$::block findBTerm "scan_in\[$chain\]"]
+      set pin_box [$port getBBox]
+      set buffer [new_cell sg13g2_buf_2 "scan_in_buffer_$chain" [$pin_box xMin] [$pin_box yMin]]
+      connect_input $buffer A [port_net "scan_in\[$chain\]"]
+      set data [output_net $buffer X]
     } else {
       lassign $previous previous_inst previous_domain
       set data [output_net $previous_inst Q]

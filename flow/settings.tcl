@@ -31,6 +31,7 @@ set ring_layers {Metal5 TopMetal1}
 # placement
 set place_density 0.60
 set flow_max_slew_ns 0.5
+set read_register_rows 4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # clock tree
