@@ -549,6 +549,11 @@ read request that the macro samples (``men`` and ``ren``, or ``a_men`` for a wor
 clock edge only in the cycle after a read. The macro's outputs change only on a read and hold through writes and
 idle cycles, so every user sees the same data as with an ungated register.
 
+The read registers stand in a row in front of their macro's output pins, so that each output drives a short wire
+and the register drives the long one. Their capture needs no balance with the register tree, since the outputs come
+more than 5 ns after the macro's clock: a read gate takes its macro's local clock net of the SRAM branch wherever
+that arrives earlier than its place on the register tree.
+
 In the front end, the input register and the FIFO write side are gated off while no capture is armed. The input
 register's valid flag is on the ungated clock and is cleared while unarmed.
 
@@ -567,9 +572,11 @@ middle-row gap nearest its pins. Paths that run together share their repeaters, 
 no buffer drives more than a few loads. No clock wire to a macro then runs more than about 200 um unbuffered, and
 the macros are clocked ahead of the registers, which helps the read paths and the address hold.
 
-After the register tree is built, no clock net drives more than eight loads, which is the library's fanout limit,
-and no register hangs more than 120 um from its clock driver. Larger or wider nets are split into groups with a
-buffer each, and where the group buffers would push the driver past eight loads, they hang from a further buffer.
+After the register tree is built, no clock net drives more than eight loads, which is the library's fanout limit.
+Larger nets, and groups of two or more registers that hang more than 120 um from their clock driver, are split into
+groups with a buffer each, and where the group buffers would push the driver past eight loads, they hang from a
+further buffer. A tree buffer whose loads all lie far away in one group moves to them instead. A single far register
+and a clock gate keep their wire, since a buffer beside them would only add a level.
 
 Resets
 ~~~~~~
@@ -599,6 +606,8 @@ Modes and scan
 Scan is inserted after synthesis as eight chains of near-equal length, ordered by placement. A chain crosses a clock
 domain only through a lockup latch (sg13g2_dllrq_1) and never ends on the first stage of a synchronizer.
 ``test_mode`` bypasses the reset synchronizers. The scan ports are declared in the RTL with the outputs tied low.
+Each scan input reaches its chain through a buffer at its pin, and each scan output is driven by a buffer after the
+chain's last flop.
 
 Floorplan
 ---------

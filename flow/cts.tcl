@@ -164,6 +164,7 @@ set clock_group_size 8
 set clock_group_span 100.0
 set clock_reach 120.0
 set split_buffers 0
+set moved_drivers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -171,7 +172,8 @@ foreach net [$block getNets] {
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getBBox]
+      set driver_inst [$iterm getInst]
+      set driver [$driver_inst getBBox]
     }
   }
   if {$driver eq ""} {
@@ -181,11 +183,12 @@ foreach net [$block getNets] {
   set driver_y [expr {([$driver yMin] + [$driver yMax]) / 2.0 / $dbu}]
   set loads [net_loads $net]
   # Only sinks count as far: a trunk buffer that drives the next buffer over a long wire is what the builder
-  # intends.
+  # intends, and so is a clock gate at the root, which a buffer of its own would only put a level later.
   set far {}
   foreach load $loads {
     set master [[[lindex $load 0] getInst] getMaster]
-    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]] \
+        || [string match sg13g2_slgcp_* [$master getName]]} {
       continue
     }
     if {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y) > $clock_reach} {
@@ -199,8 +202,25 @@ foreach net [$block getNets] {
   } else {
     continue
   }
-  foreach group [load_groups $moved] {
-    if {[llength $group] == 1 && [lsearch -exact $far [lindex $group 0]] < 0} {
+  # A tree buffer whose loads all lie far away in one group moves to them, in place of a buffer of its own
+  # that would add a level to the tree.
+  set groups [load_groups $moved]
+  if {[llength $groups] == 1 && [llength $moved] == [llength $loads] \
+      && [string match sg13g2_buf_* [[$driver_inst getMaster] getName]] && [$driver_inst getPlacementStatus] eq "PLACED"} {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach load $moved {
+      set x_sum [expr {$x_sum + [lindex $load 1]}]
+      set y_sum [expr {$y_sum + [lindex $load 2]}]
+    }
+    $driver_inst setLocation [expr {round($x_sum / [llength $moved] * $dbu)}] [expr {round($y_sum / [llength $moved] * $dbu)}]
+    incr moved_drivers
+    continue
+  }
+  # A group of one load keeps its wire: a buffer beside the load would see the same slow edge at its input and
+  # only add a level.
+  foreach group $groups {
+    if {[llength $group] == 1} {
       continue
     }
     split_buffer $net $group
@@ -221,7 +241,7 @@ foreach net [$block getNets] {
     error "cts: [$net getName] still drives [llength [net_loads $net]] loads after the split"
   }
 }
-puts "cts: $split_buffers buffers split wide or far clock nets"
+puts "cts: $split_buffers buffers split wide or far clock nets, $moved_drivers tree buffers moved to their loads"
 
 # sram branch
 # It starts beside the root buffer on the port net. Each macro gets a buffer of its own in front of its clock
@@ -375,12 +395,78 @@ foreach inst $macros {
   puts "cts: $name drives [llength $pins] clock pins"
 }
 puts "cts: $sram_buffer_count buffers in the sram branch"
-detailed_placement
 
 # constraints on the built tree
 set ::clock_tree_built 1
 read_sdc $project/constraints/coho_acq.sdc
 source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# read gates on the sram branch
+# The tree builder balanced each memory's read gate against the register tree with a string of delay buffers,
+# which the routed wires made the latest clock path of the core (3.40 ns in the record of the third pass). The
+# read registers capture the macro's output, which comes more than 5 ns after the macro's clock, so they need no
+# balance: a gate takes its macro's local clock net wherever that comes earlier than its place on the register
+# tree, and the buffers that fed only the gate are removed.
+set moved_gates 0
+set read_gates_seen 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set wrapper [lindex [split [$inst getName] .] 0]
+  if {$wrapper ni $wrappers} {
+    continue
+  }
+  incr read_gates_seen
+  set local [$block findNet sram_clock_$wrapper]
+  if {$local eq "NULL"} {
+    error "cts: no sram clock net for the read gate [$inst getName]"
+  }
+  set tree_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  set local_arrival [get_property [get_pins sram_clock_${wrapper}_buffer/X] arrival_max_rise]
+  if {![string is double -strict $tree_arrival] || ![string is double -strict $local_arrival]} {
+    error "cts: no clock arrival at the read gate [$inst getName] ($tree_arrival) or its sram branch ($local_arrival)"
+  }
+  if {$local_arrival < $tree_arrival} {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $local
+    incr moved_gates
+    set place "sram branch"
+  } else {
+    set place "register tree"
+  }
+  puts [format "cts: read gate %s on the %s (tree %.3f ns, sram branch %.3f ns)" [$inst getName] $place \
+    $tree_arrival $local_arrival]
+}
+if {$read_gates_seen != [llength $wrappers]} {
+  error "cts: $read_gates_seen read gates found ([llength $wrappers])"
+}
+set removed 1
+set removed_buffers 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed_buffers
+    set removed 1
+  }
+}
+puts "cts: $moved_gates read gates on the sram branch, $removed_buffers clock buffers left without loads removed"
+detailed_placement
+
+# The port budgets of the constraints follow the latencies of the finished tree, so they are read once more.
+read_sdc $project/constraints/coho_acq.sdc
 estimate_parasitics -placement
 file mkdir $build/reports
 report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt

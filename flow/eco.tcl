@@ -15,6 +15,8 @@ foreach {layer adjustment} $routing_adjustments {
 foreach corner {slow fast} {
   read_spef -corner $corner $build/route_$corner.spef
 }
+# The port budgets of the constraints follow the tree's latencies, so they are read again on the routed wires.
+read_sdc $project/constraints/coho_acq.sdc
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt

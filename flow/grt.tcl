@@ -78,6 +78,8 @@ if {$overflow > $overflow_limit} {
   error "grt: global-route overflow $overflow is over $overflow_limit"
 }
 estimate_parasitics -global_routing
+# The port budgets of the constraints follow the tree's latencies, which only now have wires behind them.
+read_sdc $project/constraints/coho_acq.sdc
 report_wns -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
