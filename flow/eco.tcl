@@ -37,12 +37,12 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin || $electrical_
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # Slew and load repair works on global-route parasitics, since the resizer cannot take them from the SPEF.
-  # Timing repair works on placement estimates instead, because its incremental global routes overflowed an edge
-  # counter (GRT-0228) on this database.
+  # Repair works on placement estimates. Timing repair on global-route parasitics overflowed an edge counter
+  # (GRT-0228) in run F3, and slew and load repair on them stopped with RSZ-0074 in run F5, where the routes that
+  # the global router restored from the guides missed pins of nets that routing had changed.
   remove_fillers
   global_route -start_incremental -allow_congestion
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   set_max_transition $flow_max_slew_ns [current_design]
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   estimate_parasitics -placement
