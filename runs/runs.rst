@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made with the flow in this repository on 8 threads, at the slow corner (1.08 V, 125 C) with 5%
-OCV and the specification's uncertainties, with ideal clocks up to placement and the built tree from run C2 on (runs C3 to E2 on 10 threads, F3 on 12 up to routing).
+OCV and the specification's uncertainties, with ideal clocks up to placement and the built tree from run C2 on (runs C3 to E2 and F4 on 10 threads, F3 on 12 up to routing).
 Slack at placement is from the placement report, and "GR" from global routing. Hold is timed from the clock-tree
 runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off extracts its own corners.
 
@@ -200,8 +200,17 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - -2.093 before repair, -0.220 after
      - see runs/third_pass.rst
      - 51.88%
+   * - F4
+     - as F3, ``make signoff`` from a clean checkout of commit f67e356 on 10 threads
+     - GDS
+     - -0.238 (own extraction, slow x1.12); -0.256 at sign-off
+     - -0.046; -0.077 at sign-off
+     - 4 gcells
+     - -2.093 before repair, -0.220 after
+     - see runs/fourth_pass.rst
+     - 51.88%
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 
 Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
-second pass), third_pass.rst (the frozen RTL to GDS), bench.rst (testbench, coverage and mutants).
+second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), bench.rst (testbench, coverage and mutants).
