@@ -67,7 +67,8 @@ fix, and says so where that run has not been made yet. Every bench run named bel
        to 60 and 100 um (run P3) one overflowing gcell remained, and run R4 routed with no violation
        (runs/first_pass.rst). Open: in run F3 the placer split the magnitude unit across the middle-south row,
        and one of its nets was routed round the east end of ``u_wrk3`` (1.7 mm, 3.6 ns late before the ECO,
-       runs/third_pass.rst)
+       runs/third_pass.rst; run F4 the same). Run F5 still splits the unit: -1.09 ns at routing and -1.98 ns
+       after an ECO on placement estimates (runs/fifth_pass.rst)
    * - R8
      - A table write refused during a command is acknowledged and the host cannot tell.
      - minor

@@ -209,8 +209,18 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - -2.093 before repair, -0.220 after
      - see runs/fourth_pass.rst
      - 51.88%
+   * - F5
+     - read registers at the pins, scan-input buffers, read gates on the SRAM branch, split rules, ECO repair on
+       placement estimates (commit 51a8afb); not a clean checkout, 4 to 12 threads
+     - GDS
+     - -1.089 at routing, -1.982 after the ECO (own extraction, slow x1.12); no sign-off
+     - -0.209 (own extraction)
+     - 3 gcells
+     - -1.508 before repair, 0.000 after
+     - see runs/fifth_pass.rst
+     - 51.49%
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 
 Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
-second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), bench.rst (testbench, coverage and mutants).
+second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), bench.rst (testbench, coverage and mutants).
