@@ -113,7 +113,7 @@ Own checks on F5's GDS and extraction (scripts/own_checks.sh, started by ``make 
      - pass
      - pass
    * - idle standard-cell power
-     - not finished when this record was written
+     - pass, 14.0% (ratio 0.1395; idle 4.924 mW, busy 35.305 mW)
      - pass, 15.0%
 
 The sign-off run that ``make signoff`` starts after the own checks was stopped before it ended, so F5 has no
