@@ -8,6 +8,16 @@ if {[info exists ::SIGNOFF_MODE]} {
 if {$mode ni {func shift flow}} {
   error "coho_acq.sdc: unknown mode $mode"
 }
+if {[info exists ::REVISION]} {
+  set revision $::REVISION
+} elseif {[info exists ::env(REVISION)]} {
+  set revision $::env(REVISION)
+} else {
+  set revision base
+}
+if {$revision ni {base eco}} {
+  error "coho_acq.sdc: unknown revision $revision"
+}
 
 # clocks
 if {$mode eq "shift"} {
@@ -53,40 +63,60 @@ set_timing_derate -late 1.05 -net_delay
 
 source /opt/signoff/sdc.tcl
 
+# port budgets
+# The requirements state each budget as a time and as a share of the period. The larger external delay of the two
+# is used, so the sample inputs get 22 ns where 45% is 21.994 ns, and the command and result ports 3.4 ns where 40%
+# is 3.388 ns. The ECO revision moves the result record and tightens it and the command inputs to 50% (4.235 ns,
+# above the stated 4.2 ns).
 if {$mode eq "shift"} {
-  set fe_in_pct 0.40
-  set reg_pct 0.40
-  set core_pct 0.40
+  set sample_in_delay [expr {0.40 * $fe_period}]
+  set reg_delay [expr {0.40 * $reg_period}]
+  set command_in_delay [expr {0.40 * $core_period}]
+  set command_out_delay [expr {0.40 * $core_period}]
+  set result_delay [expr {0.40 * $core_period}]
 } else {
-  set fe_in_pct 0.45
-  set reg_pct 0.50
-  set core_pct 0.40
+  set sample_in_delay [expr {max(22.0, 0.45 * $fe_period)}]
+  set reg_delay [expr {max(20.0, 0.50 * $reg_period)}]
+  set command_out_delay [expr {max(3.4, 0.40 * $core_period)}]
+  if {$revision eq "eco"} {
+    set command_in_delay [expr {max(4.2, 0.50 * $core_period)}]
+    set result_delay [expr {max(4.2, 0.50 * $core_period)}]
+  } else {
+    set command_in_delay [expr {max(3.4, 0.40 * $core_period)}]
+    set result_delay [expr {max(3.4, 0.40 * $core_period)}]
+  }
 }
 
 # samples
 set sample_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid}]
 set fe_reference [at_mean_arrival clk_fe]
-set_input_delay {*}$fe_reference -max [expr {$fe_in_pct * $fe_period}] $sample_inputs
+set_input_delay {*}$fe_reference -max $sample_in_delay $sample_inputs
 set_input_delay {*}$fe_reference -min 0.0 $sample_inputs
 set_output_delay {*}$fe_reference -max [expr {0.40 * $fe_period}] [get_ports s_axis_tready]
 set_output_delay {*}$fe_reference -min 0.0 [get_ports s_axis_tready]
 
-# commands and results
-set core_inputs [get_ports {cmd_data[*] cmd_valid res_ready}]
-set core_outputs [get_ports {cmd_ready res_data[*] res_valid}]
+# commands
 set core_reference [at_mean_arrival clk_core]
-set_input_delay {*}$core_reference -max [expr {$core_pct * $core_period}] $core_inputs
-set_input_delay {*}$core_reference -min 0.0 $core_inputs
-set_output_delay {*}$core_reference -max [expr {$core_pct * $core_period}] $core_outputs
-set_output_delay {*}$core_reference -min 0.0 $core_outputs
+set command_inputs [get_ports {cmd_data[*] cmd_valid}]
+set_input_delay {*}$core_reference -max $command_in_delay $command_inputs
+set_input_delay {*}$core_reference -min 0.0 $command_inputs
+set_output_delay {*}$core_reference -max $command_out_delay [get_ports cmd_ready]
+set_output_delay {*}$core_reference -min 0.0 [get_ports cmd_ready]
+
+# results
+set result_outputs [get_ports {res_data[*] res_valid}]
+set_input_delay {*}$core_reference -max $result_delay [get_ports res_ready]
+set_input_delay {*}$core_reference -min 0.0 [get_ports res_ready]
+set_output_delay {*}$core_reference -max $result_delay $result_outputs
+set_output_delay {*}$core_reference -min 0.0 $result_outputs
 
 # register port
 set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_rdata[*] reg_ack reg_err}]
 set reg_reference [at_mean_arrival clk_reg]
-set_input_delay {*}$reg_reference -max [expr {$reg_pct * $reg_period}] $reg_inputs
+set_input_delay {*}$reg_reference -max $reg_delay $reg_inputs
 set_input_delay {*}$reg_reference -min 0.0 $reg_inputs
-set_output_delay {*}$reg_reference -max [expr {$reg_pct * $reg_period}] $reg_outputs
+set_output_delay {*}$reg_reference -max $reg_delay $reg_outputs
 set_output_delay {*}$reg_reference -min 0.0 $reg_outputs
 
 # scan and test ports

@@ -515,6 +515,43 @@ level. Register accesses cross by a four-phase request and acknowledge, with add
 stable while their request or acknowledge is high, so that only the request and the acknowledge are synchronized.
 Every synchronizer has two stages.
 
+Port budgets
+~~~~~~~~~~~~
+
+The requirements give each port budget as a time and as a share of the period. Where the two differ, the SDC takes
+the larger external delay, so the budget left inside the block is the smaller one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - stated
+     - share of the period
+     - SDC delay
+   * - ``s_axis_tdata``, ``s_axis_tvalid`` (input)
+     - 22 ns
+     - 45% of 48.876 ns = 21.994 ns
+     - 22.0 ns
+   * - ``cmd_data``, ``cmd_valid`` (input)
+     - 3.4 ns
+     - 40% of 8.47 ns = 3.388 ns
+     - 3.4 ns
+   * - ``res_data``, ``res_valid`` (output), ``res_ready`` (input)
+     - 3.4 ns
+     - 40% of 8.47 ns = 3.388 ns
+     - 3.4 ns
+   * - ``reg_*`` (inputs and outputs)
+     - 20 ns
+     - 50% of 40 ns = 20 ns
+     - 20.0 ns
+   * - ``cmd_*``, ``res_*`` in ``coho_acq_eco``
+     - 4.2 ns
+     - 50% of 8.47 ns = 4.235 ns
+     - 4.235 ns
+
+``cmd_ready`` and ``s_axis_tready`` have no stated budget and take 40% of their clock's period. In ``shift`` every
+port takes 40% of 40 ns. Minimum delays are zero. Budgets count from the mean clock arrival at the registers.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -559,8 +596,8 @@ register's valid flag is on the ungated clock and is cleared while unarmed.
 
 The insertion delay of the core clock is at most 3.0 ns. Port budgets count from the mean clock arrival at the
 registers, and every port register lies within 300 ps of that mean. In the ECO revision the result output delay
-tightens to 4.2 ns, which leaves 8.47 - 4.2 - 0.25 = 4.02 ns from the mean launch for clock to output and the wire
-to the north pins, whatever the insertion delay. The result registers therefore stay on the ordinary leaves of the
+tightens to 4.235 ns, which leaves 8.47 - 4.235 - 0.25 = 3.985 ns from the mean launch for clock to output and the
+wire to the north pins, whatever the insertion delay. The result registers therefore stay on the ordinary leaves of the
 tree. An early branch of about 2 ns, as once planned, would put them some 0.5 ns off the mean and would need hold
 buffers on the outputs at the fast corner.
 

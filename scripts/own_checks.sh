@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# the project's own checks on the final layout: scripts/own_checks.sh [BUILD_DIR]
-# Every check runs, each into build/checks/NAME.log. A failing check that signoff/pending lists is reported
+# the project's own checks on the final layout: scripts/own_checks.sh [BUILD_DIR [LOG_DIR]]
+# Every check runs, each into LOG_DIR/NAME.log (build/checks by default). A failing check that signoff/pending lists is reported
 # as open; any other failure makes the run fail.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build="${1:-build/flow}"
-logs=build/checks
+logs="${2:-build/checks}"
 mkdir -p "$logs"
 
 run() {
