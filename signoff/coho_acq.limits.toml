@@ -63,3 +63,8 @@ output_pct = [0.0, 50.0]
 figure = "bin_cycles_times_lanes"
 value = "bench_bin_cycles * bench_lanes"
 max = 13200
+
+# outline at RTL freeze: 1.4:1 at 52% utilization of the frozen RTL's cells and the ten macros
+[[goal]]
+figure = "die_area_um2"
+max = 3600000
