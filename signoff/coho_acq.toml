@@ -7,6 +7,12 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# nine-cycle read-to-write rule of the lanes, checked at the work banks' pins
+[[extra_bench]]
+top = "coho_acq_schedule_tb"
+files = ["tb/coho_acq_tb.sv", "tests/unit/schedule/coho_acq_schedule_tb.sv"]
+plusargs = ["+test=fit"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/coho_acq.sdc"]

@@ -759,6 +759,7 @@ module coho_acq_tb;
 
     // register host
     int register_limit = 2000;
+    int ack_hold_cycles = 0;
     bit req_at_edge = 1'b0;
     real last_ack_time = 0.0;
     real last_request_time = 0.0;
@@ -874,6 +875,12 @@ module coho_acq_tb;
             rdata = reg_rdata;
             err = reg_err;
             last_ack_time = $realtime;
+            repeat (ack_hold_cycles) begin
+                @(negedge clk_reg);
+            end
+            if (mark != reg_resets) begin
+                aborted = 1'b1;
+            end
         end
         reg_req = 1'b0;
         reg_we = 1'($urandom);
@@ -1496,6 +1503,12 @@ module coho_acq_tb;
         send_command(second.command, second);
         wait_command(second);
         ready_mode = 0;
+
+        // a wrong rate term and a wrong code offset turn the segment sums through every quadrant
+        step("mismatched fits", 500.0);
+        load_case("fit_mismatch");
+        apply_case_registers(1'b1);
+        run_case(1'b1, 1'b0);
     endtask
 
     // two searches on one stream, the second waiting in the buffer while samples keep arriving
@@ -2089,6 +2102,22 @@ module coho_acq_tb;
         register_reset_sweep(1'b1);
         restore_lag(lag);
 
+        // the acknowledge must stay up until the request falls, whatever the core does meanwhile
+        step("core reset while a request is held after its acknowledge", 100.0);
+        ack_hold_cycles = 8;
+        for (int k = 0; k < 4; k++) begin
+            fork
+                reg_read(ADDR_ID, data, 0);
+                begin
+                    @(posedge reg_ack);
+                    #((k + 0.3) * REG_PERIOD);
+                    pulse_resets(1'b1, 1'b0, 1'b0, RESET_MIN);
+                end
+            join
+        end
+        ack_hold_cycles = 0;
+        restore_lag(lag);
+
         step("search after core resets", 400.0);
         search = case_command_at(1, 1'b1, command, base);
         issue(command, search, base);
@@ -2468,6 +2497,7 @@ module coho_acq_tb;
         forever begin
             wait (test_running == 5);
             test_plain("saturate");
+            test_plain("lane_saturation");
             test_running = -1;
         end
     end
