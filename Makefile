@@ -122,7 +122,7 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
 # timing repair on the routed parasitics
-$(BUILD)/eco.stamp: $(BUILD)/route.odb flow/eco.tcl $(FLOW_TCL) FORCE
+$(BUILD)/eco.stamp: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(FLOW_TCL) FORCE
 	$(stamp)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
@@ -150,6 +150,10 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	  -rd in_files="$(GDS_INPUTS)" -rd seal_file= -rd layer_map= -rd out_file=$(FLOW_BUILD)/final.tmp.gds \
 	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
 	mv $(BUILD)/final.tmp.gds $@
+
+# ECO revision and hand-off views
+include eco/eco.mk
+include flow/handoff.mk
 
 # checks on the placed design
 CHECK_MODE ?= func
@@ -181,6 +185,7 @@ clean-flow:
 model:
 	python3 model/test_model.py
 	python3 model/gen_cases.py
+	python3 tests/cases/generate.py
 
 # sign-off groups that need no layout, then the flow through placement and its checks
 SIGNOFF_OUT = build/signoff
@@ -188,13 +193,16 @@ SIGNOFF_OUT = build/signoff
 signoff-ci:
 	signoff run signoff/coho_acq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
-# every stage to GDS, then the full sign-off run
-# The sign-off run follows the own checks even when one of them fails, and make fails afterwards.
-signoff: $(BUILD)/final.gds
+# every stage to GDS for both revisions, the hand-off views, then the own checks and full sign-off runs
+# Each step runs even when an earlier one fails, and make fails afterwards.
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
 	$(MAKE) check-power-sources
+	$(MAKE) handoff; handoff=$$?; \
 	scripts/own_checks.sh $(BUILD); own=$$?; \
 	signoff run signoff/coho_acq.toml --out $(SIGNOFF_OUT)/coho_acq; status=$$?; \
-	test $$own -eq 0 && test $$status -eq 0
+	$(MAKE) signoff-eco; eco=$$?; \
+	$(MAKE) check-timing-model; model=$$?; \
+	test $$handoff -eq 0 && test $$own -eq 0 && test $$status -eq 0 && test $$eco -eq 0 && test $$model -eq 0
 
 signoff-early: $(BUILD)/place.odb
 	signoff run signoff/coho_acq.toml --early $(BUILD)/place.odb --out $(SIGNOFF_OUT)/early

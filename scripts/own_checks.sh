@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# the project's own checks on the final layout: scripts/own_checks.sh [BUILD_DIR [LOG_DIR]]
-# Every check runs, each into LOG_DIR/NAME.log (build/checks by default). A failing check that signoff/pending lists is reported
-# as open; any other failure makes the run fail.
+# the project's own checks on the final layout: scripts/own_checks.sh [BUILD_DIR [LOG_DIR [PREFIX]]]
+# Every check runs, each into LOG_DIR/NAME.log (build/checks by default). A failing check that signoff/pending lists
+# as PREFIX followed by its name is reported as open; any other failure makes the run fail.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build="${1:-build/flow}"
 logs="${2:-build/checks}"
+prefix="${3:-}"
 mkdir -p "$logs"
 
 run() {
@@ -19,7 +20,7 @@ run() {
     return
   fi
   tail -3 "$logs/$name.log" | sed 's/^/      /'
-  if grep -q "^$name " signoff/pending; then
+  if grep -q "^$prefix$name " signoff/pending; then
     echo "OPEN  $name (listed in signoff/pending)"
   else
     echo "FAIL  $name, log $logs/$name.log"
