@@ -11,58 +11,119 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# timing and limits on the routed parasitics
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/route_$corner.spef
-}
-# The port budgets of the constraints follow the tree's latencies, so they are read again on the routed wires.
-read_sdc $project/constraints/coho_acq.sdc
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
-set report [open $reports/eco_electrical_before.rpt]
-set electrical_before [regexp -all {VIOLATED} [read $report]]
-close $report
-puts [format "eco: before repair, setup %.3f ns, hold %.3f ns, %d pins over their limits" $setup_before $hold_before \
-  $electrical_before]
-
-# repair
-# Only cells that repair adds, resizes or moves lose their wires, and the router joins them again. Setup repair
-# does not rebuffer here, because the rebuffer move needs global routes of the nets it changes and stopped with
-# RSZ-0074 on a net that it had made itself. repair_design buffers the long nets instead.
-set eco_setup_moves "unbuffer,sizeup,swap,clone"
-if {$setup_before < $setup_margin || $hold_before < $hold_margin || $electrical_before > 0} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# timing of one round on extracted parasitics
+# The port budgets of the constraints follow the tree's latencies, so they are read again on the new wires.
+proc time_round {round spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
   }
+  read_sdc $::project/constraints/coho_acq.sdc
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set rpt $::reports/eco_${round}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $rpt
+  set report [open $rpt]
+  set electrical [regexp -all {VIOLATED} [read $report]]
+  close $report
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $::reports/eco_${round}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end > $::reports/eco_${round}_hold.rpt
+  puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d pins over their limits" $round $setup $hold $electrical]
+  return [list $setup $hold $electrical]
+}
 
-  # Repair works on placement estimates. Timing repair on global-route parasitics overflowed an edge counter
-  # (GRT-0228) in run F3, and slew and load repair on them stopped with RSZ-0074 in run F5, where the routes that
-  # the global router restored from the guides missed pins of nets that routing had changed.
+proc extract {round} {
+  set spef $::build/eco_$round.spef
+  set ::env(EXTRACT_DB) $::build/eco.odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -exit -threads [sta::thread_count] $::project/flow/extract.tcl >@ stdout 2>@ stderr
+  return $spef
+}
+
+# placement of every cell, to find what a round changed
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# The flow's own slew limit, tighter than the libraries', holds in every round, so that each round is judged as
+# the repair sees it.
+set_max_transition $flow_max_slew_ns [current_design]
+
+# rounds
+# Each round repairs on the extracted wires, and is timed again on a fresh extraction. Only the nets of added,
+# resized or moved cells lose their wires, and the router joins them again.
+set eco_rounds 3
+set round 0
+set spef $build/route.spef
+lassign [time_round 0 $spef] setup hold electrical
+set changed_total [dict create]
+while {($setup < $setup_margin || $hold < $hold_margin || $electrical > 0) && $round < $eco_rounds} {
+  incr round
   remove_fillers
+  set before [cell_state]
+
+  # Repair times every net that it leaves alone on its extracted wires, and estimates each net that it changes
+  # from placement. Global-route estimates failed here, since the global routes rebuilt from routed wires miss
+  # pins that the router reached by a patch (RSZ-0074, runs F5 and E4), and without an estimate the resizer took
+  # its new nets as wire-load models and left buffers on 0.3 pF of wire.
   global_route -start_incremental -allow_congestion
   estimate_parasitics -placement
-  set_max_transition $flow_max_slew_ns [current_design]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $project/constraints/coho_acq.sdc
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $eco_setup_moves
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  detailed_placement
 
-  set changed 0
-  set nets {}
+  # Cells that repair left alone are locked, so the legaliser moves only new and resized cells.
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set added 0
+  set resized 0
+  set moved 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
       continue
     }
-    incr changed
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $now 0]} {
+      incr resized
+    } else {
+      incr moved
+    }
+    dict set changed_total $name 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set nets [$net getName] $net
       }
+    }
+  }
+  set removed 0
+  foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+      dict set changed_total $name 1
     }
   }
   foreach net [dict values $nets] {
@@ -71,24 +132,31 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin || $electrical_
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: $changed cells added, resized or moved, [dict size $nets] nets routed again"
+  puts "eco: round $round, $added cells added, $resized resized, $moved moved, $removed removed,\
+    [dict size $nets] nets routed again"
 
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+  # The incremental router writes a congestion report under a garbled name in the working folder, so none is asked for.
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
   # antennas on the rerouted nets
-  set round 0
-  while {[check_antennas -report_file $reports/eco_antennas.rpt] && $round < 3} {
-    incr round
+  set antenna_round 0
+  while {[check_antennas -report_file $reports/eco_antennas.rpt] && $antenna_round < 3} {
+    incr antenna_round
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
     check_placement -verbose
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   }
-  puts "eco: $round rounds of antenna repair"
+  puts "eco: round $round, $antenna_round rounds of antenna repair"
 
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
+
+  save_stage eco
+  set spef [extract $round]
+  lassign [time_round $round $spef] setup hold electrical
 }
+puts "eco: $round rounds, [dict size $changed_total] cells added, resized, moved or removed in all"
 
 save_stage eco

@@ -17,6 +17,11 @@ write_verilog -remove_cells $fill_cells $build/final.v
 set ::env(QT_QPA_PLATFORM) offscreen
 save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $reports/routed.png
+set cells_only {}
+foreach control {Nets/Signal Nets/Power Nets/Ground Nets/Clock Nets/Reset Nets/Scan {Instances/Physical/Fill cell}} {
+  lappend cells_only -display_option [list $control false]
+}
+save_image -width 700 {*}$cells_only $reports/placed.png
 
 # timing on extracted parasitics
 # The nominal extraction serves the own checks, and its scaled copies the corners.

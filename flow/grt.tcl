@@ -94,7 +94,8 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
+# The incremental router writes a congestion report under a garbled name in the working folder, so none is asked for.
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_wns -max -digits 3
 report_tns -max -digits 3

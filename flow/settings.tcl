@@ -55,8 +55,10 @@ set repair_cap_margin 20
 
 # routing
 # interconnect corners about the nominal extraction
-set rc_slow 1.12
-set rc_fast 0.88
+# The sign-off extracts once with the kit's OpenRCX rules and reads that nominal SPEF at the slow, typical and
+# fast corners. Run F4's two extractions agree net for net, so the flow's corners take the same factor.
+set rc_slow 1.0
+set rc_fast 1.0
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set top_supply_layer TopMetal1
