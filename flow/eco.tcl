@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 open_stage route flow
 
 set block [ord::get_db_block]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set reports $build/reports
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -21,7 +22,9 @@ proc time_round {round spef} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set rpt $::reports/eco_${round}_electrical.rpt
+  set_max_transition $::library_max_slew_ns [current_design]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $rpt
+  set_max_transition $::flow_max_slew_ns [current_design]
   set report [open $rpt]
   set electrical [regexp -all {VIOLATED} [read $report]]
   close $report
@@ -48,8 +51,9 @@ proc cell_state {} {
   return $state
 }
 
-# The flow's own slew limit, tighter than the libraries', holds in every round, so that each round is judged as
-# the repair sees it.
+# Repair holds every net to the flow's own slew limit, which is tighter than the libraries'. A round is judged on
+# the libraries' limits, as the sign-off judges it, since a net that the router took round a macro can stay above
+# the flow's limit while every pin meets its own.
 set_max_transition $flow_max_slew_ns [current_design]
 
 # rounds
@@ -78,6 +82,36 @@ while {($setup < $setup_margin || $hold < $hold_margin || $electrical > 0) && $r
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+  # drivers of routed nets still over the libraries' load or slew limits
+  # The resizer estimates a net that it changes from placement, so a net that the router took round a macro looks
+  # short to it and keeps its weak driver (run E5: a sg13g2_nor2_2 on 0.33 pF). A strong buffer beside the driver
+  # takes the routed wire instead.
+  set_max_transition $library_max_slew_ns [current_design]
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_${round}_drivers.rpt
+  set_max_transition $flow_max_slew_ns [current_design]
+  set report [open $reports/eco_${round}_drivers.rpt]
+  set driven {}
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match pin_name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$net eq "" || [get_full_name $net] in $driven} {
+      continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq "" || [get_property [get_cells -of_objects $driver] ref_name] eq $driver_buffer} {
+      continue
+    }
+    lappend driven [get_full_name $net]
+    set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
+    insert_buffer -buffer_cell $driver_buffer -net $net \
+      -location [list [expr {[$box xMax] / $dbu}] [expr {[$box yMin] / $dbu}]] \
+      -buffer_name eco_driver_ -net_name eco_driver_net_
+  }
+  close $report
+  puts "eco: round $round, [llength $driven] routed nets over their limits given a buffer at the driver"
 
   # Cells that repair left alone are locked, so the legaliser moves only new and resized cells.
   set locked {}

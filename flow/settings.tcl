@@ -53,6 +53,10 @@ set hold_margin 0.05
 set repair_slew_margin 20
 set repair_cap_margin 20
 
+# ECO
+set library_max_slew_ns 2.5
+set driver_buffer sg13g2_buf_8
+
 # routing
 # interconnect corners about the nominal extraction
 # The sign-off extracts once with the kit's OpenRCX rules and reads that nominal SPEF at the slow, typical and
