@@ -15,7 +15,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_NAME),.gds .lef .v _pins.csv _func.sdc _sh
 HANDOFF_OPENROAD = timeout 3600 $(OPENROAD)
 
 # corners
-# The typical corner is the nominal extraction, the others its scaled copies.
+# Every corner reads the nominal extraction, as the sign-off does.
 HANDOFF_TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 handoff_libs_slow = $(SLOW_LIB_FILES)
