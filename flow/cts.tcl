@@ -163,6 +163,7 @@ proc split_buffer {net group} {
 set clock_group_size 8
 set clock_group_span 100.0
 set clock_reach 120.0
+set clock_single_reach 250.0
 set split_buffers 0
 set moved_drivers 0
 foreach net [$block getNets] {
@@ -218,9 +219,13 @@ foreach net [$block getNets] {
     continue
   }
   # A group of one load keeps its wire: a buffer beside the load would see the same slow edge at its input and
-  # only add a level.
+  # only add a level. A load beyond the single reach is the exception, since its wire is likely to pass a macro
+  # row and be routed round it: run F6 left a read gate's enable flop 594 um from its driver across u_wrk2, at
+  # 267 ps of clock slew at the typical corner.
   foreach group $groups {
-    if {[llength $group] == 1} {
+    set load [lindex $group 0]
+    if {[llength $group] == 1 &&
+        abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y) <= $clock_single_reach} {
       continue
     }
     split_buffer $net $group

@@ -14,10 +14,14 @@ foreach {layer adjustment} $routing_adjustments {
 
 # timing of one round on extracted parasitics
 # The port budgets of the constraints follow the tree's latencies, so they are read again on the new wires.
-proc time_round {round spef} {
+proc read_corners {spef} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
   }
+}
+
+proc time_round {round spef} {
+  read_corners $spef
   read_sdc $::project/constraints/coho_acq.sdc
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
@@ -39,6 +43,9 @@ proc extract {round} {
   set ::env(EXTRACT_DB) $::build/eco.odb
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -no_init -exit -threads [sta::thread_count] $::project/flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} factor [list $::rc_slow $::rc_fast] {
+    exec python3 $::project/flow/scale_spef.py $spef [file rootname $spef]_$corner.spef $factor >@ stdout
+  }
   return $spef
 }
 
@@ -75,9 +82,7 @@ while {($setup < $setup_margin || $hold < $hold_margin || $electrical > 0) && $r
   # its new nets as wire-load models and left buffers on 0.3 pF of wire.
   global_route -start_incremental -allow_congestion
   estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  read_corners $spef
   read_sdc $project/constraints/coho_acq.sdc
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -172,12 +172,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   # The scan output is timed against the core clock, so every chain ends on a core flop that is no synchronizer
-  # stage. The last such flop moves to the end, behind the register-port flops.
+  # stage. The last such flop moves to the end, behind the register-port flops. A memory's read register is no
+  # end either, because its read gate may take the early clock of the SRAM branch, and a port register must lie
+  # near the mean arrival (run F6: u_wrk2.a_rdata[0] at 1.655 ns against a mean of 2.288 ns).
   set end ""
   for {set k [expr {[llength $members] - 1}]} {$k >= 0} {incr k -1} {
     set candidate [lindex $members $k]
     set name [[lindex $candidate 0] getName]
-    if {[lindex $candidate 1] eq "clk_core" && ![dict exists $second_of $name] && $name ni $seconds} {
+    if {[lindex $candidate 1] eq "clk_core" && ![dict exists $second_of $name] && $name ni $seconds
+        && ![regexp $read_register_names $name]} {
       set end $k
       break
     }

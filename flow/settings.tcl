@@ -59,10 +59,10 @@ set driver_buffer sg13g2_buf_8
 
 # routing
 # interconnect corners about the nominal extraction
-# The sign-off extracts once with the kit's OpenRCX rules and reads that nominal SPEF at the slow, typical and
-# fast corners. Run F4's two extractions agree net for net, so the flow's corners take the same factor.
-set rc_slow 1.0
-set rc_fast 1.0
+# The sign-off extracts once with the kit's OpenRCX rules, as the flow does, and times its slow and fast corners
+# with that capacitance times 1.12 and 0.88 and the resistance unchanged.
+set rc_slow 1.12
+set rc_fast 0.88
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set top_supply_layer TopMetal1
@@ -77,3 +77,4 @@ set scan_chains 8
 set scan_band 60.0
 set lockup_cell sg13g2_dllrq_1
 set sync_first_stage {*stage1_q*}
+set read_register_names {^u_\w+\.(a_)?rdata}

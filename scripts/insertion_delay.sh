@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # core clock insertion delay on the routed layout: scripts/insertion_delay.sh [DATABASE] [SPEF] [OUT_DIR]
+# A % in SPEF stands for the corner, so that each corner reads its own parasitics (final_%.spef).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,7 +26,9 @@ test -s "$database" || fail "missing $database"
 if [ "$spef" = "-" ]; then
   echo "insertion_delay: placement estimate instead of a SPEF, not a sign-off figure"
 else
-  test -s "$spef" || fail "missing $spef"
+  for corner in slow fast; do
+    test -s "${spef//%/$corner}" || fail "missing ${spef//%/$corner}"
+  done
 fi
 mkdir -p "$out" || fail "cannot make $out"
 
@@ -52,7 +55,7 @@ for corner in slow fast; do
   libs=$slow_libs
   test "$corner" = fast && libs=$fast_libs
   log="$out/$corner.log"
-  INSERTION_DB="$database" INSERTION_SPEF="$spef" INSERTION_CORNER="$corner" INSERTION_LIBS="$libs" \
+  INSERTION_DB="$database" INSERTION_SPEF="${spef//%/$corner}" INSERTION_CORNER="$corner" INSERTION_LIBS="$libs" \
     INSERTION_OUT="$out" timeout "$seconds" openroad -no_init -exit -threads 2 scripts/insertion_delay.tcl \
     > "$log" 2>&1
   status=$?

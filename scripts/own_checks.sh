@@ -31,7 +31,7 @@ run() {
 failed=""
 run four_state scripts/four_state.sh rtl "$logs/four_state"
 run scan_shift scripts/scan_shift.sh "$build/final.odb" "$logs/scan"
-run insertion_delay scripts/insertion_delay.sh "$build/final.odb" "$build/final.spef" "$logs/insertion_delay"
+run insertion_delay scripts/insertion_delay.sh "$build/final.odb" "$build/final_%.spef" "$logs/insertion_delay"
 run utilization env CHECK_DB="$build/final.odb" timeout 600 openroad -no_init -exit -threads 2 scripts/check_utilization.tcl
 run topmetal2 klayout -b -r scripts/check_topmetal2.py -rd gds="$build/final.gds"
 run idle_power scripts/idle_power.sh "$build/final.odb" "$build/final.spef" "$logs/idle_power"
