@@ -41,7 +41,8 @@ fix, and says so where that run has not been made yet. Every bench run named bel
      - serious
      - The FIFO is reset as a unit by both resets, each synchronized into the side it clears; an interrupted
        capture ends with error record 3.
-     - bench runs ``test=reset_fe`` and ``test=reset_core``
+     - bench runs ``test=reset_fe`` and ``test=reset_core``; the third stage of each pointer synchronizer by
+       tests/unit/fifo, which fails with that stage removed (runs/bench.rst)
    * - R5
      - The spectrum is computed for one lag, but the lag was a command field, so a search with another lag returns
        noise peaks without an error.
@@ -55,8 +56,10 @@ fix, and says so where that run has not been made yet. Every bench run named bel
      - The forward add and subtract share the crossbar stage, the inverse ones the rounding stage; passes 9 and 10
        are plain passes whose multipliers take the spectrum.
      - RTL assertions on every lane write (at most nine edges after its read) and on distinct banks, checked
-       in the transform unit testbench (tests/unit/transform, Verilator with assertions on); signoff's build
-       of the top-level bench does not enable assertions. Placed timing: runs/placement.rst
+       in the transform unit testbench (tests/unit/transform, Verilator with assertions on); at the top level, a
+       procedural checker bound to the work banks' pins (tests/unit/schedule, an extra bench of the sign-off,
+       which builds it without assertions) fails a write more than nine edges after its read (runs/bench.rst).
+       Placed timing: runs/placement.rst
    * - R7
      - With the wipe unit in the south channel, north-south wires pass only through the two gaps of the
        middle-south row, about 300 tracks for 305 to 350 wires.
@@ -68,7 +71,10 @@ fix, and says so where that run has not been made yet. Every bench run named bel
        (runs/first_pass.rst). Open: in run F3 the placer split the magnitude unit across the middle-south row,
        and one of its nets was routed round the east end of ``u_wrk3`` (1.7 mm, 3.6 ns late before the ECO,
        runs/third_pass.rst; run F4 the same). Run F5 still splits the unit: -1.09 ns at routing and -1.98 ns
-       after an ECO on placement estimates (runs/fifth_pass.rst)
+       after an ECO on placement estimates (runs/fifth_pass.rst). A placement region for the pipeline stopped the
+       global placer (GPL-0305), and lifting its registers into the lane channel quadrupled the overflow in the
+       row's gaps (run P7); the ECO on routed parasitics buffers the crossing nets instead (runs E5 and E6,
+       runs/sixth_pass.rst)
    * - R8
      - A table write refused during a command is acknowledged and the host cannot tell.
      - minor
@@ -130,10 +136,11 @@ fix, and says so where that run has not been made yet. Every bench run named bel
        launch with 5% OCV, and the ECO may not touch the clock tree.
      - none
      - The case does not hold here: the specification's port budgets count from the mean clock arrival at the
-       registers, so 4.02 ns remain from the mean launch at any insertion delay. The result registers stay within
-       300 ps of the mean.
-     - clock-tree stage: result registers at 2.25 to 2.42 ns against a mean of 2.54 ns at the slow corner; the ECO
-       revision's timing is not built yet
+       registers, so 3.985 ns remain from the mean launch at the ECO revision's 4.235 ns, at any insertion delay.
+       The result registers stay within 300 ps of the mean.
+     - clock-tree stage: result registers at 2.25 to 2.42 ns against a mean of 2.54 ns at the slow corner. The
+       ECO revision on run F4's database met every result port at both corners (worst setup slack +1.618 ns at
+       the slow corner, runs/sixth_pass.rst)
    * - C6
      - A command and a table access can both be granted in one cycle by two units that each obey their own rule.
      - minor

@@ -219,8 +219,63 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - -1.508 before repair, 0.000 after
      - see runs/fifth_pass.rst
      - 51.49%
+   * - P6
+     - magnitude pipeline in a placement region of the lane channel
+     - global placement (stopped, GPL-0305)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - P7
+     - magnitude pipeline registers lifted into the lane channel
+     - global route (stopped after 55 minutes)
+     - +0.27 after the tree
+     - +0.050
+     - 1,560 gcells after five iterations (F5's placement: 383)
+     -
+     - not run
+     - 50%
+   * - E3 to E5
+     - ECO on F5's routed database: routed SPEF alone (E3), fresh global route (E4, RSZ-0074), routed SPEF with
+       placement estimates for changed nets (E5)
+     - ECO, two rounds
+     - -0.607 -> +0.149 (nominal extraction, E5)
+     - -0.142 -> +0.020
+     -
+     -
+     - 0 router violations
+     -
+   * - E6
+     - third ECO round with a strong buffer at the driver of each routed net over a library limit
+     - ECO, one round
+     - +0.148
+     - +0.020
+     -
+     -
+     - 0 router violations
+     -
+   * - F6
+     - F5's routed database, ECO rounds E5 and E6, final stage and sign-off of both revisions (commit f24dccb)
+     - GDS
+     - +0.148 (own extraction, equal to the sign-off's)
+     - +0.018
+     - 3 gcells (F5)
+     - -1.508 before repair, 0.000 after (F5)
+     - see runs/sixth_pass.rst
+     - 51.61%
+   * - F7
+     - the flow of commit 5600034 from F5's power grid, 8 threads, not a clean checkout
+     - global route; routing ran at low priority beside F6's sign-off
+     - 0.000 after repair at global route
+     - -0.060
+     - 2 gcells
+     - -1.664 before repair, 0.000 after
+     - not run
+     -
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 
 Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
-second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), bench.rst (testbench, coverage and mutants).
+second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F7, and the ECO revision), bench.rst (testbench, coverage and mutants).
