@@ -552,6 +552,14 @@ the larger external delay, so the budget left inside the block is the smaller on
 ``cmd_ready`` and ``s_axis_tready`` have no stated budget and take 40% of their clock's period. In ``shift`` every
 port takes 40% of 40 ns. Minimum delays are zero. Budgets count from the mean clock arrival at the registers.
 
+Parasitics
+~~~~~~~~~~
+
+The block is timed on one OpenRCX extraction with the kit's rules. The slow corner takes its capacitance times 1.12
+and the fast corner times 0.88, with the resistance unchanged, and the typical corner takes it as extracted. This is
+how the sign-off forms its corners: its extraction of run F4 agreed with the flow's net for net, and its run on F6
+stated the factors (runs/sixth_pass.rst, Extraction).
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -612,8 +620,9 @@ the macros are clocked ahead of the registers, which helps the read paths and th
 After the register tree is built, no clock net drives more than eight loads, which is the library's fanout limit.
 Larger nets, and groups of two or more registers that hang more than 120 um from their clock driver, are split into
 groups with a buffer each, and where the group buffers would push the driver past eight loads, they hang from a
-further buffer. A tree buffer whose loads all lie far away in one group moves to them instead. A single far register
-and a clock gate keep their wire, since a buffer beside them would only add a level.
+further buffer. A tree buffer whose loads all lie far away in one group moves to them instead. A clock gate, and a
+single register within 250 um of its driver, keep their wire, since a buffer beside them would only add a level. A
+single register farther away gets a buffer, because its wire is likely to be routed round a macro row.
 
 Resets
 ~~~~~~
@@ -641,7 +650,8 @@ Modes and scan
      - all three clock ports at 40 ns (25 MHz), in phase
 
 Scan is inserted after synthesis as eight chains of near-equal length, ordered by placement. A chain crosses a clock
-domain only through a lockup latch (sg13g2_dllrq_1) and never ends on the first stage of a synchronizer.
+domain only through a lockup latch (sg13g2_dllrq_1) and never ends on the first stage of a synchronizer or on a
+memory's read register, whose read gate may take the early clock of the SRAM branch.
 ``test_mode`` bypasses the reset synchronizers. The scan ports are declared in the RTL with the outputs tied low.
 Each scan input reaches its chain through a buffer at its pin, and each scan output is driven by a buffer after the
 chain's last flop.
