@@ -88,9 +88,15 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $reports/grt_setup_before.rpt
 
 # repair on global-route parasitics
-# Only the nets of moved and new cells are routed again.
+# Only the nets of moved and new cells are routed again. Slew and load repair and timing repair each have an
+# incremental session of their own: in one session, timing repair stopped at its first move with an edge usage
+# that had run below zero (GRT-0228, run F8).
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
