@@ -1,37 +1,283 @@
 coho-acq integration notes
 ==========================
 
-``coho_acq`` is delivered as a hard block with GDS, a LEF abstract, Liberty timing models for the slow and fast
-corners, the final netlist, SPEF and the SDC of each mode. Two revisions share one RTL: the base revision, and
-``coho_acq_eco``, in which the result port sits on the north edge. Both are built by ``make`` from this repository.
+``coho_acq`` is delivered as a hard block in two revisions that share one RTL: the base revision, and
+``coho_acq_eco``, in which the result port sits on the north edge. Each revision is handed over as GDS, a LEF
+abstract, Liberty timing models at the slow, typical and fast corners, the final netlist, SPEF at each corner, the
+SDC of each mode and the pin order. All of them are built by ``make`` from this repository.
+
+The figures below come from run F6, the best routed database so far, and its ECO revision (runs/sixth_pass.rst).
+The block is not signed off: the base missed setup by 8 ps at one endpoint and failed the sign-off's port-skew and
+clock-slew checks, so its views are those of the best routed database.
+
+Views
+-----
+
+``make handoff`` writes the views of both revisions, the base into ``build/flow/handoff`` and the ECO revision into
+``build/eco/handoff``. The files are named after the revision (``coho_acq`` or ``coho_acq_eco``). In both revisions
+the cell, the GDS top cell and the netlist module are ``coho_acq``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - how it is made
+   * - ``NAME.gds``
+     - layout
+     - the revision's final GDS, copied
+   * - ``NAME.lef``
+     - abstract with pins and obstructions
+     - OpenROAD ``write_abstract_lef -bloat_occupied_layers``, with the obstructions widened to the outline
+   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - timing models
+     - OpenROAD ``write_timing_model``, one session for each corner with only that corner's libraries loaded
+   * - ``NAME.v``
+     - final netlist, without fill cells
+     - the revision's final netlist, copied
+   * - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
+     - parasitics
+     - the nominal OpenRCX extraction (typical), and copies whose capacitance unit scales it by 1.12 (slow) and
+       0.88 (fast)
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - constraints of each mode
+     - the block's SDC read in that mode and revision on the routed database, written by OpenSTA ``write_sdc``
+   * - ``NAME_pins.csv``
+     - pin order: pin, direction, edge, layer, x, y
+     - read from the routed database, each edge in order along it
+
+``make handoff`` never runs the flow. It takes the revision's final database, GDS, netlist and SPEF as they are, and
+stops with a message when one is missing. The views are written again when the content of one of those files, or of
+the scripts and constraints that make them, changes. On two threads the base views of run F4 took 115 s.
+
+The corners are those of the block's own sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - parasitics
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - nominal resistance, capacitance x 1.12
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - nominal resistance, capacitance x 0.88
+
+The kit has no SRAM view at -40 C, so the fast corner pairs the cells at -40 C with the SRAMs at -55 C. The kit's
+OpenRCX rules have one process corner, so the slow and fast parasitics are the nominal extraction with its
+capacitance scaled, as the block's sign-off forms them, and the figures that rest on them are estimates.
 
 Placement in the chip
 ---------------------
 
-The block is a rectangle of about 2,270 x 1,620 um, long side east-west. Its pins are on Metal2 to Metal5 and its
-supply pins are the TopMetal1 straps. TopMetal2 is left to the chip, and no part of the block uses it.
+The block is a rectangle of 2,244.00 x 1,602.72 um, long side east-west, with the core 20.16 um inside the east and
+west edges and 22.68 um inside the north and south edges. Its signal pins lie on the die edge, on Metal3 on the west
+and east edges and on Metal2 on the south edge. Its supply pins are the TopMetal1 straps.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - base revision
    * - west
-     - samples (``s_axis_*``), across the height of the lane channel
+     - samples (``s_axis_*``), 18 pins
+     - y 782.9 to 818.6 um, beside the lane channel
    * - east
-     - commands (``cmd_*``) in the lower part, results (``res_*``) in the upper part of the base revision
-   * - north
-     - results (``res_*``) of the ECO revision, in the east 550 um of the edge; free in the base revision
+     - commands (``cmd_*``), 50 pins
+     - y 255.8 to 780.8 um
+   * - east
+     - results (``res_*``), 66 pins
+     - y 822.8 to 959.3 um; on the north edge, in its east 550 um, in the ECO revision
    * - south
-     - register port (``reg_*``), scan and test (``scan_*``, ``test_mode``), clocks and resets, between the chip
-       table and the surface bank; ``clk_core`` in the middle of that span
+     - register port (``reg_*``), scan and test, clocks and resets, 106 pins
+     - x 887.5 to 1,204.3 um, between the chip table and the surface bank; clocks and resets at x 1,117.9 to
+       1,127.5 um, ``clk_core`` at x 1,121.76 um
 
-Clocks and timing budgets
--------------------------
+The pin order file gives every pin's position. The abstract obstructs Metal1 to TopMetal1 over the whole outline, so
+the chip places nothing inside the block, routes across it on TopMetal2 only, and reaches each signal pin from
+outside the outline on the pin's own layer.
+
+Inside the block, each SRAM has a 5 um halo without rows, and a 20 um strip in front of its pin edge takes cells at
+no more than 30% density. The gaps between the macros of the two middle rows hold no cells, because every wire
+between the channels passes them. The SRAMs block Metal1 to Metal4, and only the Metal5 straps cross them. None of
+this reaches beyond the outline.
+
+Result pins of the ECO revision
+-------------------------------
+
+In ``coho_acq_eco`` the 66 pins of the result record leave the east edge for the north edge, east of ``u_twd``,
+where the base floorplan keeps 550 um free. Every other pin stays where the base puts it. The order follows the
+x of each pin's result register (for ``res_ready``, its first load), west to east, so that the wires that leave the
+registers northwards do not cross. The table is written by eco/coho_acq_eco.tcl from run F6's database and gives
+the die edge as y; the pin order file of the revision's views gives the same x and the pin's centre
+(y 1,602.36 um).
+
+The pins are 0.20 by 0.72 um on Metal2, 3.84 um apart, at the die's north edge (y 1,602.72 um), in this order
+from west to east.
+
+.. csv-table:: Result pins of the ECO revision on the north edge
+   :header: "Port", "x (um)", "y (um)", "Register or load"
+
+   "res_data[6]", 1954.08, 1602.72, "u_sequencer.res_data[6]$_DFFE_PN0P_"
+   "res_data[1]", 1957.92, 1602.72, "u_sequencer.res_data[1]$_DFFE_PN0P_"
+   "res_data[55]", 1961.76, 1602.72, "u_sequencer.res_data[55]$_DFFE_PN0P_"
+   "res_data[22]", 1965.60, 1602.72, "u_sequencer.res_data[22]$_DFFE_PN0P_"
+   "res_ready", 1969.44, 1602.72, "_69954_"
+   "res_data[13]", 1973.28, 1602.72, "u_sequencer.res_data[13]$_DFFE_PN0P_"
+   "res_data[2]", 1977.12, 1602.72, "u_sequencer.res_data[2]$_DFFE_PN0P_"
+   "res_data[23]", 1980.96, 1602.72, "u_sequencer.res_data[23]$_DFFE_PN0P_"
+   "res_data[0]", 1984.80, 1602.72, "u_sequencer.res_data[0]$_DFFE_PN0P_"
+   "res_data[47]", 1988.64, 1602.72, "u_sequencer.res_data[47]$_DFFE_PN0P_"
+   "res_data[51]", 1992.48, 1602.72, "u_sequencer.res_data[51]$_DFFE_PN0P_"
+   "res_data[41]", 1996.32, 1602.72, "u_sequencer.res_data[41]$_DFFE_PN0P_"
+   "res_valid", 2000.16, 1602.72, "u_sequencer.res_valid$_DFF_PN0_"
+   "res_data[54]", 2004.00, 1602.72, "u_sequencer.res_data[54]$_DFFE_PN0P_"
+   "res_data[53]", 2007.84, 1602.72, "u_sequencer.res_data[53]$_DFFE_PN0P_"
+   "res_data[14]", 2011.68, 1602.72, "u_sequencer.res_data[14]$_DFFE_PN0P_"
+   "res_data[50]", 2015.52, 1602.72, "u_sequencer.res_data[50]$_DFFE_PN0P_"
+   "res_data[46]", 2019.36, 1602.72, "u_sequencer.res_data[46]$_DFFE_PN0P_"
+   "res_data[10]", 2023.20, 1602.72, "u_sequencer.res_data[10]$_DFFE_PN0P_"
+   "res_data[21]", 2027.04, 1602.72, "u_sequencer.res_data[21]$_DFFE_PN0P_"
+   "res_data[18]", 2030.88, 1602.72, "u_sequencer.res_data[18]$_DFFE_PN0P_"
+   "res_data[8]", 2034.72, 1602.72, "u_sequencer.res_data[8]$_DFFE_PN0P_"
+   "res_data[4]", 2038.56, 1602.72, "u_sequencer.res_data[4]$_DFFE_PN0P_"
+   "res_data[7]", 2042.40, 1602.72, "u_sequencer.res_data[7]$_DFFE_PN0P_"
+   "res_data[61]", 2046.24, 1602.72, "u_sequencer.res_data[61]$_DFFE_PN0P_"
+   "res_data[11]", 2050.08, 1602.72, "u_sequencer.res_data[11]$_DFFE_PN0P_"
+   "res_data[5]", 2053.92, 1602.72, "u_sequencer.res_data[5]$_DFFE_PN0P_"
+   "res_data[34]", 2057.76, 1602.72, "u_sequencer.res_data[34]$_DFFE_PN0P_"
+   "res_data[3]", 2061.60, 1602.72, "u_sequencer.res_data[3]$_DFFE_PN0P_"
+   "res_data[19]", 2065.44, 1602.72, "u_sequencer.res_data[19]$_DFFE_PN0P_"
+   "res_data[62]", 2069.28, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
+   "res_data[63]", 2073.12, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
+   "res_data[26]", 2076.96, 1602.72, "u_sequencer.res_data[26]$_DFFE_PN0P_"
+   "res_data[25]", 2080.80, 1602.72, "u_sequencer.res_data[25]$_DFFE_PN0P_"
+   "res_data[48]", 2084.64, 1602.72, "u_sequencer.res_data[48]$_DFFE_PN0P_"
+   "res_data[17]", 2088.48, 1602.72, "u_sequencer.res_data[17]$_DFFE_PN0P_"
+   "res_data[30]", 2092.32, 1602.72, "u_sequencer.res_data[30]$_DFFE_PN0P_"
+   "res_data[20]", 2096.16, 1602.72, "u_sequencer.res_data[20]$_DFFE_PN0P_"
+   "res_data[27]", 2100.00, 1602.72, "u_sequencer.res_data[27]$_DFFE_PN0P_"
+   "res_data[59]", 2103.84, 1602.72, "u_sequencer.res_data[59]$_DFFE_PN0P_"
+   "res_data[49]", 2107.68, 1602.72, "u_sequencer.res_data[49]$_DFFE_PN0P_"
+   "res_data[29]", 2111.52, 1602.72, "u_sequencer.res_data[29]$_DFFE_PN0P_"
+   "res_data[35]", 2115.36, 1602.72, "u_sequencer.res_data[35]$_DFFE_PN0P_"
+   "res_data[42]", 2119.20, 1602.72, "u_sequencer.res_data[42]$_DFFE_PN0P_"
+   "res_data[9]", 2123.04, 1602.72, "u_sequencer.res_data[9]$_DFFE_PN0P_"
+   "res_data[52]", 2126.88, 1602.72, "u_sequencer.res_data[52]$_DFFE_PN0P_"
+   "res_data[32]", 2130.72, 1602.72, "u_sequencer.res_data[32]$_DFFE_PN0P_"
+   "res_data[37]", 2134.56, 1602.72, "u_sequencer.res_data[37]$_DFFE_PN0P_"
+   "res_data[44]", 2138.40, 1602.72, "u_sequencer.res_data[44]$_DFFE_PN0P_"
+   "res_data[16]", 2142.24, 1602.72, "u_sequencer.res_data[16]$_DFFE_PN0P_"
+   "res_data[39]", 2146.08, 1602.72, "u_sequencer.res_data[39]$_DFFE_PN0P_"
+   "res_data[38]", 2149.92, 1602.72, "u_sequencer.res_data[38]$_DFFE_PN0P_"
+   "res_data[43]", 2153.76, 1602.72, "u_sequencer.res_data[43]$_DFFE_PN0P_"
+   "res_data[45]", 2157.60, 1602.72, "u_sequencer.res_data[45]$_DFFE_PN0P_"
+   "res_data[15]", 2161.44, 1602.72, "u_sequencer.res_data[15]$_DFFE_PN0P_"
+   "res_data[33]", 2165.28, 1602.72, "u_sequencer.res_data[33]$_DFFE_PN0P_"
+   "res_data[60]", 2169.12, 1602.72, "u_sequencer.res_data[60]$_DFFE_PN0P_"
+   "res_data[28]", 2172.96, 1602.72, "u_sequencer.res_data[28]$_DFFE_PN0P_"
+   "res_data[12]", 2176.80, 1602.72, "u_sequencer.res_data[12]$_DFFE_PN0P_"
+   "res_data[36]", 2180.64, 1602.72, "u_sequencer.res_data[36]$_DFFE_PN0P_"
+   "res_data[24]", 2184.48, 1602.72, "u_sequencer.res_data[24]$_DFFE_PN0P_"
+   "res_data[31]", 2188.32, 1602.72, "u_sequencer.res_data[31]$_DFFE_PN0P_"
+   "res_data[56]", 2192.16, 1602.72, "u_sequencer.res_data[56]$_DFFE_PN0P_"
+   "res_data[58]", 2196.00, 1602.72, "u_sequencer.res_data[58]$_DFFE_PN0P_"
+   "res_data[57]", 2199.84, 1602.72, "u_sequencer.res_data[57]$_DFFE_PN0P_"
+   "res_data[40]", 2203.68, 1602.72, "u_sequencer.res_data[40]$_DFFE_PN0P_"
+
+Clocks and insertion delay
+--------------------------
 
 The three clocks are asynchronous in the functional mode and must come from independent sources or be treated as
-such by the chip's constraints. Every input of the block goes straight into a flip-flop and every output comes from
-one, so the chip sees one cell of delay and the block's wire at each pin.
+such by the chip's constraints. In the shift mode all three run at 25 MHz in phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - pin capacitance (slow, typical, fast)
+   * - ``clk_core``
+     - 8.47 ns
+     - 166, 152, 139 fF
+   * - ``clk_fe``
+     - 48.876 ns
+     - 16, 16, 15 fF
+   * - ``clk_reg``
+     - 40 ns
+     - 44, 41, 38 fF
+
+``clk_core`` presents 166 fF at the slow corner, most of it the net from the pin to the first buffers of the tree,
+and the chip's driver must be sized for it.
+
+Each model gives every clock pin its insertion delay as a minimum and maximum clock tree path, from the pin to the
+earliest and latest register or SRAM clock pin, with no driver at the pin and no derate (run F6, base revision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_core``
+     - 0.582 to 2.329
+     - 0.383 to 1.500
+     - 0.268 to 1.032
+   * - ``clk_fe``
+     - 1.375 to 1.868
+     - 0.870 to 1.159
+     - 0.591 to 0.781
+   * - ``clk_reg``
+     - 0.395 to 0.542
+     - 0.249 to 0.342
+     - 0.170 to 0.232
+
+The block's own insertion-delay check counts the late arrival at every register and SRAM clock pin with the
+sign-off driver (sg13g2_buf_2) at the clock pin and 5% derate, each corner on its own parasitics. On run F6's
+database it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow, registers (ns)
+     - slow, SRAMs (ns)
+     - fast, registers (ns)
+     - fast, SRAMs (ns)
+   * - ``clk_core``
+     - 1.713 to 2.981, mean 2.402
+     - 1.148 to 2.410
+     - 0.668 to 1.242, mean 0.961
+     - 0.440 to 0.909
+   * - ``clk_fe``
+     - 1.522 to 2.040
+     -
+     - 0.647 to 0.847
+     -
+   * - ``clk_reg``
+     - 0.605 to 0.759
+     -
+     - 0.236 to 0.301
+     -
+
+The core insertion delay is within its 3.0 ns target by 19 ps at the slow corner (``u_reg_bridge.west_q[8]``).
+
+Timing budgets
+--------------
+
+Every input goes straight into a flip-flop and every output comes from one, so the chip sees one cell of delay and
+the block's wire at each pin.
 
 .. list-table::
    :header-rows: 1
@@ -43,15 +289,15 @@ one, so the chip sees one cell of delay and the block's wire at each pin.
    * - ``s_axis_*``
      - ``clk_fe``
      - 22.0 ns (45%)
-     - 19.6 ns (40%)
+     - 19.55 ns (40%)
    * - ``cmd_*``
      - ``clk_core``
-     - 3.4 ns (40%); 4.2 ns (50%) in the ECO revision
+     - 3.4 ns (40%); 4.235 ns (50%) in the ECO revision
      - 3.4 ns (40%)
    * - ``res_*``
      - ``clk_core``
-     - 3.4 ns (40%); 4.2 ns (50%) in the ECO revision
-     - 3.4 ns (40%); 4.2 ns (50%) in the ECO revision
+     - 3.4 ns (40%); 4.235 ns (50%) in the ECO revision
+     - 3.4 ns (40%); 4.235 ns (50%) in the ECO revision
    * - ``reg_*``
      - ``clk_reg``
      - 20.0 ns (50%)
@@ -62,22 +308,109 @@ one, so the chip sees one cell of delay and the block's wire at each pin.
      - 16.0 ns (40%)
 
 Budgets count from the mean clock arrival at the block's registers. Each port is driven by sg13g2_buf_2 and loaded
-with 25 fF in the block's own sign-off.
+with 25 fF in the block's own sign-off and in the handed-off SDC.
+
+Timing models
+-------------
+
+The models are written from the functional SDC as OpenSTA writes it, with every driving cell left out.
+``write_timing_model`` counts a port's driving cell into every arc that starts there (0.48 ns on ``clk_core`` at the
+slow corner on run F4's models), and the chip times its own driver into the model's pin capacitance. The arcs carry no derate and no
+clock uncertainty, so the chip applies its own. Each corner is written in a session of its own, because with several
+corners loaded every model takes the slow corner's clock-to-output.
+
+The arcs include the block's clock tree. The chip must therefore be timed with propagated clocks: with an ideal
+clock, OpenSTA takes the model's clock tree path out of every arc, which moved the slow setup arcs of run F4's models
+by 0.86 ns and the hold arcs by 2.94 ns. ``VDD`` and ``VSS`` appear in the models as pins without arcs, and the netlist has no supply
+ports. ``cmd_data[39:36]``, which both commands ignore, reach no register and have no arcs. The models are
+of the functional mode only: the scan ports carry no arcs, and the shift mode is given by its SDC. Each reset pin has
+a setup arc against its clock, which is the first stage of its reset synchronizer. The release is synchronized in the
+block, so the chip can treat the resets as asynchronous, as the block's SDC does (8.0 ns from the pin to every flop,
+no hold check).
+
+``make check-timing-model`` compares the slow model of each revision with the routed block timed in the same
+conditions (slow corner and parasitics, functional SDC, no driving cell, no derate). It takes the setup and hold
+requirement of every data input and the clock-to-output delay of every data output at 25 fF, from the block with
+OpenROAD and from the model alone with OpenSTA, and fails on a difference over 30 ps or a missing arc.
+``make check-timing-model-case`` runs it on two bad copies of the model, one with the ``cmd_valid`` setup arc 100 ps
+later and one without the ``res_ready`` setup arc, and passes only when both are refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run F6, slow models
+     - base revision
+     - ECO revision
+   * - arcs compared
+     - 331, and 8 of the four ignored command bits, with no path in either
+     - 331, and the same 8 without a path
+   * - largest difference
+     - 2.3 ps (``s_axis_tready``, an output arc); input arcs agree exactly
+     - 2.3 ps (``s_axis_tready``)
+   * - largest requirements
+     - setup 0.121 ns at ``reg_req`` (``clk_reg``), hold 1.331 ns at ``cmd_data[17]``, clock-to-output 3.030 ns
+       at ``res_data[31]``
+     - setup 0.121 ns at ``reg_req``, hold 1.331 ns at ``cmd_data[17]``, clock-to-output 3.997 ns at
+       ``res_data[52]`` on the north edge
+   * - bad models
+     - a copy with the ``cmd_valid`` setup arc 100 ps later and one without the ``res_ready`` setup arc, both
+       refused (``make check-timing-model-case``)
+     - not run
 
 Resets and scan
 ---------------
 
-Each reset is asynchronous at the pin and must stay low for at least 200 ns with all three clocks running. The
-interface specification states what each reset alone does. In the ``shift`` mode ``scan_en`` and ``test_mode`` are
-high, all clocks run at 25 MHz in phase, and the eight chains run from ``scan_in[i]`` to ``scan_out[i]``.
+Each domain has its own reset (``rst_core_n``, ``rst_fe_n``, ``rst_reg_n``), asserted asynchronously at the pin and
+released through a two-stage reset synchronizer in its domain. Each reset must stay low for at least 200 ns with all
+three clocks running, which is four periods of ``clk_fe`` and covers the synchronizers that carry a reset into the
+other domains. The interface specification (Resets) states what each reset alone does. A port accepts a transfer in
+the first cycle after its reset in which its ready is high.
+
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are high, all clocks run at 25 MHz in phase, and the eight chains
+run from ``scan_in[i]`` to ``scan_out[i]``.
 
 Power
 -----
 
-The block's supply nets are ``VDD`` and ``VSS`` at 1.2 V. The chip connects them from TopMetal2 straps to the
-block's vertical TopMetal1 straps. The block's static drop is computed with the feed points on the TopMetal1 straps
-where a TopMetal2 strap of the chip would cross them, with the chip's TopMetal2 straps of each rail assumed every
-150 um. With those points the block's own drop was 0.76 mV (0.06%) at 60.1 mW of full-load power in run F1, so
-nearly all of the 3% is left to the chip's grid, provided the chip's straps do meet the block's straps as assumed.
-The drop limit of 3% per rail is shared with the chip's own
-grid, so the chip must hold its part of the drop to what the block leaves.
+The block's supply nets are ``VDD`` and ``VSS`` at 1.2 V. The grid has Metal1 rails, horizontal Metal5 straps
+(1.2 um wide, every 30.24 um for each net) across the whole core and over the SRAMs, where they take vias down to the
+macros' Metal4 supply pins, and vertical TopMetal1 straps (4.0 um wide, every 37.8 um for each net, VSS 18.9 um east
+of VDD). A ring of Metal5 (north and south sides) and TopMetal1 (east and west sides), 5 um wide with 2 um between the
+nets, lies 4.5 um outside the core. ``VDDARRAY!`` of the SRAMs is joined to ``VDD``.
+
+The supply pins are the upright TopMetal1 shapes: the straps and the ring's east and west sides, 60 for ``VDD`` and 61
+for ``VSS``. The chip joins them from its own TopMetal2 straps with TopVia2 where the two cross. The block has no
+shape on TopMetal2 or TopVia2, which the abstract check and the block's own TopMetal2 check confirm. The chip's
+TopMetal2 straps over the block must keep 5 um between lines where one is wider than 5 um and they run side by side
+for over 50 um (TM2.bR).
+
+The block's static drop was computed with feed points on its TopMetal1 straps where the chip's TopMetal2 straps would
+cross them, taken horizontal and every 150 um for each net, VSS half a pitch after VDD, from 75 um above the core's
+lower edge (600 points on ``VDD``, 610 on ``VSS``). The limit of 3% per rail (36 mV) is shared between the block and
+the chip, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop, run F6
+     - share of the 36 mV limit
+   * - ``VDD``
+     - 0.42 mV (0.04%)
+     - 1.2%
+   * - ``VSS``
+     - 0.44 mV (0.04%)
+     - 1.2%
+
+The drop is an estimate. It was computed at 46.3 mW, the typical-corner power of the testbench's workload, and each
+SRAM is an abstract that draws its current at its Metal4 supply pins, so the drop inside the macros is left out. The
+chip may use the remaining 35.5 mV of each rail provided that its TopMetal2 straps meet the block's straps at least
+as often as assumed.
+
+Not run
+-------
+
+The typical and fast models have not been
+compared with the block. No chip-level run has used the views: the models have not been timed in a chip, the
+abstract has not been placed in a chip floorplan or joined to a chip grid, and the handed-off SDC files have not
+been read back by the sign-off.
