@@ -10,8 +10,8 @@ list in design.json. Runs B0 and B1 used the groups that CI runs, with three cor
 
 Run B0 was made on the bench as it stood before the changes described here, and run B1 on the bench with them. The
 RTL is the frozen RTL in both. Each run ended SIGNOFF FAIL on the lock check alone, because
-signoff/coho_acq.limits.toml differs from its locked copy. That file is outside the bench, and the failure is the
-same in both runs.
+signoff/coho_acq.limits.toml then differed from its locked copy; the file was copied from the lock afterwards. The
+sign-off of run F6, on the same bench, passed lock, design, bench (17 of 17), coverage and mutants.
 
 ::
 
