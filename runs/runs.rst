@@ -267,12 +267,30 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - 51.61%
    * - F7
      - the flow of commit 5600034 from F5's power grid, 8 threads, not a clean checkout
-     - global route; routing ran at low priority beside F6's sign-off
+     - routing (stopped in its antenna round, for F6's sign-off)
      - 0.000 after repair at global route
      - -0.060
      - 2 gcells
      - -1.664 before repair, 0.000 after
+     - 0 router violations before the antenna round
+     -
+   * - F8
+     - the flow of commit 71ddb6c (far single clock loads split, chain ends) from F5's power grid
+     - global route (stopped, GRT-0228 in timing repair)
+     - 0.000 after the tree
+     - +0.050 after the tree
+     - 2 gcells
+     - -2.150 before repair
      - not run
+     -
+   * - F8A
+     - F8's clock tree, slew and timing repair in separate incremental sessions (commit 2f1b277)
+     - global route; routing started
+     - -0.218 after repair at global route
+     - -0.104
+     - 2 gcells
+     - -2.150 before repair, -0.218 after
+     - not finished
      -
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).

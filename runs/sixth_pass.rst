@@ -236,3 +236,72 @@ Port slack of the ECO revision at its 4.235 ns budgets, on the nominal extractio
      - +1.164
      - +3.057
      - +0.418
+
+Sign-off of F6
+--------------
+
+``signoff run signoff/coho_acq.toml --record`` on the base ended::
+
+    FAIL  electrical   19 of 20 items passed, 296 s
+            fail pending/*: nothing fails under the pending row coho_acq:electrical: remove the row
+    OPEN  slack        38 of 39 items passed, 301 s
+            fail setup/func/slow_1p08V_125C: -0.007895 ns (at least 0), u_sample_fifo.rptr_bin_q[1]$_DFFE_PN0P_/Q to u_capture.state_q[0]$_DFFE_PN0P_/D; 1 of 10312 endpoints miss, by 0.007895 ns in all
+    FAIL  clocks       19 of 22 items passed, 463 s
+            fail port_skew/func/slow_1p08V_125C/clk_core: 0.63294 ns (at most 0.5), u_wrk2.a_rdata[0]$_DFF_P_/CLK at 1.655, mean 2.288; 1 of 122 port registers over
+            fail slew/func/typ_1p20V_25C: 266.88 ps (at most 150), u_wrk2.u_read_gate.enable_q$_DFF_PN0_/CLK; 9 of 4693 pins over
+    PASS  drc          3 of 3 items passed, 4970 s
+    SIGNOFF FAIL coho_acq (not signed off): 26 passed; failed: clocks, electrical; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Every electrical limit was met, so the pending row of F3 and F4 had to go, which is the electrical failure. Hold was
+met in both modes at every corner (worst +0.023 ns, fast corner). DRC, LVS, antennas, IR drop (0.44 mV), the
+crossings, equivalence, the gate-level simulations and the die-area goal (3,596,504 um2 against 3,600,000) passed.
+The run recorded runs/signoff.csv (21 figures).
+
+``signoff run signoff/coho_acq_eco.toml --record`` on the ECO revision ended::
+
+    FAIL  slack        38 of 39 items passed, 293 s
+            fail setup/func/slow_1p08V_125C: -0.006211 ns (at least 0), u_sample_fifo.rptr_bin_q[1]$_DFFE_PN0P_/Q to u_capture.state_q[0]$_DFFE_PN0P_/D; 1 of 10312 endpoints miss, by 0.006211 ns in all
+    FAIL  clocks       19 of 22 items passed, 435 s
+    PASS  frozen       9 of 9 items passed, 506 s
+            note: pins: frozen.except allows 66 changes
+    PASS  drc          3 of 3 items passed, 4591 s
+    SIGNOFF FAIL coho_acq_eco (not signed off): 28 passed; failed: slack, clocks; not applicable: rebuilt, levels, faults, record
+
+Its slack and clock misses are the base's (the ECO keeps the tree and touches no path of the capture unit), and
+were not yet in signoff/pending when it ran, hence FAIL rather than OPEN. Equivalence with the frozen RTL, the frozen
+table (clock tree, macros, grid and the other pins), electrical, DRC and LVS passed. Its own checks passed: scan
+shift, four-state, insertion delay 2.982 ns slow and 1.242 ns fast on each corner's capacitance, utilization
+51.72%, nothing on TopMetal2, idle power 13.9%, and the cell count (303 of 1,500).
+
+``make handoff`` wrote the views of both revisions from F6, and ``make check-timing-model`` compared each slow model
+with its routed block: 331 arcs each, largest difference 2.3 ps against a tolerance of 30 ps. On the base's model
+``make check-timing-model-case`` refused both bad copies (a ``cmd_valid`` setup arc 100 ps later, and no
+``res_ready`` setup arc).
+
+The setup miss is a path of the capture unit that the ECO rounds saw with 0.148 ns to spare on the nominal
+capacitance; the sign-off times the slow corner at 1.12 times that capacitance (Extraction, above). The clock
+failures come from F5's clock-tree changes. The read gate of ``u_wrk2`` takes the early SRAM-branch clock, and a
+scan chain ended on one of its read registers, which made that register a port register 0.63 ns ahead of the
+mean. The gate's enable flop stayed on the register tree, 594 um from its driver across ``u_wrk2``, and F5's rule
+that a single far load keeps its wire left it at 267 ps of slew at the typical corner. Both are answered in the flow
+(commit 71ddb6c): a chain no longer ends on a memory read register, and a single load beyond 250 um gets a split
+buffer. They were run only up to the clock tree (run F8, below).
+
+The flow after F6 (runs F7, F8 and F8A)
+---------------------------------------
+
+F7 ran the flow of commit 5600034 from F5's power grid on 8 threads as a check that the committed stages run: global
+routing took 1,119 s with an overflow of 2 gcells, WNS -1.664 ns before repair and 0.000 after, hold -0.060 ns. It
+was stopped in routing's antenna round to give F6's sign-off the cores.
+
+F8 ran the flow of commit 71ddb6c (far single clock loads split, no chain end on a read register) from the same
+power grid. The clock tree had 71 split buffers (F5: 47), the insertion delay on the placement estimate was 2.788 ns
+(F5: 2.741 ns), every chain ended on an ordinary core flop, and the tree stage ended at setup 0.000 ns and hold
++0.050 ns. Global routing (overflow 2, WNS -2.150 ns before repair) then stopped at timing repair's first move::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (146, 42) usage=65535 limit=3400
+
+F8A repeated F8's global-route stage from its clock tree with slew repair and timing repair in incremental sessions
+of their own, and completed: WNS -0.218 ns and hold -0.104 ns after repair (``RSZ-0062 Unable to repair all setup
+violations``, ``RSZ-0064 Unable to repair all hold checks within margin``), 29 minutes on 6 threads. That split is
+now the flow's (commit 2f1b277). Its detailed routing was started on 10 threads at the end of the session.

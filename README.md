@@ -5,49 +5,55 @@ blackout it stores two blocks of 1,024 samples, forms a lag product that turns t
 and searches rate bins by correlating that product against the product-code spectrum with a 1,024-point FFT and its
 inverse. A fit command then wipes code and rate off the stored samples, finds the Doppler bin and fits the residual
 phase slope with a CORDIC. The block is one flat level, `coho_acq`, in IHP SG13G2 with ten SRAM macros, clocked at
-118 MHz.
+118 MHz. A second revision, `coho_acq_eco`, moves the result port to the north edge by an ECO on the routed base.
 
-![placed layout](runs/layout.png)
+![macros (green) and placed cells (grey) of run F6](runs/layout.png)
+
+The picture is run F6's final database, drawn by scripts/placement_picture.py.
+
+## Status
+
+The design is not signed off, and no release is named. Run F6 (runs/sixth_pass.rst) took run F5's routed database
+through the ECO rounds on routed parasitics and the sign-off of both revisions. It is not a clean-checkout run.
+Its base revision missed setup by 8 ps at one endpoint and failed two clock checks, port skew and clock-pin slew at
+the typical corner, both caused by the clock-tree changes made for the insertion delay. Every other check of the
+sign-off passed, electrical included (it failed only on its own pending row, which F6 left with nothing to list),
+and so did every own check. The ECO revision carries the same three misses and passed its frozen, equivalence and
+port checks. The flow changes that answer the misses are committed after F6 and have been run only through global
+routing (runs F8 and F8A). The open items stand in signoff/pending with their figures.
 
 ## Targets and results
 
-Figures are from run F4, `make signoff` from a clean checkout of commit f67e356 (runs/fourth_pass.rst), unless the
-source says otherwise. F4 rebuilt every stage and repeated the figures of run F3, the first full pass of the frozen
-RTL to GDS (runs/third_pass.rst).
+Figures are from run F6 at commit f24dccb unless the source says otherwise.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | missed by 0.256 ns at 2 endpoints in the magnitude unit; hold missed by up to 0.077 ns at 4 to 8 endpoints | `signoff` slack, run F4 |
-| front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns and listed | `signoff` slack, constrained and crossings, run F4 |
-| port budgets | samples 45%, register port 50%, commands and results 40% | met | `signoff` sdc and slack, run F4 |
-| slew, load and fanout | Liberty's limits, fanout 8 | fanout met; missed at 1 SRAM input (slew 0.604 ns), 7 SRAM read outputs (up to 95.7 fF) and 2 unbuffered scan inputs | `signoff` electrical, run F4 |
-| throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | bench run `test=workload` |
-| size | about 33,000 cells | 35,127 cells after synthesis with one lane | runs/synthesis.rst |
-| outline | 1.4:1, 52% utilization | 2,244.00 x 1,602.72 um die, 51.88% | scripts/check_utilization.tcl, run F4 |
-| core insertion delay | at most 3.0 ns | 3.401 ns slow at a work bank's read register, missed; registers mean 2.463 ns slow | scripts/insertion_delay.sh, run F4 |
-| idle standard-cell power | at most 15% of full load | 15.0% (ratio 0.1498, 5.310 of 35.456 mW, typical corner) | scripts/idle_power.sh, run F4 |
-| static IR drop | 3% per rail | 0.56 mV, 0.05% | `signoff` ir, run F4 |
-| signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | `signoff` routing, scripts/check_topmetal2.py |
-| DRC and LVS | clean | clean | `signoff` drc and lvs, run F4 |
-| testbench | self-checking, twelve runs | 12 runs pass; mutants caught 26 of 30 and 18 of 20; coverage 99.4% of lines and 98.9% of branches | `signoff --only lock,design,bench,coverage,mutants` in CI |
+| target | specification | base revision | ECO revision | source |
+|---|---|---|---|---|
+| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | missed by 0.008 ns at 1 endpoint (`u_capture.state_q[0]`); hold met | missed by 0.006 ns at the same endpoint, the base's own path | `signoff` slack |
+| front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns and listed | as the base | `signoff` slack, constrained and crossings |
+| port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.678 ns on the result outputs, +2.815 ns on `res_ready`, +2.748 ns on the command inputs (slow corner) | `signoff` sdc and slack; doc/spec.rst, Port budgets |
+| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | missed: port skew 0.633 ns at `u_wrk2.a_rdata[0]`, slew 267 ps at 9 of 4,693 clock pins | the base's tree, kept by the ECO: the same two misses | `signoff` clocks |
+| slew, load and fanout | Liberty's limits, fanout 8 | met | met | `signoff` electrical |
+| throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | same RTL | bench run `test=workload` |
+| size | about 33,000 cells | 35,127 cells in the RTL's own count (scripts/count_cells.sh: Yosys with the typical library, no buffers); the sign-off's `synth_cells`, every cell of the flow's synthesized netlist with its buffers, 50,484; 39,782 logic cells in the final layout (`logic_cells`) | 303 (296 buffers and 7 antenna diodes, nothing resized or moved, clock tree unchanged) of 1,500 cells added, resized or moved (scripts/count_eco_cells.sh) | runs/synthesis.rst, `signoff` size |
+| outline | 1.4:1, 52% utilization, die at most 3,600,000 um2 | 2,244.00 x 1,602.72 um, 3,596,500 um2, 51.61% | the base's | scripts/check_utilization.tcl, `signoff` goals |
+| core insertion delay | at most 3.0 ns | 2.981 ns slow, 1.242 ns fast, each corner on the sign-off's capacitance | 2.982 ns slow, 1.242 ns fast | scripts/insertion_delay.sh |
+| idle standard-cell power | at most 15% of full load | 13.9% (ratio 0.1392, 4.920 of 35.344 mW, typical corner) | 13.9% (4.921 of 35.345 mW) | scripts/idle_power.sh |
+| static IR drop | 3% per rail | 0.44 mV, 0.04% | 0.44 mV, 0.04% | `signoff` ir |
+| signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | met | `signoff` routing, scripts/check_topmetal2.py |
+| DRC and LVS | clean | clean | clean | `signoff` drc and lvs |
+| testbench | self-checking, twelve runs and the schedule bench | 12 runs pass; mutants caught 28 of 30 and 18 of 20; coverage 99.80% of lines and 99.47% of branches | same RTL | `signoff --only lock,design,bench,coverage,mutants` in CI |
 
-The design is not signed off. Run F2, on the RTL before the freeze, passed every check but electrical
-(runs/first_pass.rst). Run F3, on the frozen RTL, met the idle power and fanout limits for the first time and failed
-slack and electrical (runs/third_pass.rst), and its insertion delay is over the limit. Run F4, `make signoff` from a
-clean checkout of the same commits, rebuilt every stage, repeated F3's figures and ended SIGNOFF OPEN with slack and
-electrical open (runs/fourth_pass.rst). The items still open are listed in signoff/pending with their figures. The
-flow changes made after F4 for these misses are recorded in runs/fifth_pass.rst. The block has no hardened partition, so flat timing is the sign-off's
-own.
+The `signoff` command does not measure every target. The project's own checks (scripts/own_checks.sh, run by
+`make signoff` for each revision) cover the rest: a scan shift through every chain of the final netlist
+(scripts/scan_shift.sh), a four-state reset simulation in Icarus (scripts/four_state.sh), core insertion delay at
+both corners on each corner's parasitics (scripts/insertion_delay.sh), utilization and outline
+(scripts/check_utilization.tcl), no shape on TopMetal2 (scripts/check_topmetal2.py) and the idle power ratio
+(scripts/idle_power.sh). For the ECO revision, scripts/count_eco_cells.sh counts the cells that the ECO added,
+resized or moved and fails above 1,500 or on any change to the clock tree. The SDC sets no slew limit on clock paths,
+so no own clock-slew check is needed. The block has no hardened partition, so flat timing is the sign-off's own.
 
 The RTL is frozen at commit 4e53d87, which gated the SRAM read registers and the register bridge's read gather after
 run F1 measured the idle power at 28.7%.
-
-The `signoff` command does not measure every target. The project's own checks (scripts/own_checks.sh, run by
-`make signoff`) cover the rest: a scan shift through every chain of the final netlist (scripts/scan_shift.sh), a
-four-state reset simulation in Icarus (scripts/four_state.sh), core insertion delay at both corners
-(scripts/insertion_delay.sh), utilization and outline (scripts/check_utilization.tcl), no shape on TopMetal2
-(scripts/check_topmetal2.py) and the idle power ratio (scripts/idle_power.sh). The SDC sets no slew limit on clock
-paths, so no own clock-slew check is needed.
 
 ## Layout of the repository
 
@@ -56,24 +62,27 @@ paths, so no own clock-slew check is needed.
 | rtl/ | Verilog, one module per file; the top is `rtl/coho_acq.v` |
 | tb/ | self-checking top-level testbench |
 | model/ | bit-exact reference model and the generator of tests/cases/ |
-| tests/ | test cases (tests/cases/), unit testbenches (tests/unit/) |
-| constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | synthesis settings and the OpenROAD stages after synthesis |
+| tests/ | test cases (tests/cases/), unit testbenches (tests/unit/), benches of the own checks |
+| constraints/ | SDC for the `func` and `shift` modes of both revisions |
+| flow/ | synthesis settings, the OpenROAD stages after synthesis, and the hand-off views |
+| eco/ | the ECO revision `coho_acq_eco`, a script on the base's routed database |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configuration of both revisions, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Use
 
 The tools the project needs are OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, Python 3
-with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off.
+with NumPy, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
 | `make test` | the test command: the model's self-checks, the lock, design, bench, coverage and mutant checks of `signoff`, the flow through placement, the constraint, placement and floorplan checks, and `signoff --early` on the placed database |
 | `make model` | regenerates tests/cases/ from the reference model |
 | `make place` | synthesis, floorplan, scan, power grid and placement into build/flow/ |
-| `make signoff` | every stage to GDS, the own checks and the full sign-off |
+| `make eco-revision` | the ECO revision from the base's routed database into build/eco/ |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC and pin order of both revisions |
+| `make signoff` | every stage of both revisions to GDS, the hand-off views, the own checks and the full sign-off of both |
 
 build/ may be a link to a folder outside the checkout. Every result is rebuilt from the committed files.
