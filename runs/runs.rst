@@ -284,13 +284,13 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - not run
      -
    * - F8A
-     - F8's clock tree, slew and timing repair in separate incremental sessions (commit 2f1b277)
-     - global route; routing started
-     - -0.218 after repair at global route
-     - -0.104
+     - F8's clock tree, slew and timing repair in separate incremental sessions (commit 2f1b277), then routing
+     - routing
+     - -2.095 at routing at ``u_magnitude.sq_carry[11]`` (own extraction, slow capacitance x 1.12)
+     - -0.109
      - 2 gcells
      - -2.150 before repair, -0.218 after
-     - not finished
+     - 0 router violations after two antenna rounds
      -
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).

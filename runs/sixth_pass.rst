@@ -304,4 +304,7 @@ power grid. The clock tree had 71 split buffers (F5: 47), the insertion delay on
 F8A repeated F8's global-route stage from its clock tree with slew repair and timing repair in incremental sessions
 of their own, and completed: WNS -0.218 ns and hold -0.104 ns after repair (``RSZ-0062 Unable to repair all setup
 violations``, ``RSZ-0064 Unable to repair all hold checks within margin``), 29 minutes on 6 threads. That split is
-now the flow's (commit 2f1b277). Its detailed routing was started on 10 threads at the end of the session.
+now the flow's (commit 2f1b277). Its routing, on 10 threads, ended with no router violation after two antenna rounds
+and read WNS -2.095 ns and hold -0.109 ns on the flow's extraction with the sign-off's slow capacitance. The worst
+paths are again the magnitude unit's squaring pipeline (``u_magnitude.sq_carry[11]``, ``sq_sum[5]``, ``energy[22]``),
+whose nets cross the middle-south row; the ECO stage was not run on it.
