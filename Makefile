@@ -194,15 +194,26 @@ signoff-ci:
 	signoff run signoff/coho_acq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
 # every stage to GDS for both revisions, the hand-off views, then the own checks and full sign-off runs
-# Each step runs even when an earlier one fails, and make fails afterwards.
-signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
-	$(MAKE) check-power-sources
-	$(MAKE) handoff; handoff=$$?; \
+# Once the base has reached GDS, two branches run side by side: the base's views, own checks and sign-off, and the
+# ECO revision's build, views, own checks and sign-off. The ECO branch's output goes to its log and is printed after
+# it ends. Each step runs even when an earlier one fails, and make fails afterwards.
+SIGNOFF_JOBS ?= $(THREADS)
+
+signoff: $(BUILD)/final.gds
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) check-power-sources; power=$$?; \
+	{ $(MAKE) eco-revision && $(MAKE) handoff-eco && $(MAKE) signoff-eco; } > $(SIGNOFF_OUT)/eco_branch.log 2>&1 & \
+	eco_pid=$$!; \
+	$(MAKE) handoff-base; handoff=$$?; \
 	scripts/own_checks.sh $(BUILD); own=$$?; \
-	signoff run signoff/coho_acq.toml --out $(SIGNOFF_OUT)/coho_acq; status=$$?; \
-	$(MAKE) signoff-eco; eco=$$?; \
+	signoff run signoff/coho_acq.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/coho_acq; status=$$?; \
+	wait $$eco_pid; eco=$$?; \
+	echo "== ECO revision branch, log $(SIGNOFF_OUT)/eco_branch.log"; cat $(SIGNOFF_OUT)/eco_branch.log; \
 	$(MAKE) check-timing-model; model=$$?; \
-	test $$handoff -eq 0 && test $$own -eq 0 && test $$status -eq 0 && test $$eco -eq 0 && test $$model -eq 0
+	echo "signoff steps: power sources $$power, base views $$handoff, base own checks $$own, base sign-off $$status," \
+	  "ECO revision $$eco, timing models $$model (0 is a pass)"; \
+	test $$power -eq 0 && test $$handoff -eq 0 && test $$own -eq 0 && test $$status -eq 0 && test $$eco -eq 0 && \
+	  test $$model -eq 0
 
 signoff-early: $(BUILD)/place.odb
 	signoff run signoff/coho_acq.toml --early $(BUILD)/place.odb --out $(SIGNOFF_OUT)/early

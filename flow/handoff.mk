@@ -36,12 +36,16 @@ define handoff_step
 	@echo "   $$(cat $(HANDOFF_LOGS)/$(1).seconds) s, log $(HANDOFF_LOGS)/$(1).log"
 endef
 
-.PHONY: handoff handoff-views check-timing-model check-timing-model-views check-timing-model-case
+.PHONY: handoff handoff-base handoff-eco handoff-views check-timing-model check-timing-model-views check-timing-model-case
 HANDOFF_MAKEFILE = $(firstword $(MAKEFILE_LIST))
 
-handoff:
+handoff: handoff-base handoff-eco
+
+handoff-base:
 	$(MAKE) -f $(HANDOFF_MAKEFILE) handoff-views HANDOFF_REVISION=base HANDOFF_BUILD=$(BUILD) \
 	  HANDOFF_DESIGN=coho_acq
+
+handoff-eco:
 	$(MAKE) -f $(HANDOFF_MAKEFILE) handoff-views HANDOFF_REVISION=eco HANDOFF_BUILD=$(HANDOFF_ECO_BUILD) \
 	  HANDOFF_DESIGN=coho_acq_eco
 
