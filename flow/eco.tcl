@@ -49,6 +49,22 @@ proc extract {round} {
   return $spef
 }
 
+# signal nets of every cell, so that the nets of a cell that repair removes lose their wires too
+proc cell_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set names {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
+    }
+    dict set nets [$inst getName] $names
+  }
+  return $nets
+}
+
 # placement of every cell, to find what a round changed
 proc cell_state {} {
   set state [dict create]
@@ -75,6 +91,7 @@ while {($setup < $setup_margin || $hold < $hold_margin || $electrical > 0) && $r
   incr round
   remove_fillers
   set before [cell_state]
+  set before_nets [cell_nets]
 
   # Repair times every net that it leaves alone on its extracted wires, and estimates each net that it changes
   # from placement. Global-route estimates failed here, since the global routes rebuilt from routed wires miss
@@ -85,7 +102,10 @@ while {($setup < $setup_margin || $hold < $hold_margin || $electrical > 0) && $r
   read_corners $spef
   read_sdc $project/constraints/coho_acq.sdc
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  # Buffer removal stays off: a removed buffer joins its two nets, and the routed wire that survives still ends
+  # at the removed cell's pins. The detailed router crashed on such a net in pin access (run E7, round 2:
+  # RSZ-0059 Removed 1 buffers, then signal 11 in FlexPA::genInstRowPattern).
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
   # drivers of routed nets still over the libraries' load or slew limits
@@ -163,6 +183,12 @@ while {($setup < $setup_margin || $hold < $hold_margin || $electrical > 0) && $r
     if {[$block findInst $name] eq "NULL"} {
       incr removed
       dict set changed_total $name 1
+      foreach net_name [dict get $before_nets $name] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+          dict set nets $net_name $net
+        }
+      }
     }
   }
   foreach net [dict values $nets] {
