@@ -6,9 +6,10 @@ coho-acq integration notes
 abstract, Liberty timing models at the slow, typical and fast corners, the final netlist, SPEF at each corner, the
 SDC of each mode and the pin order. All of them are built by ``make`` from this repository.
 
-The figures below come from run F6, the best routed database so far, and its ECO revision (runs/sixth_pass.rst).
-The block is not signed off: the base missed setup by 8 ps at one endpoint and failed the sign-off's port-skew and
-clock-slew checks, so its views are those of the best routed database.
+The figures below come from run F9, a ``make signoff`` from a clean clone, and its ECO revision
+(runs/seventh_pass.rst); they are the figures of release 1.0. The block is not signed off: in both revisions one
+register clock pin of 4,693 has 159 ps of clock slew at the typical corner, against a limit of 150 ps. Every other
+check of the sign-off passed.
 
 Views
 -----
@@ -118,7 +119,7 @@ Result pins of the ECO revision
 In ``coho_acq_eco`` the 66 pins of the result record leave the east edge for the north edge, east of ``u_twd``,
 where the base floorplan keeps 550 um free. Every other pin stays where the base puts it. The order follows the
 x of each pin's result register (for ``res_ready``, its first load), west to east, so that the wires that leave the
-registers northwards do not cross. The table is written by eco/coho_acq_eco.tcl from run F6's database and gives
+registers northwards do not cross. The table is written by eco/coho_acq_eco.tcl from run F9's database and gives
 the die edge as y; the pin order file of the revision's views gives the same x and the pin's centre
 (y 1,602.36 um).
 
@@ -128,72 +129,72 @@ from west to east.
 .. csv-table:: Result pins of the ECO revision on the north edge
    :header: "Port", "x (um)", "y (um)", "Register or load"
 
-   "res_data[6]", 1954.08, 1602.72, "u_sequencer.res_data[6]$_DFFE_PN0P_"
-   "res_data[1]", 1957.92, 1602.72, "u_sequencer.res_data[1]$_DFFE_PN0P_"
+   "res_data[22]", 1954.08, 1602.72, "u_sequencer.res_data[22]$_DFFE_PN0P_"
+   "res_data[51]", 1957.92, 1602.72, "u_sequencer.res_data[51]$_DFFE_PN0P_"
    "res_data[55]", 1961.76, 1602.72, "u_sequencer.res_data[55]$_DFFE_PN0P_"
-   "res_data[22]", 1965.60, 1602.72, "u_sequencer.res_data[22]$_DFFE_PN0P_"
-   "res_ready", 1969.44, 1602.72, "_69954_"
-   "res_data[13]", 1973.28, 1602.72, "u_sequencer.res_data[13]$_DFFE_PN0P_"
-   "res_data[2]", 1977.12, 1602.72, "u_sequencer.res_data[2]$_DFFE_PN0P_"
-   "res_data[23]", 1980.96, 1602.72, "u_sequencer.res_data[23]$_DFFE_PN0P_"
-   "res_data[0]", 1984.80, 1602.72, "u_sequencer.res_data[0]$_DFFE_PN0P_"
-   "res_data[47]", 1988.64, 1602.72, "u_sequencer.res_data[47]$_DFFE_PN0P_"
-   "res_data[51]", 1992.48, 1602.72, "u_sequencer.res_data[51]$_DFFE_PN0P_"
-   "res_data[41]", 1996.32, 1602.72, "u_sequencer.res_data[41]$_DFFE_PN0P_"
-   "res_valid", 2000.16, 1602.72, "u_sequencer.res_valid$_DFF_PN0_"
-   "res_data[54]", 2004.00, 1602.72, "u_sequencer.res_data[54]$_DFFE_PN0P_"
-   "res_data[53]", 2007.84, 1602.72, "u_sequencer.res_data[53]$_DFFE_PN0P_"
-   "res_data[14]", 2011.68, 1602.72, "u_sequencer.res_data[14]$_DFFE_PN0P_"
-   "res_data[50]", 2015.52, 1602.72, "u_sequencer.res_data[50]$_DFFE_PN0P_"
-   "res_data[46]", 2019.36, 1602.72, "u_sequencer.res_data[46]$_DFFE_PN0P_"
-   "res_data[10]", 2023.20, 1602.72, "u_sequencer.res_data[10]$_DFFE_PN0P_"
+   "res_ready", 1965.60, 1602.72, "_69954_"
+   "res_data[23]", 1969.44, 1602.72, "u_sequencer.res_data[23]$_DFFE_PN0P_"
+   "res_data[1]", 1973.28, 1602.72, "u_sequencer.res_data[1]$_DFFE_PN0P_"
+   "res_valid", 1977.12, 1602.72, "u_sequencer.res_valid$_DFF_PN0_"
+   "res_data[47]", 1980.96, 1602.72, "u_sequencer.res_data[47]$_DFFE_PN0P_"
+   "res_data[2]", 1984.80, 1602.72, "u_sequencer.res_data[2]$_DFFE_PN0P_"
+   "res_data[6]", 1988.64, 1602.72, "u_sequencer.res_data[6]$_DFFE_PN0P_"
+   "res_data[13]", 1992.48, 1602.72, "u_sequencer.res_data[13]$_DFFE_PN0P_"
+   "res_data[53]", 1996.32, 1602.72, "u_sequencer.res_data[53]$_DFFE_PN0P_"
+   "res_data[10]", 2000.16, 1602.72, "u_sequencer.res_data[10]$_DFFE_PN0P_"
+   "res_data[46]", 2004.00, 1602.72, "u_sequencer.res_data[46]$_DFFE_PN0P_"
+   "res_data[50]", 2007.84, 1602.72, "u_sequencer.res_data[50]$_DFFE_PN0P_"
+   "res_data[11]", 2011.68, 1602.72, "u_sequencer.res_data[11]$_DFFE_PN0P_"
+   "res_data[0]", 2015.52, 1602.72, "u_sequencer.res_data[0]$_DFFE_PN0P_"
+   "res_data[48]", 2019.36, 1602.72, "u_sequencer.res_data[48]$_DFFE_PN0P_"
+   "res_data[14]", 2023.20, 1602.72, "u_sequencer.res_data[14]$_DFFE_PN0P_"
    "res_data[21]", 2027.04, 1602.72, "u_sequencer.res_data[21]$_DFFE_PN0P_"
    "res_data[18]", 2030.88, 1602.72, "u_sequencer.res_data[18]$_DFFE_PN0P_"
-   "res_data[8]", 2034.72, 1602.72, "u_sequencer.res_data[8]$_DFFE_PN0P_"
-   "res_data[4]", 2038.56, 1602.72, "u_sequencer.res_data[4]$_DFFE_PN0P_"
-   "res_data[7]", 2042.40, 1602.72, "u_sequencer.res_data[7]$_DFFE_PN0P_"
-   "res_data[61]", 2046.24, 1602.72, "u_sequencer.res_data[61]$_DFFE_PN0P_"
-   "res_data[11]", 2050.08, 1602.72, "u_sequencer.res_data[11]$_DFFE_PN0P_"
-   "res_data[5]", 2053.92, 1602.72, "u_sequencer.res_data[5]$_DFFE_PN0P_"
-   "res_data[34]", 2057.76, 1602.72, "u_sequencer.res_data[34]$_DFFE_PN0P_"
-   "res_data[3]", 2061.60, 1602.72, "u_sequencer.res_data[3]$_DFFE_PN0P_"
-   "res_data[19]", 2065.44, 1602.72, "u_sequencer.res_data[19]$_DFFE_PN0P_"
-   "res_data[62]", 2069.28, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
-   "res_data[63]", 2073.12, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
-   "res_data[26]", 2076.96, 1602.72, "u_sequencer.res_data[26]$_DFFE_PN0P_"
-   "res_data[25]", 2080.80, 1602.72, "u_sequencer.res_data[25]$_DFFE_PN0P_"
-   "res_data[48]", 2084.64, 1602.72, "u_sequencer.res_data[48]$_DFFE_PN0P_"
-   "res_data[17]", 2088.48, 1602.72, "u_sequencer.res_data[17]$_DFFE_PN0P_"
-   "res_data[30]", 2092.32, 1602.72, "u_sequencer.res_data[30]$_DFFE_PN0P_"
-   "res_data[20]", 2096.16, 1602.72, "u_sequencer.res_data[20]$_DFFE_PN0P_"
-   "res_data[27]", 2100.00, 1602.72, "u_sequencer.res_data[27]$_DFFE_PN0P_"
-   "res_data[59]", 2103.84, 1602.72, "u_sequencer.res_data[59]$_DFFE_PN0P_"
-   "res_data[49]", 2107.68, 1602.72, "u_sequencer.res_data[49]$_DFFE_PN0P_"
-   "res_data[29]", 2111.52, 1602.72, "u_sequencer.res_data[29]$_DFFE_PN0P_"
-   "res_data[35]", 2115.36, 1602.72, "u_sequencer.res_data[35]$_DFFE_PN0P_"
-   "res_data[42]", 2119.20, 1602.72, "u_sequencer.res_data[42]$_DFFE_PN0P_"
-   "res_data[9]", 2123.04, 1602.72, "u_sequencer.res_data[9]$_DFFE_PN0P_"
-   "res_data[52]", 2126.88, 1602.72, "u_sequencer.res_data[52]$_DFFE_PN0P_"
-   "res_data[32]", 2130.72, 1602.72, "u_sequencer.res_data[32]$_DFFE_PN0P_"
+   "res_data[19]", 2034.72, 1602.72, "u_sequencer.res_data[19]$_DFFE_PN0P_"
+   "res_data[7]", 2038.56, 1602.72, "u_sequencer.res_data[7]$_DFFE_PN0P_"
+   "res_data[62]", 2042.40, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
+   "res_data[63]", 2046.24, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
+   "res_data[4]", 2050.08, 1602.72, "u_sequencer.res_data[4]$_DFFE_PN0P_"
+   "res_data[41]", 2053.92, 1602.72, "u_sequencer.res_data[41]$_DFFE_PN0P_"
+   "res_data[54]", 2057.76, 1602.72, "u_sequencer.res_data[54]$_DFFE_PN0P_"
+   "res_data[8]", 2061.60, 1602.72, "u_sequencer.res_data[8]$_DFFE_PN0P_"
+   "res_data[49]", 2065.44, 1602.72, "u_sequencer.res_data[49]$_DFFE_PN0P_"
+   "res_data[61]", 2069.28, 1602.72, "u_sequencer.res_data[61]$_DFFE_PN0P_"
+   "res_data[9]", 2073.12, 1602.72, "u_sequencer.res_data[9]$_DFFE_PN0P_"
+   "res_data[34]", 2076.96, 1602.72, "u_sequencer.res_data[34]$_DFFE_PN0P_"
+   "res_data[5]", 2080.80, 1602.72, "u_sequencer.res_data[5]$_DFFE_PN0P_"
+   "res_data[25]", 2084.64, 1602.72, "u_sequencer.res_data[25]$_DFFE_PN0P_"
+   "res_data[20]", 2088.48, 1602.72, "u_sequencer.res_data[20]$_DFFE_PN0P_"
+   "res_data[24]", 2092.32, 1602.72, "u_sequencer.res_data[24]$_DFFE_PN0P_"
+   "res_data[28]", 2096.16, 1602.72, "u_sequencer.res_data[28]$_DFFE_PN0P_"
+   "res_data[29]", 2100.00, 1602.72, "u_sequencer.res_data[29]$_DFFE_PN0P_"
+   "res_data[17]", 2103.84, 1602.72, "u_sequencer.res_data[17]$_DFFE_PN0P_"
+   "res_data[3]", 2107.68, 1602.72, "u_sequencer.res_data[3]$_DFFE_PN0P_"
+   "res_data[45]", 2111.52, 1602.72, "u_sequencer.res_data[45]$_DFFE_PN0P_"
+   "res_data[36]", 2115.36, 1602.72, "u_sequencer.res_data[36]$_DFFE_PN0P_"
+   "res_data[39]", 2119.20, 1602.72, "u_sequencer.res_data[39]$_DFFE_PN0P_"
+   "res_data[27]", 2123.04, 1602.72, "u_sequencer.res_data[27]$_DFFE_PN0P_"
+   "res_data[30]", 2126.88, 1602.72, "u_sequencer.res_data[30]$_DFFE_PN0P_"
+   "res_data[15]", 2130.72, 1602.72, "u_sequencer.res_data[15]$_DFFE_PN0P_"
    "res_data[37]", 2134.56, 1602.72, "u_sequencer.res_data[37]$_DFFE_PN0P_"
-   "res_data[44]", 2138.40, 1602.72, "u_sequencer.res_data[44]$_DFFE_PN0P_"
+   "res_data[59]", 2138.40, 1602.72, "u_sequencer.res_data[59]$_DFFE_PN0P_"
    "res_data[16]", 2142.24, 1602.72, "u_sequencer.res_data[16]$_DFFE_PN0P_"
-   "res_data[39]", 2146.08, 1602.72, "u_sequencer.res_data[39]$_DFFE_PN0P_"
-   "res_data[38]", 2149.92, 1602.72, "u_sequencer.res_data[38]$_DFFE_PN0P_"
-   "res_data[43]", 2153.76, 1602.72, "u_sequencer.res_data[43]$_DFFE_PN0P_"
-   "res_data[45]", 2157.60, 1602.72, "u_sequencer.res_data[45]$_DFFE_PN0P_"
-   "res_data[15]", 2161.44, 1602.72, "u_sequencer.res_data[15]$_DFFE_PN0P_"
-   "res_data[33]", 2165.28, 1602.72, "u_sequencer.res_data[33]$_DFFE_PN0P_"
-   "res_data[60]", 2169.12, 1602.72, "u_sequencer.res_data[60]$_DFFE_PN0P_"
-   "res_data[28]", 2172.96, 1602.72, "u_sequencer.res_data[28]$_DFFE_PN0P_"
-   "res_data[12]", 2176.80, 1602.72, "u_sequencer.res_data[12]$_DFFE_PN0P_"
-   "res_data[36]", 2180.64, 1602.72, "u_sequencer.res_data[36]$_DFFE_PN0P_"
-   "res_data[24]", 2184.48, 1602.72, "u_sequencer.res_data[24]$_DFFE_PN0P_"
-   "res_data[31]", 2188.32, 1602.72, "u_sequencer.res_data[31]$_DFFE_PN0P_"
-   "res_data[56]", 2192.16, 1602.72, "u_sequencer.res_data[56]$_DFFE_PN0P_"
+   "res_data[26]", 2146.08, 1602.72, "u_sequencer.res_data[26]$_DFFE_PN0P_"
+   "res_data[43]", 2149.92, 1602.72, "u_sequencer.res_data[43]$_DFFE_PN0P_"
+   "res_data[60]", 2153.76, 1602.72, "u_sequencer.res_data[60]$_DFFE_PN0P_"
+   "res_data[12]", 2157.60, 1602.72, "u_sequencer.res_data[12]$_DFFE_PN0P_"
+   "res_data[35]", 2161.44, 1602.72, "u_sequencer.res_data[35]$_DFFE_PN0P_"
+   "res_data[32]", 2165.28, 1602.72, "u_sequencer.res_data[32]$_DFFE_PN0P_"
+   "res_data[42]", 2169.12, 1602.72, "u_sequencer.res_data[42]$_DFFE_PN0P_"
+   "res_data[38]", 2172.96, 1602.72, "u_sequencer.res_data[38]$_DFFE_PN0P_"
+   "res_data[40]", 2176.80, 1602.72, "u_sequencer.res_data[40]$_DFFE_PN0P_"
+   "res_data[52]", 2180.64, 1602.72, "u_sequencer.res_data[52]$_DFFE_PN0P_"
+   "res_data[44]", 2184.48, 1602.72, "u_sequencer.res_data[44]$_DFFE_PN0P_"
+   "res_data[57]", 2188.32, 1602.72, "u_sequencer.res_data[57]$_DFFE_PN0P_"
+   "res_data[33]", 2192.16, 1602.72, "u_sequencer.res_data[33]$_DFFE_PN0P_"
    "res_data[58]", 2196.00, 1602.72, "u_sequencer.res_data[58]$_DFFE_PN0P_"
-   "res_data[57]", 2199.84, 1602.72, "u_sequencer.res_data[57]$_DFFE_PN0P_"
-   "res_data[40]", 2203.68, 1602.72, "u_sequencer.res_data[40]$_DFFE_PN0P_"
+   "res_data[31]", 2199.84, 1602.72, "u_sequencer.res_data[31]$_DFFE_PN0P_"
+   "res_data[56]", 2203.68, 1602.72, "u_sequencer.res_data[56]$_DFFE_PN0P_"
 
 Clocks and insertion delay
 --------------------------
@@ -209,19 +210,20 @@ such by the chip's constraints. In the shift mode all three run at 25 MHz in pha
      - pin capacitance (slow, typical, fast)
    * - ``clk_core``
      - 8.47 ns
-     - 166, 152, 139 fF
+     - 177, 162, 148 fF
    * - ``clk_fe``
      - 48.876 ns
-     - 16, 16, 15 fF
+     - 15, 15, 15 fF
    * - ``clk_reg``
      - 40 ns
-     - 44, 41, 38 fF
+     - 44, 40, 37 fF
 
-``clk_core`` presents 166 fF at the slow corner, most of it the net from the pin to the first buffers of the tree,
+``clk_core`` presents 177 fF at the slow corner, most of it the net from the pin to the first buffers of the tree,
 and the chip's driver must be sized for it.
 
 Each model gives every clock pin its insertion delay as a minimum and maximum clock tree path, from the pin to the
-earliest and latest register or SRAM clock pin, with no driver at the pin and no derate (run F6, base revision).
+earliest and latest register or SRAM clock pin, with no driver at the pin and no derate (run F9, base revision; the ECO revision's models differ by
+less than 1 ps).
 
 .. list-table::
    :header-rows: 1
@@ -231,21 +233,21 @@ earliest and latest register or SRAM clock pin, with no driver at the pin and no
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 0.582 to 2.329
-     - 0.383 to 1.500
-     - 0.268 to 1.032
+     - 0.620 to 2.281
+     - 0.409 to 1.445
+     - 0.285 to 0.984
    * - ``clk_fe``
-     - 1.375 to 1.868
-     - 0.870 to 1.159
-     - 0.591 to 0.781
+     - 1.493 to 1.932
+     - 0.953 to 1.200
+     - 0.652 to 0.800
    * - ``clk_reg``
-     - 0.395 to 0.542
-     - 0.249 to 0.342
-     - 0.170 to 0.232
+     - 0.437 to 0.456
+     - 0.276 to 0.289
+     - 0.185 to 0.194
 
 The block's own insertion-delay check counts the late arrival at every register and SRAM clock pin with the
-sign-off driver (sg13g2_buf_2) at the clock pin and 5% derate, each corner on its own parasitics. On run F6's
-database it read:
+sign-off driver (sg13g2_buf_2) at the clock pin and 5% derate, each corner on its own parasitics. On run F9's
+base database it read:
 
 .. list-table::
    :header-rows: 1
@@ -256,22 +258,23 @@ database it read:
      - fast, registers (ns)
      - fast, SRAMs (ns)
    * - ``clk_core``
-     - 1.713 to 2.981, mean 2.402
-     - 1.148 to 2.410
-     - 0.668 to 1.242, mean 0.961
-     - 0.440 to 0.909
+     - 1.775 to 2.954, mean 2.460
+     - 1.211 to 2.423
+     - 0.688 to 1.193, mean 0.976
+     - 0.460 to 0.918
    * - ``clk_fe``
-     - 1.522 to 2.040
+     - 1.643 to 2.103
      -
-     - 0.647 to 0.847
+     - 0.710 to 0.865
      -
    * - ``clk_reg``
-     - 0.605 to 0.759
+     - 0.645 to 0.665
      -
-     - 0.236 to 0.301
+     - 0.252 to 0.262
      -
 
-The core insertion delay is within its 3.0 ns target by 19 ps at the slow corner (``u_reg_bridge.west_q[8]``).
+The core insertion delay is within its 3.0 ns target by 46 ps at the slow corner (``u_capture.even_q[11]``); the
+ECO revision reads 2.953 ns.
 
 Timing budgets
 --------------
@@ -338,23 +341,23 @@ later and one without the ``res_ready`` setup arc, and passes only when both are
 .. list-table::
    :header-rows: 1
 
-   * - run F6, slow models
+   * - run F9, slow models
      - base revision
      - ECO revision
    * - arcs compared
      - 331, and 8 of the four ignored command bits, with no path in either
      - 331, and the same 8 without a path
    * - largest difference
-     - 2.3 ps (``s_axis_tready``, an output arc); input arcs agree exactly
-     - 2.3 ps (``s_axis_tready``)
+     - 2.5 ps (``reg_rdata[29]``, an output arc); input arcs agree exactly
+     - 2.5 ps (``reg_rdata[20]``)
    * - largest requirements
-     - setup 0.121 ns at ``reg_req`` (``clk_reg``), hold 1.331 ns at ``cmd_data[17]``, clock-to-output 3.030 ns
-       at ``res_data[31]``
-     - setup 0.121 ns at ``reg_req``, hold 1.331 ns at ``cmd_data[17]``, clock-to-output 3.997 ns at
-       ``res_data[52]`` on the north edge
+     - setup 0.148 ns at ``reg_req`` (``clk_reg``), hold 1.348 ns at ``cmd_data[18]``, clock-to-output 3.106 ns
+       at ``res_data[51]``
+     - setup 0.149 ns at ``reg_req``, hold 1.348 ns at ``cmd_data[18]``, clock-to-output 4.144 ns at
+       ``res_data[6]`` on the north edge
    * - bad models
-     - a copy with the ``cmd_valid`` setup arc 100 ps later and one without the ``res_ready`` setup arc, both
-       refused (``make check-timing-model-case``)
+     - run on F6's base model: a copy with the ``cmd_valid`` setup arc 100 ps later and one without the
+       ``res_ready`` setup arc, both refused (``make check-timing-model-case``); not run on F9
      - not run
 
 Resets and scan
@@ -393,16 +396,16 @@ the chip, because their drops add.
    :header-rows: 1
 
    * - rail
-     - worst drop, run F6
+     - worst drop, run F9
      - share of the 36 mV limit
    * - ``VDD``
-     - 0.42 mV (0.04%)
-     - 1.2%
+     - 0.52 mV (0.04%)
+     - 1.4%
    * - ``VSS``
-     - 0.44 mV (0.04%)
-     - 1.2%
+     - 0.52 mV (0.04%)
+     - 1.4%
 
-The drop is an estimate. It was computed at 46.3 mW, the typical-corner power of the testbench's workload, and each
+The drop is an estimate. It was computed at 46.8 mW, the typical-corner power of the testbench's workload, and each
 SRAM is an abstract that draws its current at its Metal4 supply pins, so the drop inside the macros is left out. The
 chip may use the remaining 35.5 mV of each rail provided that its TopMetal2 straps meet the block's straps at least
 as often as assumed.

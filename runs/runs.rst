@@ -292,8 +292,35 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - -2.150 before repair, -0.218 after
      - 0 router violations after two antenna rounds
      -
+   * - E7
+     - the ECO stage of commit 0715841 on F8A's routed database, 4 threads
+     - ECO (stopped in round 2: signal 11 in the router's pin access after a buffer removal)
+     - -2.095 -> -0.189 after round 1 (flow mode)
+     - -0.109 -> +0.038
+     -
+     -
+     - 0 router violations after round 1
+     -
+   * - E7A
+     - E7's second round again with buffer removal off (commit 5165150), 5 threads
+     - ECO, one round
+     - -0.315 in the flow mode (``scan_en`` into ``u_reg_if.xaddr[1]``); +0.07 in the functional mode
+     - +0.045
+     -
+     -
+     - 0 router violations
+     -
+   * - F9
+     - ``make signoff`` from a clean clone of 0715841, resumed at 5165150 from the ECO stage, 10 threads
+     - GDS, both revisions, sign-off
+     - +0.071 (functional mode, own extraction, slow capacitance)
+     - +0.051
+     - 2 gcells
+     - -2.150 before repair, -0.218 after
+     - see runs/seventh_pass.rst
+     - 51.76%
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 
 Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
-second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F7, and the ECO revision), bench.rst (testbench, coverage and mutants).
+second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F8A, and the ECO revision), seventh_pass.rst (the clean-checkout sign-off of both revisions, F9, with E7 and E7A), bench.rst (testbench, coverage and mutants).

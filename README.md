@@ -7,41 +7,49 @@ inverse. A fit command then wipes code and rate off the stored samples, finds th
 phase slope with a CORDIC. The block is one flat level, `coho_acq`, in IHP SG13G2 with ten SRAM macros, clocked at
 118 MHz. A second revision, `coho_acq_eco`, moves the result port to the north edge by an ECO on the routed base.
 
-![macros (green) and placed cells (grey) of run F6](runs/layout.png)
+![macros (green) and placed cells (grey) of run F9](runs/layout.png)
 
-The picture is run F6's final database, drawn by scripts/placement_picture.py.
+The picture is run F9's final database, drawn by scripts/placement_picture.py.
 
 ## Status
 
-The design is not signed off, and no release is named. Run F6 (runs/sixth_pass.rst) took run F5's routed database
-through the ECO rounds on routed parasitics and the sign-off of both revisions. It is not a clean-checkout run.
-Its base revision missed setup by 8 ps at one endpoint and failed two clock checks, port skew and clock-pin slew at
-the typical corner, both caused by the clock-tree changes made for the insertion delay. Every other check of the
-sign-off passed, electrical included (it failed only on its own pending row, which F6 left with nothing to list),
-and so did every own check. The ECO revision carries the same three misses and passed its frozen, equivalence and
-port checks. The flow changes that answer the misses are committed after F6 and have been run only through global
-routing (runs F8 and F8A). The open items stand in signoff/pending with their figures.
+Release 1.0 is the design and flow of commit 5165150, and its figures come from run F9 (runs/seventh_pass.rst); the
+records that describe it were committed after it. **The design is not signed off.** F9 is `make signoff` in a fresh clone with an empty build folder: it built every stage from synthesis to
+routing at commit 0715841, was stopped in the ECO stage when a trial run (E7) showed the detailed router crashing
+in the stage's second round, and was started again in the same clone at 5165150, which mended that; the content
+stamps left every earlier stage as built, and the ECO stage and all after it ran again.
+
+Both revisions met setup and hold in both modes at every corner, every electrical limit, the port budgets, LVS,
+DRC, IR drop, equivalence with the frozen RTL and every own check. Each missed one item of the clock check: the
+clock-pin slew at the typical corner is 159.25 ps at one of 4,693 clock pins (`u_wipe.meta2_q[3]`), against
+150 ps. The register hangs on a long trunk net of its gate's tree, 79 um from the driver, which the clock-tree
+stage's rules left on that net. The slack checks also failed, on their own pending rows: they listed F6's setup
+miss, which F9 no longer has, so every timing item passed and the rows are now removed. The record checks failed as
+well, since runs/signoff.csv still held F6's figures (3,413 endpoints under exceptions, F9 3,405); `make signoff`
+does not record, and the file now holds F9's figures, written by `signoff run --record --only` on F9's build. The
+clock miss stands in signoff/pending. The clock-tree stage now buffers a register on such a trunk (commit after the release, run
+through global routing only, runs/seventh_pass.rst); no sign-off has run on it.
 
 ## Targets and results
 
-Figures are from run F6 at commit f24dccb unless the source says otherwise.
+Figures are from run F9 at commit 5165150 unless the source says otherwise. Slack figures are the sign-off's.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | missed by 0.008 ns at 1 endpoint (`u_capture.state_q[0]`); hold met | missed by 0.006 ns at the same endpoint, the base's own path | `signoff` slack |
+| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.071 ns (`u_magnitude.sq_carry[11]`), hold +0.051 ns (fast corner); shift mode setup +1.528 ns, hold +0.051 ns | met: setup +0.071 ns at the same endpoint, hold +0.050 ns; shift mode setup +1.528 ns, hold +0.050 ns | `signoff` slack |
 | front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns and listed | as the base | `signoff` slack, constrained and crossings |
-| port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.678 ns on the result outputs, +2.815 ns on `res_ready`, +2.748 ns on the command inputs (slow corner) | `signoff` sdc and slack; doc/spec.rst, Port budgets |
-| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | missed: port skew 0.633 ns at `u_wrk2.a_rdata[0]`, slew 267 ps at 9 of 4,693 clock pins | the base's tree, kept by the ECO: the same two misses | `signoff` clocks |
+| port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.506 ns on the result outputs, +2.697 ns on `res_ready`, +2.455 ns on the command inputs (slow corner, eco/report.tcl) | `signoff` sdc and slack; doc/spec.rst, Port budgets |
+| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | port skew met; slew missed: 159.25 ps at 1 of 4,693 clock pins (`u_wipe.meta2_q[3]`) | the base's tree, kept by the ECO: the same pin at 159.25 ps | `signoff` clocks |
 | slew, load and fanout | Liberty's limits, fanout 8 | met | met | `signoff` electrical |
 | throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | same RTL | bench run `test=workload` |
-| size | about 33,000 cells | 35,127 cells in the RTL's own count (scripts/count_cells.sh: Yosys with the typical library, no buffers); the sign-off's `synth_cells`, every cell of the flow's synthesized netlist with its buffers, 50,484; 39,782 logic cells in the final layout (`logic_cells`) | 303 (296 buffers and 7 antenna diodes, nothing resized or moved, clock tree unchanged) of 1,500 cells added, resized or moved (scripts/count_eco_cells.sh) | runs/synthesis.rst, `signoff` size |
-| outline | 1.4:1, 52% utilization, die at most 3,600,000 um2 | 2,244.00 x 1,602.72 um, 3,596,500 um2, 51.61% | the base's | scripts/check_utilization.tcl, `signoff` goals |
-| core insertion delay | at most 3.0 ns | 2.981 ns slow, 1.242 ns fast, each corner on the sign-off's capacitance | 2.982 ns slow, 1.242 ns fast | scripts/insertion_delay.sh |
-| idle standard-cell power | at most 15% of full load | 13.9% (ratio 0.1392, 4.920 of 35.344 mW, typical corner) | 13.9% (4.921 of 35.345 mW) | scripts/idle_power.sh |
-| static IR drop | 3% per rail | 0.44 mV, 0.04% | 0.44 mV, 0.04% | `signoff` ir |
+| size | about 33,000 cells | 35,127 cells in the RTL's own count (scripts/count_cells.sh: Yosys with the typical library, no buffers); the sign-off's `synth_cells`, every cell of the flow's synthesized netlist with its buffers, 50,484; 39,782 logic cells in the final layout (`logic_cells`) | 300 (292 buffers and 8 antenna diodes, nothing resized or moved, clock tree unchanged) of 1,500 cells added, resized or moved (scripts/count_eco_cells.sh) | runs/synthesis.rst, `signoff` size |
+| outline | 1.4:1, 52% utilization, die at most 3,600,000 um2 | 2,244.00 x 1,602.72 um, 3,596,504 um2, 51.76% | the base's outline, 51.87% | scripts/check_utilization.tcl, `signoff` goals |
+| core insertion delay | at most 3.0 ns | 2.954 ns slow, 1.193 ns fast, each corner on the sign-off's capacitance | 2.953 ns slow, 1.193 ns fast | scripts/insertion_delay.sh |
+| idle standard-cell power | at most 15% of full load | 14.1% (ratio 0.1405, 5.043 of 35.888 mW, typical corner) | 14.1% (5.045 of 35.890 mW) | scripts/idle_power.sh |
+| static IR drop | 3% per rail | 0.52 mV, 0.04% | 0.52 mV, 0.04% | `signoff` ir |
 | signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | met | `signoff` routing, scripts/check_topmetal2.py |
 | DRC and LVS | clean | clean | clean | `signoff` drc and lvs |
-| testbench | self-checking, twelve runs and the schedule bench | 12 runs pass; mutants caught 28 of 30 and 18 of 20; coverage 99.80% of lines and 99.47% of branches | same RTL | `signoff --only lock,design,bench,coverage,mutants` in CI |
+| testbench | self-checking, twelve runs and the schedule bench | 12 runs pass; mutants caught 28 of 30 and 18 of 20; coverage 99.80% of lines and 99.47% of branches | same RTL | `signoff` bench, coverage and mutants |
 
 The `signoff` command does not measure every target. The project's own checks (scripts/own_checks.sh, run by
 `make signoff` for each revision) cover the rest: a scan shift through every chain of the final netlist
