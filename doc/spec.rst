@@ -622,7 +622,10 @@ Larger nets, and groups of two or more registers that hang more than 120 um from
 groups with a buffer each, and where the group buffers would push the driver past eight loads, they hang from a
 further buffer. A tree buffer whose loads all lie far away in one group moves to them instead. A clock gate, and a
 single register within 250 um of its driver, keep their wire, since a buffer beside them would only add a level. A
-single register farther away gets a buffer, because its wire is likely to be routed round a macro row.
+single register farther away gets a buffer, because its wire is likely to be routed round a macro row. A register
+on a trunk, a net that also drives tree buffers or gates and spans more than 300 um, gets a buffer wherever it lies,
+since the trunk's long wire slows the edge at every pin of the net (run F9: 159 ps at the typical corner at such a
+register 79 um from its driver).
 
 Resets
 ~~~~~~

@@ -164,6 +164,7 @@ set clock_group_size 8
 set clock_group_span 100.0
 set clock_reach 120.0
 set clock_single_reach 250.0
+set clock_trunk_span 300.0
 set split_buffers 0
 set moved_drivers 0
 foreach net [$block getNets] {
@@ -185,14 +186,31 @@ foreach net [$block getNets] {
   set loads [net_loads $net]
   # Only sinks count as far: a trunk buffer that drives the next buffer over a long wire is what the builder
   # intends, and so is a clock gate at the root, which a buffer of its own would only put a level later.
-  set far {}
+  # A sink on a trunk, a net that also drives tree cells and spans more than clock_trunk_span um, counts as far
+  # wherever it lies, since the trunk's long wire slows the edge at every pin. In run F9 u_wipe.meta2_q[3] lay
+  # 79 um from its driver on a level-5 net whose leaf buffers spread over 911 um, and the sign-off read 159 ps of
+  # clock slew at its pin at the typical corner.
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  lappend xs $driver_x
+  lappend ys $driver_y
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks {}
+  set tree_cells 0
   foreach load $loads {
     set master [[[lindex $load 0] getInst] getMaster]
     if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]] \
         || [string match sg13g2_slgcp_* [$master getName]]} {
-      continue
+      incr tree_cells
+    } else {
+      lappend sinks $load
     }
-    if {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y) > $clock_reach} {
+  }
+  set trunk [expr {$tree_cells > 0 && $span > $clock_trunk_span}]
+  set far {}
+  foreach load $sinks {
+    if {$trunk || abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y) > $clock_reach} {
       lappend far $load
     }
   }
@@ -224,7 +242,7 @@ foreach net [$block getNets] {
   # 267 ps of clock slew at the typical corner.
   foreach group $groups {
     set load [lindex $group 0]
-    if {[llength $group] == 1 &&
+    if {[llength $group] == 1 && !$trunk &&
         abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y) <= $clock_single_reach} {
       continue
     }
