@@ -356,8 +356,8 @@ later and one without the ``res_ready`` setup arc, and passes only when both are
      - setup 0.149 ns at ``reg_req``, hold 1.348 ns at ``cmd_data[18]``, clock-to-output 4.144 ns at
        ``res_data[6]`` on the north edge
    * - bad models
-     - run on F6's base model: a copy with the ``cmd_valid`` setup arc 100 ps later and one without the
-       ``res_ready`` setup arc, both refused (``make check-timing-model-case``); not run on F9
+     - a copy of F9's base model with the ``cmd_valid`` setup arc 100 ps later and one without the
+       ``res_ready`` setup arc, both refused (``make check-timing-model-case``, run after F9)
      - not run
 
 Resets and scan

@@ -285,7 +285,9 @@ that the ECO keeps. runs/signoff.csv holds the revision's figures from
 arcs each, 8 of them without a path in either, largest difference 2.5 ps (``reg_rdata[29]`` in the base,
 ``reg_rdata[20]`` in the ECO revision, output arcs) against the tolerance of 30 ps. ``make signoff`` ended with
 ``signoff steps: power sources 0, base views 0, base own checks 0, base sign-off 1, ECO revision 2, timing models 0``
-and exit status 2, since both sign-offs failed.
+and exit status 2, since both sign-offs failed. ``make check-timing-model-case``, run afterwards in the same clone,
+refused both bad copies of F9's base model (the ``cmd_valid`` setup arc 100 ps later, and no ``res_ready`` setup
+arc).
 
 Wall time of ``make signoff`` from the restart: ECO stage 90 min, final and GDS 1.5 min, then about 115 min for the
 two branches side by side (base: views 2 min, own checks 19 min, sign-off 70 min; ECO revision: build 23 min, views
