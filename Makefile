@@ -40,11 +40,12 @@ endef
 .PHONY: power-sources check-power-sources
 FORCE:
 
-.PHONY: cts grt route eco final signoff
+.PHONY: cts grt route eco clock_eco final signoff
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+clock_eco: $(BUILD)/clock_eco.odb
 final: $(BUILD)/final.gds
 
 synth: $(BUILD)/synth.odb
@@ -128,12 +129,36 @@ $(BUILD)/eco.stamp: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(FLOW_TCL)
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
+# clock-pin slew repair on the ECO's database
+# flow/clock_slew.tcl lists the clock pins above the target at the typical corner, on a fresh extraction;
+# flow/clock_eco.tcl gives each one's driver the next buffer size and routes its nets again; the result is
+# extracted and scanned again at the specification's 150 ps, and its list is printed.
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+CLOCK_SLEW_TARGET = 0.140
+CLOCK_SLEW = $(OPENROAD) flow/clock_slew.tcl
+EXTRACT = $(OPENROAD) flow/extract.tcl
+
+$(BUILD)/clock_eco.stamp: $(BUILD)/eco.odb flow/clock_slew.tcl flow/clock_eco.tcl flow/extract.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/clock_eco.odb: $(BUILD)/clock_eco.stamp
+	$(call run_stage,clock_eco,{ \
+	  EXTRACT_DB=$(FLOW_BUILD)/eco.odb EXTRACT_SPEF=$(FLOW_BUILD)/clock_eco_in.spef $(EXTRACT) && \
+	  CLOCK_SLEW_DB=$(FLOW_BUILD)/eco.odb CLOCK_SLEW_SPEF=$(FLOW_BUILD)/clock_eco_in.spef \
+	    CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) CLOCK_SLEW_OUT=$(FLOW_BUILD)/clock_eco_in.list $(CLOCK_SLEW) && \
+	  CLOCK_SLEW_LIST=$(FLOW_BUILD)/clock_eco_in.list $(OPENROAD) flow/clock_eco.tcl && \
+	  EXTRACT_DB=$(FLOW_BUILD)/clock_eco.odb EXTRACT_SPEF=$(FLOW_BUILD)/clock_eco.spef $(EXTRACT) && \
+	  CLOCK_SLEW_DB=$(FLOW_BUILD)/clock_eco.odb CLOCK_SLEW_SPEF=$(FLOW_BUILD)/clock_eco.spef \
+	    CLOCK_SLEW_TARGET=0.150 CLOCK_SLEW_OUT=$(FLOW_BUILD)/clock_eco_out.list $(CLOCK_SLEW) && \
+	  sed 's/^/clock_eco: over 150 ps after repair: /' $(FLOW_BUILD)/clock_eco_out.list; })
+
 # database, DEF, netlist and timing of the routed design
-$(BUILD)/final.stamp: $(BUILD)/eco.odb flow/final.tcl $(FLOW_TCL) FORCE
+$(BUILD)/final.stamp: $(BUILD)/clock_eco.odb flow/final.tcl $(FLOW_TCL) FORCE
 	$(stamp)
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
-	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+	$(call run_stage,final,FINAL_SOURCE=clock_eco $(OPENROAD) flow/final.tcl)
 
 # GDS
 # KLayout reads the LEFs named in the .lyt relative to the DEF's folder, and a DEF streamed with wrong paths

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-open_stage eco func
+# The base opens the clock-slew repair's database (FINAL_SOURCE=clock_eco); the ECO revision opens its own eco.
+open_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "eco"}] func
 
 set reports $build/reports
 file mkdir $reports
