@@ -350,8 +350,28 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - as F10
      - 0 router violations after two antenna rounds
      -
+   * - F11
+     - ``make signoff`` from a clean clone of ac37d18 (route stage in two sessions: clock nets routed again alone,
+       antennas in a session of their own), 10 threads
+     - GDS, both revisions, sign-off
+     - -2.034 / -37.2 at routing; +0.299 after three ECO rounds (functional mode, own extraction, slow
+       capacitance)
+     - -0.104 at routing, +0.013 final (fast)
+     - 1 gcell
+     - -0.890 before repair, 0.000 after
+     - 0 router violations; insertion 2.902 ns; clock-pin slew 155.45 ps at one pin; see runs/ninth_pass.rst
+     - 51.68%
+   * - CE1
+     - by hand on F11's ECO database: the clock-slew repair (flow/clock_slew.tcl, flow/clock_eco.tcl), 4 threads
+     - routing
+     -
+     -
+     -
+     - as F11
+     - 1 driver resized, its net rerouted from 1,473 to 480 um, 0 router violations; worst clock-pin slew 99.3 ps
+     -
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 
 Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
-second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F8A, and the ECO revision), seventh_pass.rst (the clean-checkout sign-off of both revisions, F9, with E7 and E7A), eighth_pass.rst (F10, and the detoured clock net with the sessions RR1 to RR3 and GR2 to GR4), bench.rst (testbench, coverage and mutants).
+second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F8A, and the ECO revision), seventh_pass.rst (the clean-checkout sign-off of both revisions, F9, with E7 and E7A), eighth_pass.rst (F10, and the detoured clock net with the sessions RR1 to RR3 and GR2 to GR4), ninth_pass.rst (F11, the clock-slew repair CE1 and F12), bench.rst (testbench, coverage and mutants).
