@@ -602,6 +602,9 @@ that arrives earlier than its place on the register tree.
 In the front end, the input register and the FIFO write side are gated off while no capture is armed. The input
 register's valid flag is on the ungated clock and is cleared while unarmed.
 
+Clock tree
+~~~~~~~~~~
+
 The insertion delay of the core clock is at most 3.0 ns. Port budgets count from the mean clock arrival at the
 registers, and every port register lies within 300 ps of that mean. In the ECO revision the result output delay
 tightens to 4.235 ns, which leaves 8.47 - 4.235 - 0.25 = 3.985 ns from the mean launch for clock to output and the
@@ -626,6 +629,12 @@ single register farther away gets a buffer, because its wire is likely to be rou
 on a trunk, a net that also drives tree buffers or gates and spans more than 300 um, gets a buffer wherever it lies,
 since the trunk's long wire slows the edge at every pin of the net (run F9: 159 ps at the typical corner at such a
 register 79 um from its driver).
+
+The slew at every clock pin of a register, latch, clock gate or SRAM is at most 150 ps at the typical corner. The
+router can still take a clock net round a macro row, and the ECO rounds keep the tree, so a stage after them, on the
+routed database, reads that slew at the typical corner and gives the driver of each pin over 140 ps the next buffer
+size, then routes its nets again (flow/clock_slew.tcl, flow/clock_eco.tcl; run F11: 155 ps at one register whose
+leaf net ran 1,473 um round the middle-south row, 99 ps after the repair).
 
 Resets
 ~~~~~~
