@@ -127,4 +127,58 @@ the final stage and GDS from F11's ECO database (nothing before it ran again, th
 commit with the new runs/signoff.csv pulled, and ``make signoff THREADS=10 SIGNOFF_JOBS=5``. So F12's layout is
 F11's up to the ECO stage, and no single make invocation has yet run F12's flow from synthesis.
 
-F12's sign-off was running when this record was written; its results are not here yet.
+Stages of F12 on 10 threads: clock_eco 812 s, final 106 s, GDS 19 s. The stage's log::
+
+    clock_slew: 4724 clock pins, worst 155.5 ps at u_reg_bridge.tab_select[1]$_DFF_PN0_/CLK, 1 above 140 ps
+    clock_eco: clkbuf_5_5__f_u_reg_bridge.gclk_tab to sg13g2_buf_16
+    clock_eco: 1 cells resized, 2 nets routed again
+    clock_eco: 0 rounds of antenna repair
+    clock_slew: 4724 clock pins, worst 99.3 ps at u_reg_bridge.u_tab_gate.u_icg/CLK, 0 above 150 ps
+
+as in CE1. The final stage read setup +0.300 ns (``u_magnitude.sq_sum[13]``, slow) and hold +0.014 ns
+(``u_sequencer.pin_data[10]``, fast) in the functional mode on its own extraction.
+
+The own checks of the base all passed: four-state, scan shift (9,376 bits through 8 chains), utilization 51.68%,
+nothing on TopMetal2, idle power 14.2% (5.039 of 35.426 mW), and the core insertion delay at 2.782 ns slow
+(``u_reg_bridge.north_q[29]``) and 1.101 ns fast. The split buffer's branch, which carried F11's largest arrival
+(2.902 ns), no longer carries the largest one.
+
+``signoff run signoff/coho_acq.toml -j 5`` (started by ``make signoff``) ended::
+
+    PASS  clocks       22 of 22 items passed, 1317 s
+    PASS  drc          3 of 3 items passed, 5448 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS coho_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup +0.300 ns slow, +2.468 ns typical, +3.216 ns fast; hold +0.071, +0.089 and +0.045 ns (fast); the shift mode
++2.427 ns and +0.045 ns. Clock-pin slew 77.8 ps at most at the typical corner (the sign-off's figure over its 4,693
+pins), port skew 0.371 ns on ``clk_core`` (limit 0.5 ns), IR drop 0.464 mV (0.04%), 0 DRC violations, coverage
+99.80% of lines and 99.47% of branches, mutants 28 of 30 and 18 of 20; every figure of the record check within its
+tolerance of F11's, and the excepted endpoints 3,411 as recorded.
+
+ECO revision of F12
+~~~~~~~~~~~~~~~~~~~
+
+``make eco-revision`` on F12's final database: 299 cells added, nothing resized or moved, clock tree and macros
+unchanged (scripts/count_eco_cells.sh). Port slack at the 4.235 ns budgets (eco/report.tcl), slow corner: command
+inputs +2.343 ns, ``res_ready`` +2.148 ns, result outputs +1.572 ns; fast-corner hold +0.052 ns on the command
+inputs. Own checks: four-state, scan shift, insertion delay 2.781 ns slow, utilization 51.79%, nothing on TopMetal2
+and idle power 14.2% (5.040 of 35.427 mW) passed.
+
+``signoff run signoff/coho_acq_eco.toml -j 5`` ended::
+
+    PASS  frozen       9 of 9 items passed, 555 s
+    PASS  clocks       22 of 22 items passed, 892 s
+    PASS  drc          3 of 3 items passed, 5460 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS coho_acq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Setup +0.299 ns and hold +0.046 ns; clock-pin slew 77.8 ps; port skew 0.371 ns; IR drop 0.464 mV.
+``make check-timing-model``: 331 arcs, 0 failed, 8 without a path, largest difference 2.6 ps against 30 ps.
+``make signoff`` ended with ``signoff steps: power sources 0, base views 0, base own checks 0, base sign-off 0, ECO
+revision 0, timing models 0`` and exit status 0.
+
+What F12 does not show: its stages up to the ECO ran in F11's invocation of make, and the rest in two later ones
+in the same clone. The flow is content-stamped, so a clean ``make signoff`` of commit 84f5f2c or later should repeat
+F11's stages and F12's to the bit at 10 threads (F11 repeated F10's placement and global route cell for cell), but
+that run has not been made.

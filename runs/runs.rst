@@ -370,6 +370,16 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - as F11
      - 1 driver resized, its net rerouted from 1,473 to 480 um, 0 router violations; worst clock-pin slew 99.3 ps
      -
+   * - F12
+     - F11's clone carried on: 23430b6 pulled, ``make final`` (clock-slew repair, final, GDS), then 84f5f2c
+       pulled and ``make signoff``, 10 threads
+     - GDS, both revisions, sign-off
+     - +0.300 (functional mode, own extraction, slow capacitance); sign-off +0.300
+     - +0.014 final (fast); sign-off +0.045
+     - as F11
+     - as F11
+     - base SIGNOFF PASS; clock-pin slew 77.8 ps; insertion 2.782 ns; see runs/ninth_pass.rst
+     - 51.68%
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 

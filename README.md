@@ -7,55 +7,49 @@ inverse. A fit command then wipes code and rate off the stored samples, finds th
 phase slope with a CORDIC. The block is one flat level, `coho_acq`, in IHP SG13G2 with ten SRAM macros, clocked at
 118 MHz. A second revision, `coho_acq_eco`, moves the result port to the north edge by an ECO on the routed base.
 
-![macros (green) and placed cells (grey) of run F10](runs/layout.png)
+![macros (green) and placed cells (grey) of run F12](runs/layout.png)
 
-The picture is run F10's final database, drawn by scripts/placement_picture.py.
+The picture is run F12's final database, drawn by scripts/placement_picture.py.
 
 ## Status
 
-**The design is not signed off.** Run F11 missed the clock-pin slew at one pin; the stage that answers it is in
-the flow, and run F12, which uses it, had not finished its sign-off when this was written.
+**The base revision is signed off: `signoff run signoff/coho_acq.toml` ended SIGNOFF PASS in run F12.**
+**The ECO revision is signed off too: `signoff run signoff/coho_acq_eco.toml` ended SIGNOFF PASS in the same run.**
+`make signoff` ended with exit status 0, every own check and the timing-model check passing, and an empty pending list.
 
-Run F11 (runs/ninth_pass.rst) is `make signoff` in a fresh clone of commit ac37d18 with an empty build folder and
-an empty HOME, the first run of the route stage in two sessions (the clock nets routed again alone after the full
-global route, the antenna rounds in a session of their own). It met the core insertion delay that F10 missed
-(2.902 ns slow against 3.0 ns; F10 3.335 ns), and every own check of both revisions passed. Both revisions'
-sign-offs failed on two checks:
+Run F12 (runs/ninth_pass.rst) carries on run F11, which was `make signoff` in a fresh clone of commit ac37d18 with
+an empty build folder and an empty HOME. F11 met the core insertion delay that F10 had missed, and failed two
+sign-off checks: the clock-pin slew at one register (155.45 ps against 150 ps, a leaf net routed round the
+middle-south macro row) and the record (setup moved from +0.085 to +0.299 ns). Two commits answered them: the
+clock-slew repair stage after the ECO (23430b6: flow/clock_slew.tcl and flow/clock_eco.tcl resize the driver of
+any clock pin over 140 ps at the typical corner and route its nets again), and runs/signoff.csv recorded from F11's
+build (84f5f2c). In F11's clone, with the stage pulled, `make final` ran the new stage, the final stage and GDS from
+F11's ECO database, and with the record pulled, `make signoff` then ran the views, own checks and sign-off of both revisions. So F12's layout is
+F11's up to the ECO stage; no single make invocation from an empty build folder has run commit 84f5f2c's flow.
 
-- clocks: the clock-pin slew at the typical corner was 155.45 ps at `u_reg_bridge.tab_select[1]` (limit 150 ps),
-  1 of 4,693 pins. The clock nets' own global route sent that register's leaf net round the middle-south macro row
-  and down the die's west edge, 1,473 um where F10 had 448 um.
-- record: setup moved from F10's +0.085 ns to +0.299 ns, more than the check's 2% of the period. runs/signoff.csv
-  now holds F11's figures (commit 84f5f2c).
-
-Every other check passed: setup and hold in both modes at every corner, port skew (0.371 ns), electrical limits,
-port budgets, LVS, DRC, antennas, IR drop, equivalence with the frozen RTL, gate-level simulation, crossings,
-coverage and mutants.
-
-The new stage clock_eco (flow/clock_slew.tcl, flow/clock_eco.tcl, commit 23430b6) scans every clock pin at the
-typical corner on the ECO's routed database and gives the driver of each pin over 140 ps the next buffer size,
-then routes its nets again. On F11's database it resized one driver, the incremental router took the net back to
-480 um, and the worst clock-pin slew fell to 99.3 ps. Run F12 is F11's clone carried on from that stage.
+F12's figures: setup +0.300 ns slow, hold +0.045 ns fast, shift mode +2.427 / +0.045 ns; clock-pin slew 77.8 ps at
+most; port skew 0.371 ns; IR drop 0.464 mV; DRC and LVS clean; coverage 99.80% and 99.47%; mutants 28 of 30 and 18
+of 20. Every own check passed, among them the core insertion delay at 2.782 ns slow (limit 3.0 ns).
 
 Release 1.0 is unchanged: the design and flow of commit 5165150 with run F9's figures (runs/seventh_pass.rst,
 doc/integration.rst).
 
 ## Targets and results
 
-Figures are from run F11 at commit ac37d18 unless the source says otherwise. Slack figures are the sign-off's.
+Figures are from run F12 (F11's clone carried on at commit 84f5f2c) unless the source says otherwise. Slack figures are the sign-off's.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.299 ns (`u_magnitude.sq_sum[13]`), hold +0.052 ns (fast corner); shift mode setup +2.427 ns, hold +0.054 ns | met: setup +0.300 ns, hold +0.051 ns | `signoff` slack |
+| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.300 ns (`u_magnitude.sq_sum[13]`), hold +0.045 ns (fast corner); shift mode setup +2.427 ns, hold +0.045 ns | met: setup +0.299 ns, hold +0.046 ns | `signoff` slack |
 | front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns and listed | as the base | `signoff` slack, constrained and crossings |
-| port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.571 ns on the result outputs, +2.148 ns on `res_ready`, +2.344 ns on the command inputs (slow corner, eco/report.tcl) | `signoff` sdc and slack; doc/spec.rst, Port budgets |
-| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | port skew met, 0.371 ns on `clk_core` (slow corner); clock-pin slew **missed** at 1 of 4,693 pins, 155.45 ps at `u_reg_bridge.tab_select[1]` (one detoured leaf net; the stage clock_eco, added after F11, takes it to 99.3 ps on F11's database by hand) | the base's tree, kept by the ECO: the same figures | `signoff` clocks |
+| port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.572 ns on the result outputs, +2.148 ns on `res_ready`, +2.343 ns on the command inputs (slow corner, eco/report.tcl) | `signoff` sdc and slack; doc/spec.rst, Port budgets |
+| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | met: port skew 0.371 ns on `clk_core` (slow corner), clock-pin slew 77.8 ps at most (F11: 155.45 ps at one pin, repaired by the stage clock_eco) | the base's tree, kept by the ECO: the same figures | `signoff` clocks |
 | slew, load and fanout | Liberty's limits, fanout 8 | met | met | `signoff` electrical |
 | throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | same RTL | bench run `test=workload` |
 | size | about 33,000 cells | 35,127 cells in the RTL's own count (scripts/count_cells.sh: Yosys with the typical library, no buffers); the sign-off's `synth_cells`, every cell of the flow's synthesized netlist with its buffers, 50,484; 39,782 logic cells in the final layout (`logic_cells`) | 299 cells added (port buffers and antenna diodes, nothing resized or moved, clock tree unchanged) of 1,500 (scripts/count_eco_cells.sh) | runs/synthesis.rst, `signoff` size |
 | outline | 1.4:1, 52% utilization, die at most 3,600,000 um2 | 2,244.00 x 1,602.72 um, 3,596,504 um2, 51.68% | the base's outline, 51.79% | scripts/check_utilization.tcl, `signoff` goals |
-| core insertion delay | at most 3.0 ns | met: 2.902 ns slow, 1.190 ns fast at `u_reg_bridge.west_q[0]`, each corner on the sign-off's capacitance; F10 3.335 ns (missed) | 2.903 ns slow, the same register | scripts/insertion_delay.sh |
-| idle standard-cell power | at most 15% of full load | 14.2% (ratio 0.1422, 5.038 of 35.425 mW, typical corner) | 14.2% (5.040 of 35.427 mW) | scripts/idle_power.sh |
+| core insertion delay | at most 3.0 ns | met: 2.782 ns slow at `u_reg_bridge.north_q[29]`, 1.101 ns fast, each corner on the sign-off's capacitance; F11 2.902 ns, F10 3.335 ns (missed) | 2.781 ns slow | scripts/insertion_delay.sh |
+| idle standard-cell power | at most 15% of full load | 14.2% (5.039 of 35.426 mW, typical corner) | 14.2% (5.040 of 35.427 mW) | scripts/idle_power.sh |
 | static IR drop | 3% per rail | 0.46 mV, 0.04% | 0.46 mV, 0.04% | `signoff` ir |
 | signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | met | `signoff` routing, scripts/check_topmetal2.py |
 | DRC and LVS | clean | clean | clean | `signoff` drc and lvs |
