@@ -81,7 +81,7 @@ F10 failed this check at 3.335 ns; F11 meets it with 0.098 ns to spare. The ECO 
 
 and the ECO revision's the same: clocks (155.45 ps at the same pin) and record (setup 0.29959 against 0.084324)
 failed, 29 passed, frozen 9 of 9. Setup +0.299 ns slow, hold +0.052 ns fast; the shift mode +2.427 ns and
-+0.054 ns; port skew 0.371 ns (limit 0.5 ns; F10 0.229 ns); IR drop 0.464 mV; DRC, LVS, antennas, electrical,
++0.054 ns; port skew on ``clk_core`` 0.217 ns (limit 0.5 ns; F10 0.229 ns); IR drop 0.464 mV; DRC, LVS, antennas, electrical,
 equivalence, gate-level simulation, crossings, bench, coverage (99.80%, 99.47%) and mutants (28 of 30, 18 of 20)
 passed. ``make signoff`` ended with ``base sign-off 1, ECO revision 2`` and the timing models passing.
 
@@ -152,7 +152,7 @@ nothing on TopMetal2, idle power 14.2% (5.039 of 35.426 mW), and the core insert
 
 Setup +0.300 ns slow, +2.468 ns typical, +3.216 ns fast; hold +0.071, +0.089 and +0.045 ns (fast); the shift mode
 +2.427 ns and +0.045 ns. Clock-pin slew 77.8 ps at most at the typical corner (the sign-off's figure over its 4,693
-pins), port skew 0.371 ns on ``clk_core`` (limit 0.5 ns), IR drop 0.464 mV (0.04%), 0 DRC violations, coverage
+pins), port skew 0.217 ns on ``clk_core`` (limit 0.5 ns), IR drop 0.464 mV (0.04%), 0 DRC violations, coverage
 99.80% of lines and 99.47% of branches, mutants 28 of 30 and 18 of 20; every figure of the record check within its
 tolerance of F11's, and the excepted endpoints 3,411 as recorded.
 
@@ -173,7 +173,7 @@ and idle power 14.2% (5.040 of 35.427 mW) passed.
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS coho_acq_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Setup +0.299 ns and hold +0.046 ns; clock-pin slew 77.8 ps; port skew 0.371 ns; IR drop 0.464 mV.
+Setup +0.299 ns and hold +0.046 ns; clock-pin slew 77.8 ps; port skew on ``clk_core`` 0.216 ns; IR drop 0.464 mV.
 ``make check-timing-model``: 331 arcs, 0 failed, 8 without a path, largest difference 2.6 ps against 30 ps.
 ``make signoff`` ended with ``signoff steps: power sources 0, base views 0, base own checks 0, base sign-off 0, ECO
 revision 0, timing models 0`` and exit status 0.
@@ -182,3 +182,13 @@ What F12 does not show: its stages up to the ECO ran in F11's invocation of make
 in the same clone. The flow is content-stamped, so a clean ``make signoff`` of commit 84f5f2c or later should repeat
 F11's stages and F12's to the bit at 10 threads (F11 repeated F10's placement and global route cell for cell), but
 that run has not been made.
+
+Correction: port skew
+~~~~~~~~~~~~~~~~~~~~~
+
+This record first gave F11's and F12's port skew as 0.371 ns on ``clk_core``. That figure is the report's
+``port_skew_ns``, the largest of all the clocks' port-skew items, and it belongs to ``clk_fe`` in the shift mode
+(``u_rst_fe.stage1_q`` at 1.858 ns against a mean of 1.487 ns, limit 1.2 ns). Read item by item from
+build/signoff/coho_acq/report.json, ``clk_core``'s port skew at the slow corner is 0.217 ns in F11 and F12
+(``u_sequencer.pin_data[0]``, limit 0.5 ns), against F10's 0.229 ns; the ECO revision of F12 reads 0.216 ns. In F10
+the largest item was ``clk_fe`` in the functional mode, 0.527 ns against its limit of 1.466 ns.

@@ -28,7 +28,7 @@ F11's ECO database, and with the record pulled, `make signoff` then ran the view
 F11's up to the ECO stage; no single make invocation from an empty build folder has run commit 84f5f2c's flow.
 
 F12's figures: setup +0.300 ns slow, hold +0.045 ns fast, shift mode +2.427 / +0.045 ns; clock-pin slew 77.8 ps at
-most; port skew 0.371 ns; IR drop 0.464 mV; DRC and LVS clean; coverage 99.80% and 99.47%; mutants 28 of 30 and 18
+most; port skew on `clk_core` 0.217 ns; IR drop 0.464 mV; DRC and LVS clean; coverage 99.80% and 99.47%; mutants 28 of 30 and 18
 of 20. Every own check passed, among them the core insertion delay at 2.782 ns slow (limit 3.0 ns).
 
 Release 1.0 is unchanged: the design and flow of commit 5165150 with run F9's figures (runs/seventh_pass.rst,
@@ -43,7 +43,7 @@ Figures are from run F12 (F11's clone carried on at commit 84f5f2c) unless the s
 | core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.300 ns (`u_magnitude.sq_sum[13]`), hold +0.045 ns (fast corner); shift mode setup +2.427 ns, hold +0.045 ns | met: setup +0.299 ns, hold +0.046 ns | `signoff` slack |
 | front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns and listed | as the base | `signoff` slack, constrained and crossings |
 | port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.572 ns on the result outputs, +2.148 ns on `res_ready`, +2.343 ns on the command inputs (slow corner, eco/report.tcl) | `signoff` sdc and slack; doc/spec.rst, Port budgets |
-| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | met: port skew 0.371 ns on `clk_core` (slow corner), clock-pin slew 77.8 ps at most (F11: 155.45 ps at one pin, repaired by the stage clock_eco) | the base's tree, kept by the ECO: the same figures | `signoff` clocks |
+| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | met: port skew 0.217 ns on `clk_core` (slow corner; the report's `port_skew_ns`, 0.371 ns, is `clk_fe` in the shift mode against 1.2 ns), clock-pin slew 77.8 ps at most (F11: 155.45 ps at one pin, repaired by the stage clock_eco) | the base's tree, kept by the ECO: the same figures | `signoff` clocks |
 | slew, load and fanout | Liberty's limits, fanout 8 | met | met | `signoff` electrical |
 | throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | same RTL | bench run `test=workload` |
 | size | about 33,000 cells | 35,127 cells in the RTL's own count (scripts/count_cells.sh: Yosys with the typical library, no buffers); the sign-off's `synth_cells`, every cell of the flow's synthesized netlist with its buffers, 50,484; 39,782 logic cells in the final layout (`logic_cells`) | 299 cells added (port buffers and antenna diodes, nothing resized or moved, clock tree unchanged) of 1,500 (scripts/count_eco_cells.sh) | runs/synthesis.rst, `signoff` size |
