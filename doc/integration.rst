@@ -6,10 +6,9 @@ coho-acq integration notes
 abstract, Liberty timing models at the slow, typical and fast corners, the final netlist, SPEF at each corner, the
 SDC of each mode and the pin order. All of them are built by ``make`` from this repository.
 
-The figures below come from run F9, a ``make signoff`` from a clean clone, and its ECO revision
-(runs/seventh_pass.rst); they are the figures of release 1.0. The block is not signed off: in both revisions one
-register clock pin of 4,693 has 159 ps of clock slew at the typical corner, against a limit of 150 ps. Every other
-check of the sign-off passed.
+The figures below come from run F13, a ``make signoff`` from a clean clone, and its ECO revision
+(runs/tenth_pass.rst). Both revisions end SIGNOFF PASS in that run. Release 1.0 carried run F9's figures, and was
+not signed off: one register clock pin had 159 ps of clock slew at the typical corner, against a limit of 150 ps.
 
 Views
 -----
@@ -119,7 +118,7 @@ Result pins of the ECO revision
 In ``coho_acq_eco`` the 66 pins of the result record leave the east edge for the north edge, east of ``u_twd``,
 where the base floorplan keeps 550 um free. Every other pin stays where the base puts it. The order follows the
 x of each pin's result register (for ``res_ready``, its first load), west to east, so that the wires that leave the
-registers northwards do not cross. The table is written by eco/coho_acq_eco.tcl from run F9's database and gives
+registers northwards do not cross. The table is written by eco/coho_acq_eco.tcl from run F13's database and gives
 the die edge as y; the pin order file of the revision's views gives the same x and the pin's centre
 (y 1,602.36 um).
 
@@ -129,72 +128,72 @@ from west to east.
 .. csv-table:: Result pins of the ECO revision on the north edge
    :header: "Port", "x (um)", "y (um)", "Register or load"
 
-   "res_data[22]", 1954.08, 1602.72, "u_sequencer.res_data[22]$_DFFE_PN0P_"
-   "res_data[51]", 1957.92, 1602.72, "u_sequencer.res_data[51]$_DFFE_PN0P_"
-   "res_data[55]", 1961.76, 1602.72, "u_sequencer.res_data[55]$_DFFE_PN0P_"
-   "res_ready", 1965.60, 1602.72, "_69954_"
-   "res_data[23]", 1969.44, 1602.72, "u_sequencer.res_data[23]$_DFFE_PN0P_"
-   "res_data[1]", 1973.28, 1602.72, "u_sequencer.res_data[1]$_DFFE_PN0P_"
-   "res_valid", 1977.12, 1602.72, "u_sequencer.res_valid$_DFF_PN0_"
-   "res_data[47]", 1980.96, 1602.72, "u_sequencer.res_data[47]$_DFFE_PN0P_"
-   "res_data[2]", 1984.80, 1602.72, "u_sequencer.res_data[2]$_DFFE_PN0P_"
-   "res_data[6]", 1988.64, 1602.72, "u_sequencer.res_data[6]$_DFFE_PN0P_"
-   "res_data[13]", 1992.48, 1602.72, "u_sequencer.res_data[13]$_DFFE_PN0P_"
-   "res_data[53]", 1996.32, 1602.72, "u_sequencer.res_data[53]$_DFFE_PN0P_"
-   "res_data[10]", 2000.16, 1602.72, "u_sequencer.res_data[10]$_DFFE_PN0P_"
-   "res_data[46]", 2004.00, 1602.72, "u_sequencer.res_data[46]$_DFFE_PN0P_"
-   "res_data[50]", 2007.84, 1602.72, "u_sequencer.res_data[50]$_DFFE_PN0P_"
-   "res_data[11]", 2011.68, 1602.72, "u_sequencer.res_data[11]$_DFFE_PN0P_"
-   "res_data[0]", 2015.52, 1602.72, "u_sequencer.res_data[0]$_DFFE_PN0P_"
-   "res_data[48]", 2019.36, 1602.72, "u_sequencer.res_data[48]$_DFFE_PN0P_"
-   "res_data[14]", 2023.20, 1602.72, "u_sequencer.res_data[14]$_DFFE_PN0P_"
-   "res_data[21]", 2027.04, 1602.72, "u_sequencer.res_data[21]$_DFFE_PN0P_"
-   "res_data[18]", 2030.88, 1602.72, "u_sequencer.res_data[18]$_DFFE_PN0P_"
-   "res_data[19]", 2034.72, 1602.72, "u_sequencer.res_data[19]$_DFFE_PN0P_"
-   "res_data[7]", 2038.56, 1602.72, "u_sequencer.res_data[7]$_DFFE_PN0P_"
+   "res_data[51]", 1954.08, 1602.72, "u_sequencer.res_data[51]$_DFFE_PN0P_"
+   "res_data[47]", 1957.92, 1602.72, "u_sequencer.res_data[47]$_DFFE_PN0P_"
+   "res_data[23]", 1961.76, 1602.72, "u_sequencer.res_data[23]$_DFFE_PN0P_"
+   "res_data[22]", 1965.60, 1602.72, "u_sequencer.res_data[22]$_DFFE_PN0P_"
+   "res_data[1]", 1969.44, 1602.72, "u_sequencer.res_data[1]$_DFFE_PN0P_"
+   "res_data[6]", 1973.28, 1602.72, "u_sequencer.res_data[6]$_DFFE_PN0P_"
+   "res_data[41]", 1977.12, 1602.72, "u_sequencer.res_data[41]$_DFFE_PN0P_"
+   "res_data[13]", 1980.96, 1602.72, "u_sequencer.res_data[13]$_DFFE_PN0P_"
+   "res_valid", 1984.80, 1602.72, "u_sequencer.res_valid$_DFF_PN0_"
+   "res_data[55]", 1988.64, 1602.72, "u_sequencer.res_data[55]$_DFFE_PN0P_"
+   "res_data[2]", 1992.48, 1602.72, "u_sequencer.res_data[2]$_DFFE_PN0P_"
+   "res_data[4]", 1996.32, 1602.72, "u_sequencer.res_data[4]$_DFFE_PN0P_"
+   "res_data[11]", 2000.16, 1602.72, "u_sequencer.res_data[11]$_DFFE_PN0P_"
+   "res_data[7]", 2004.00, 1602.72, "u_sequencer.res_data[7]$_DFFE_PN0P_"
+   "res_data[0]", 2007.84, 1602.72, "u_sequencer.res_data[0]$_DFFE_PN0P_"
+   "res_data[14]", 2011.68, 1602.72, "u_sequencer.res_data[14]$_DFFE_PN0P_"
+   "res_data[53]", 2015.52, 1602.72, "u_sequencer.res_data[53]$_DFFE_PN0P_"
+   "res_data[46]", 2019.36, 1602.72, "u_sequencer.res_data[46]$_DFFE_PN0P_"
+   "res_data[10]", 2023.20, 1602.72, "u_sequencer.res_data[10]$_DFFE_PN0P_"
+   "res_data[54]", 2027.04, 1602.72, "u_sequencer.res_data[54]$_DFFE_PN0P_"
+   "res_data[50]", 2030.88, 1602.72, "u_sequencer.res_data[50]$_DFFE_PN0P_"
+   "res_data[34]", 2034.72, 1602.72, "u_sequencer.res_data[34]$_DFFE_PN0P_"
+   "res_data[8]", 2038.56, 1602.72, "u_sequencer.res_data[8]$_DFFE_PN0P_"
    "res_data[62]", 2042.40, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
    "res_data[63]", 2046.24, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
-   "res_data[4]", 2050.08, 1602.72, "u_sequencer.res_data[4]$_DFFE_PN0P_"
-   "res_data[41]", 2053.92, 1602.72, "u_sequencer.res_data[41]$_DFFE_PN0P_"
-   "res_data[54]", 2057.76, 1602.72, "u_sequencer.res_data[54]$_DFFE_PN0P_"
-   "res_data[8]", 2061.60, 1602.72, "u_sequencer.res_data[8]$_DFFE_PN0P_"
-   "res_data[49]", 2065.44, 1602.72, "u_sequencer.res_data[49]$_DFFE_PN0P_"
+   "res_data[48]", 2050.08, 1602.72, "u_sequencer.res_data[48]$_DFFE_PN0P_"
+   "res_data[9]", 2053.92, 1602.72, "u_sequencer.res_data[9]$_DFFE_PN0P_"
+   "res_data[18]", 2057.76, 1602.72, "u_sequencer.res_data[18]$_DFFE_PN0P_"
+   "res_data[19]", 2061.60, 1602.72, "u_sequencer.res_data[19]$_DFFE_PN0P_"
+   "res_data[21]", 2065.44, 1602.72, "u_sequencer.res_data[21]$_DFFE_PN0P_"
    "res_data[61]", 2069.28, 1602.72, "u_sequencer.res_data[61]$_DFFE_PN0P_"
-   "res_data[9]", 2073.12, 1602.72, "u_sequencer.res_data[9]$_DFFE_PN0P_"
-   "res_data[34]", 2076.96, 1602.72, "u_sequencer.res_data[34]$_DFFE_PN0P_"
-   "res_data[5]", 2080.80, 1602.72, "u_sequencer.res_data[5]$_DFFE_PN0P_"
-   "res_data[25]", 2084.64, 1602.72, "u_sequencer.res_data[25]$_DFFE_PN0P_"
-   "res_data[20]", 2088.48, 1602.72, "u_sequencer.res_data[20]$_DFFE_PN0P_"
-   "res_data[24]", 2092.32, 1602.72, "u_sequencer.res_data[24]$_DFFE_PN0P_"
-   "res_data[28]", 2096.16, 1602.72, "u_sequencer.res_data[28]$_DFFE_PN0P_"
-   "res_data[29]", 2100.00, 1602.72, "u_sequencer.res_data[29]$_DFFE_PN0P_"
-   "res_data[17]", 2103.84, 1602.72, "u_sequencer.res_data[17]$_DFFE_PN0P_"
-   "res_data[3]", 2107.68, 1602.72, "u_sequencer.res_data[3]$_DFFE_PN0P_"
-   "res_data[45]", 2111.52, 1602.72, "u_sequencer.res_data[45]$_DFFE_PN0P_"
-   "res_data[36]", 2115.36, 1602.72, "u_sequencer.res_data[36]$_DFFE_PN0P_"
-   "res_data[39]", 2119.20, 1602.72, "u_sequencer.res_data[39]$_DFFE_PN0P_"
-   "res_data[27]", 2123.04, 1602.72, "u_sequencer.res_data[27]$_DFFE_PN0P_"
+   "res_data[20]", 2073.12, 1602.72, "u_sequencer.res_data[20]$_DFFE_PN0P_"
+   "res_data[17]", 2076.96, 1602.72, "u_sequencer.res_data[17]$_DFFE_PN0P_"
+   "res_data[26]", 2080.80, 1602.72, "u_sequencer.res_data[26]$_DFFE_PN0P_"
+   "res_data[27]", 2084.64, 1602.72, "u_sequencer.res_data[27]$_DFFE_PN0P_"
+   "res_data[36]", 2088.48, 1602.72, "u_sequencer.res_data[36]$_DFFE_PN0P_"
+   "res_data[35]", 2092.32, 1602.72, "u_sequencer.res_data[35]$_DFFE_PN0P_"
+   "res_data[52]", 2096.16, 1602.72, "u_sequencer.res_data[52]$_DFFE_PN0P_"
+   "res_data[3]", 2100.00, 1602.72, "u_sequencer.res_data[3]$_DFFE_PN0P_"
+   "res_data[5]", 2103.84, 1602.72, "u_sequencer.res_data[5]$_DFFE_PN0P_"
+   "res_data[39]", 2107.68, 1602.72, "u_sequencer.res_data[39]$_DFFE_PN0P_"
+   "res_data[32]", 2111.52, 1602.72, "u_sequencer.res_data[32]$_DFFE_PN0P_"
+   "res_data[56]", 2115.36, 1602.72, "u_sequencer.res_data[56]$_DFFE_PN0P_"
+   "res_data[42]", 2119.20, 1602.72, "u_sequencer.res_data[42]$_DFFE_PN0P_"
+   "res_data[49]", 2123.04, 1602.72, "u_sequencer.res_data[49]$_DFFE_PN0P_"
    "res_data[30]", 2126.88, 1602.72, "u_sequencer.res_data[30]$_DFFE_PN0P_"
-   "res_data[15]", 2130.72, 1602.72, "u_sequencer.res_data[15]$_DFFE_PN0P_"
-   "res_data[37]", 2134.56, 1602.72, "u_sequencer.res_data[37]$_DFFE_PN0P_"
-   "res_data[59]", 2138.40, 1602.72, "u_sequencer.res_data[59]$_DFFE_PN0P_"
-   "res_data[16]", 2142.24, 1602.72, "u_sequencer.res_data[16]$_DFFE_PN0P_"
-   "res_data[26]", 2146.08, 1602.72, "u_sequencer.res_data[26]$_DFFE_PN0P_"
-   "res_data[43]", 2149.92, 1602.72, "u_sequencer.res_data[43]$_DFFE_PN0P_"
+   "res_data[40]", 2130.72, 1602.72, "u_sequencer.res_data[40]$_DFFE_PN0P_"
+   "res_data[31]", 2134.56, 1602.72, "u_sequencer.res_data[31]$_DFFE_PN0P_"
+   "res_data[25]", 2138.40, 1602.72, "u_sequencer.res_data[25]$_DFFE_PN0P_"
+   "res_data[45]", 2142.24, 1602.72, "u_sequencer.res_data[45]$_DFFE_PN0P_"
+   "res_data[28]", 2146.08, 1602.72, "u_sequencer.res_data[28]$_DFFE_PN0P_"
+   "res_data[24]", 2149.92, 1602.72, "u_sequencer.res_data[24]$_DFFE_PN0P_"
    "res_data[60]", 2153.76, 1602.72, "u_sequencer.res_data[60]$_DFFE_PN0P_"
-   "res_data[12]", 2157.60, 1602.72, "u_sequencer.res_data[12]$_DFFE_PN0P_"
-   "res_data[35]", 2161.44, 1602.72, "u_sequencer.res_data[35]$_DFFE_PN0P_"
-   "res_data[32]", 2165.28, 1602.72, "u_sequencer.res_data[32]$_DFFE_PN0P_"
-   "res_data[42]", 2169.12, 1602.72, "u_sequencer.res_data[42]$_DFFE_PN0P_"
-   "res_data[38]", 2172.96, 1602.72, "u_sequencer.res_data[38]$_DFFE_PN0P_"
-   "res_data[40]", 2176.80, 1602.72, "u_sequencer.res_data[40]$_DFFE_PN0P_"
-   "res_data[52]", 2180.64, 1602.72, "u_sequencer.res_data[52]$_DFFE_PN0P_"
-   "res_data[44]", 2184.48, 1602.72, "u_sequencer.res_data[44]$_DFFE_PN0P_"
+   "res_data[38]", 2157.60, 1602.72, "u_sequencer.res_data[38]$_DFFE_PN0P_"
+   "res_data[15]", 2161.44, 1602.72, "u_sequencer.res_data[15]$_DFFE_PN0P_"
+   "res_data[44]", 2165.28, 1602.72, "u_sequencer.res_data[44]$_DFFE_PN0P_"
+   "res_data[43]", 2169.12, 1602.72, "u_sequencer.res_data[43]$_DFFE_PN0P_"
+   "res_data[29]", 2172.96, 1602.72, "u_sequencer.res_data[29]$_DFFE_PN0P_"
+   "res_data[37]", 2176.80, 1602.72, "u_sequencer.res_data[37]$_DFFE_PN0P_"
+   "res_data[33]", 2180.64, 1602.72, "u_sequencer.res_data[33]$_DFFE_PN0P_"
+   "res_data[16]", 2184.48, 1602.72, "u_sequencer.res_data[16]$_DFFE_PN0P_"
    "res_data[57]", 2188.32, 1602.72, "u_sequencer.res_data[57]$_DFFE_PN0P_"
-   "res_data[33]", 2192.16, 1602.72, "u_sequencer.res_data[33]$_DFFE_PN0P_"
-   "res_data[58]", 2196.00, 1602.72, "u_sequencer.res_data[58]$_DFFE_PN0P_"
-   "res_data[31]", 2199.84, 1602.72, "u_sequencer.res_data[31]$_DFFE_PN0P_"
-   "res_data[56]", 2203.68, 1602.72, "u_sequencer.res_data[56]$_DFFE_PN0P_"
+   "res_data[12]", 2192.16, 1602.72, "u_sequencer.res_data[12]$_DFFE_PN0P_"
+   "res_data[59]", 2196.00, 1602.72, "u_sequencer.res_data[59]$_DFFE_PN0P_"
+   "res_data[58]", 2199.84, 1602.72, "u_sequencer.res_data[58]$_DFFE_PN0P_"
+   "res_ready", 2203.68, 1602.72, "input5154"
 
 Clocks and insertion delay
 --------------------------
@@ -210,20 +209,20 @@ such by the chip's constraints. In the shift mode all three run at 25 MHz in pha
      - pin capacitance (slow, typical, fast)
    * - ``clk_core``
      - 8.47 ns
-     - 177, 162, 148 fF
+     - 166, 152, 139 fF
    * - ``clk_fe``
      - 48.876 ns
-     - 15, 15, 15 fF
+     - 16, 15, 15 fF
    * - ``clk_reg``
      - 40 ns
-     - 44, 40, 37 fF
+     - 46, 42, 39 fF
 
-``clk_core`` presents 177 fF at the slow corner, most of it the net from the pin to the first buffers of the tree,
+``clk_core`` presents 166 fF at the slow corner, most of it the net from the pin to the first buffers of the tree,
 and the chip's driver must be sized for it.
 
 Each model gives every clock pin its insertion delay as a minimum and maximum clock tree path, from the pin to the
-earliest and latest register or SRAM clock pin, with no driver at the pin and no derate (run F9, base revision; the ECO revision's models differ by
-less than 1 ps).
+earliest and latest register or SRAM clock pin on the rising edge, with no driver at the pin and no derate (run F13,
+base revision; the ECO revision's models differ by 2 ps or less).
 
 .. list-table::
    :header-rows: 1
@@ -233,20 +232,20 @@ less than 1 ps).
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 0.620 to 2.281
-     - 0.409 to 1.445
-     - 0.285 to 0.984
+     - 0.620 to 2.141
+     - 0.404 to 1.350
+     - 0.279 to 0.894
    * - ``clk_fe``
-     - 1.493 to 1.932
-     - 0.953 to 1.200
-     - 0.652 to 0.800
+     - 1.364 to 1.877
+     - 0.865 to 1.162
+     - 0.587 to 0.773
    * - ``clk_reg``
-     - 0.437 to 0.456
-     - 0.276 to 0.289
-     - 0.185 to 0.194
+     - 0.489 to 0.548
+     - 0.308 to 0.345
+     - 0.210 to 0.233
 
 The block's own insertion-delay check counts the late arrival at every register and SRAM clock pin with the
-sign-off driver (sg13g2_buf_2) at the clock pin and 5% derate, each corner on its own parasitics. On run F9's
+sign-off driver (sg13g2_buf_2) at the clock pin and 5% derate, each corner on its own parasitics. On run F13's
 base database it read:
 
 .. list-table::
@@ -258,23 +257,23 @@ base database it read:
      - fast, registers (ns)
      - fast, SRAMs (ns)
    * - ``clk_core``
-     - 1.775 to 2.954, mean 2.460
-     - 1.211 to 2.423
-     - 0.688 to 1.193, mean 0.976
-     - 0.460 to 0.918
+     - 1.760 to 2.782, mean 2.392
+     - 1.186 to 2.371
+     - 0.681 to 1.101, mean 0.945
+     - 0.450 to 0.894
    * - ``clk_fe``
-     - 1.643 to 2.103
+     - 1.510 to 2.048
      -
-     - 0.710 to 0.865
+     - 0.643 to 0.838
      -
    * - ``clk_reg``
-     - 0.645 to 0.665
+     - 0.706 to 0.767
      -
-     - 0.252 to 0.262
+     - 0.278 to 0.303
      -
 
-The core insertion delay is within its 3.0 ns target by 46 ps at the slow corner (``u_capture.even_q[11]``); the
-ECO revision reads 2.953 ns.
+The core insertion delay is within its 3.0 ns target by 218 ps at the slow corner (``u_reg_bridge.north_q[29]``);
+the ECO revision reads 2.781 ns. The latest ``clk_fe`` pin is the gate of scan chain 0's lock-up latch.
 
 Timing budgets
 --------------
@@ -341,23 +340,23 @@ later and one without the ``res_ready`` setup arc, and passes only when both are
 .. list-table::
    :header-rows: 1
 
-   * - run F9, slow models
+   * - run F13, slow models
      - base revision
      - ECO revision
    * - arcs compared
      - 331, and 8 of the four ignored command bits, with no path in either
      - 331, and the same 8 without a path
    * - largest difference
-     - 2.5 ps (``reg_rdata[29]``, an output arc); input arcs agree exactly
-     - 2.5 ps (``reg_rdata[20]``)
+     - 2.6 ps (``reg_rdata[21]``, an output arc)
+     - 2.6 ps (``reg_rdata[21]``)
    * - largest requirements
-     - setup 0.148 ns at ``reg_req`` (``clk_reg``), hold 1.348 ns at ``cmd_data[18]``, clock-to-output 3.106 ns
-       at ``res_data[51]``
-     - setup 0.149 ns at ``reg_req``, hold 1.348 ns at ``cmd_data[18]``, clock-to-output 4.144 ns at
+     - setup -0.041 ns at ``reg_addr[10]`` (``clk_reg``), hold 1.326 ns at ``cmd_data[15]``, clock-to-output
+       3.026 ns at ``res_data[49]``
+     - setup -0.039 ns at ``reg_addr[10]``, hold 1.326 ns at ``cmd_data[15]``, clock-to-output 4.041 ns at
        ``res_data[6]`` on the north edge
    * - bad models
-     - a copy of F9's base model with the ``cmd_valid`` setup arc 100 ps later and one without the
-       ``res_ready`` setup arc, both refused (``make check-timing-model-case``, run after F9)
+     - a copy of F13's base model with the ``cmd_valid`` setup arc 100 ps later and one without the
+       ``res_ready`` setup arc, both refused (``make check-timing-model-case``, run after F13)
      - not run
 
 Resets and scan
@@ -396,16 +395,16 @@ the chip, because their drops add.
    :header-rows: 1
 
    * - rail
-     - worst drop, run F9
+     - worst drop, run F13
      - share of the 36 mV limit
    * - ``VDD``
-     - 0.52 mV (0.04%)
-     - 1.4%
+     - 0.45 mV (0.04%)
+     - 1.2%
    * - ``VSS``
-     - 0.52 mV (0.04%)
-     - 1.4%
+     - 0.46 mV (0.04%)
+     - 1.3%
 
-The drop is an estimate. It was computed at 46.8 mW, the typical-corner power of the testbench's workload, and each
+The drop is an estimate. It was computed at 46.4 mW, the typical-corner power of the testbench's workload, and each
 SRAM is an abstract that draws its current at its Metal4 supply pins, so the drop inside the macros is left out. The
 chip may use the remaining 35.5 mV of each rail provided that its TopMetal2 straps meet the block's straps at least
 as often as assumed.

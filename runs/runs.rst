@@ -380,8 +380,18 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - as F11
      - base SIGNOFF PASS; clock-pin slew 77.8 ps; insertion 2.782 ns; see runs/ninth_pass.rst
      - 51.68%
+   * - F13
+     - ``make signoff`` from a clean clone of dcd4549 (the clock-slew repair stage in the flow), 10 threads
+     - GDS, both revisions, sign-off
+     - -2.034 / -37.2 at routing; +0.300 final (functional mode, own extraction, slow capacitance); sign-off
+       +0.300
+     - -0.104 at routing, +0.014 final (fast); sign-off +0.045
+     - 1 gcell
+     - -0.890 before repair, 0.000 after
+     - 0 router violations; both revisions SIGNOFF PASS; layout F12's to the instance; see runs/tenth_pass.rst
+     - 51.68%
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 
 Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
-second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F8A, and the ECO revision), seventh_pass.rst (the clean-checkout sign-off of both revisions, F9, with E7 and E7A), eighth_pass.rst (F10, and the detoured clock net with the sessions RR1 to RR3 and GR2 to GR4), ninth_pass.rst (F11, the clock-slew repair CE1 and F12), bench.rst (testbench, coverage and mutants).
+second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F8A, and the ECO revision), seventh_pass.rst (the clean-checkout sign-off of both revisions, F9, with E7 and E7A), eighth_pass.rst (F10, and the detoured clock net with the sessions RR1 to RR3 and GR2 to GR4), ninth_pass.rst (F11, the clock-slew repair CE1 and F12), tenth_pass.rst (F13, the clean-checkout sign-off with the clock-slew repair), bench.rst (testbench, coverage and mutants).

@@ -7,36 +7,31 @@ inverse. A fit command then wipes code and rate off the stored samples, finds th
 phase slope with a CORDIC. The block is one flat level, `coho_acq`, in IHP SG13G2 with ten SRAM macros, clocked at
 118 MHz. A second revision, `coho_acq_eco`, moves the result port to the north edge by an ECO on the routed base.
 
-![macros (green) and placed cells (grey) of run F12](runs/layout.png)
+![macros (green) and placed cells (grey) of run F13](runs/layout.png)
 
-The picture is run F12's final database, drawn by scripts/placement_picture.py.
+The picture is run F13's final database, drawn by scripts/placement_picture.py.
 
 ## Status
 
-**The base revision is signed off: `signoff run signoff/coho_acq.toml` ended SIGNOFF PASS in run F12.**
+**The base revision is signed off: `signoff run signoff/coho_acq.toml` ended SIGNOFF PASS in run F13.**
 **The ECO revision is signed off too: `signoff run signoff/coho_acq_eco.toml` ended SIGNOFF PASS in the same run.**
-`make signoff` ended with exit status 0, every own check and the timing-model check passing, and an empty pending list.
+Run F13 (runs/tenth_pass.rst) is one `make signoff THREADS=10 SIGNOFF_JOBS=5` in a fresh clone of commit dcd4549,
+with an empty build folder and an empty HOME, from synthesis through both revisions, their views, the own checks,
+both sign-off runs and the timing-model check. Every step reported status 0 and make reported no error: every own
+check and the timing-model check passed, and the pending list was empty. runs/signoff.csv was then recorded from F13's build.
 
-Run F12 (runs/ninth_pass.rst) carries on run F11, which was `make signoff` in a fresh clone of commit ac37d18 with
-an empty build folder and an empty HOME. F11 met the core insertion delay that F10 had missed, and failed two
-sign-off checks: the clock-pin slew at one register (155.45 ps against 150 ps, a leaf net routed round the
-middle-south macro row) and the record (setup moved from +0.085 to +0.299 ns). Two commits answered them: the
-clock-slew repair stage after the ECO (23430b6: flow/clock_slew.tcl and flow/clock_eco.tcl resize the driver of
-any clock pin over 140 ps at the typical corner and route its nets again), and runs/signoff.csv recorded from F11's
-build (84f5f2c). In F11's clone, with the stage pulled, `make final` ran the new stage, the final stage and GDS from
-F11's ECO database, and with the record pulled, `make signoff` then ran the views, own checks and sign-off of both revisions. So F12's layout is
-F11's up to the ECO stage; no single make invocation from an empty build folder has run commit 84f5f2c's flow.
+F13's figures: setup +0.300 ns slow, hold +0.045 ns fast, shift mode +2.427 / +0.045 ns; clock-pin slew 77.8 ps at
+most; port skew on `clk_core` 0.217 ns; IR drop 0.464 mV; DRC and LVS clean; coverage 99.80% and 99.47%; mutants 28
+of 30 and 18 of 20. Every own check passed, among them the core insertion delay at 2.782 ns slow (limit 3.0 ns).
+Its layout is, instance for instance, that of run F12, which had reached the same result from F11's ECO database
+(runs/ninth_pass.rst).
 
-F12's figures: setup +0.300 ns slow, hold +0.045 ns fast, shift mode +2.427 / +0.045 ns; clock-pin slew 77.8 ps at
-most; port skew on `clk_core` 0.217 ns; IR drop 0.464 mV; DRC and LVS clean; coverage 99.80% and 99.47%; mutants 28 of 30 and 18
-of 20. Every own check passed, among them the core insertion delay at 2.782 ns slow (limit 3.0 ns).
-
-Release 1.0 is unchanged: the design and flow of commit 5165150 with run F9's figures (runs/seventh_pass.rst,
-doc/integration.rst).
+doc/integration.rst gives run F13's figures for chip integration. Release 1.0 (tag release-1.0, commit 5165150)
+carries run F9's figures and was not signed off; no later release is tagged.
 
 ## Targets and results
 
-Figures are from run F12 (F11's clone carried on at commit 84f5f2c) unless the source says otherwise. Slack figures are the sign-off's.
+Figures are from run F13 (commit dcd4549) unless the source says otherwise. Slack figures are the sign-off's.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
