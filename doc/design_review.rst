@@ -68,13 +68,14 @@ fix, and says so where that run has not been made yet. Every bench run named bel
        bits a cycle through the west gap.
      - global-route estimate of every placed run, runs/placement.rst and runs/clock_tree.rst: with the gaps widened
        to 60 and 100 um (run P3) one overflowing gcell remained, and run R4 routed with no violation
-       (runs/first_pass.rst). Open: in run F3 the placer split the magnitude unit across the middle-south row,
+       (runs/first_pass.rst). In run F3 the placer split the magnitude unit across the middle-south row,
        and one of its nets was routed round the east end of ``u_wrk3`` (1.7 mm, 3.6 ns late before the ECO,
        runs/third_pass.rst; run F4 the same). Run F5 still splits the unit: -1.09 ns at routing and -1.98 ns
        after an ECO on placement estimates (runs/fifth_pass.rst). A placement region for the pipeline stopped the
        global placer (GPL-0305), and lifting its registers into the lane channel quadrupled the overflow in the
        row's gaps (run P7); the ECO on routed parasitics buffers the crossing nets instead (runs E5 and E6,
-       runs/sixth_pass.rst)
+       runs/sixth_pass.rst). In run F13 the sign-off reads setup +0.300 ns at the slow corner, the worst path still
+       in the unit (``u_magnitude.sq_sum[13]``), with global-route overflow in 1 gcell (runs/tenth_pass.rst)
    * - R8
      - A table write refused during a command is acknowledged and the host cannot tell.
      - minor
