@@ -7,8 +7,8 @@ abstract, Liberty timing models at the slow, typical and fast corners, the final
 SDC of each mode and the pin order. All of them are built by ``make`` from this repository.
 
 The figures below come from run F13, a ``make signoff`` from a clean clone, and its ECO revision
-(runs/tenth_pass.rst). Both revisions end SIGNOFF PASS in that run. Release 1.0 carried run F9's figures, and was
-not signed off: one register clock pin had 159 ps of clock slew at the typical corner, against a limit of 150 ps.
+(runs/tenth_pass.rst); they are the figures of release 1.1. Both revisions end SIGNOFF PASS in that run, and in the
+sign-off's release run on its build. Release 1.0 carried run F9's figures, and was not signed off: one register clock pin had 159 ps of clock slew at the typical corner, against a limit of 150 ps.
 
 Views
 -----

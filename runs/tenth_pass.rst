@@ -116,3 +116,16 @@ runs/signoff.csv was recorded again from F13's build, for both revisions, with `
 folder, after F13's own record check had passed against F11's figures. ``tests/cases/check_timing_model/run.sh`` on
 F13's base model (``make check-timing-model-case`` on a copy of the build) refused both bad copies: the shifted
 ``cmd_valid`` setup and the missing ``res_ready`` setup.
+
+Release run
+-----------
+
+``signoff run signoff/NAME.toml --release -j 3``, both revisions side by side, on the same copy of F13's build and
+with runs/signoff.csv as recorded from F13, ended::
+
+    SIGNOFF PASS coho_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS coho_acq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+with ``release`` true in each report.json and no check left out. The tag release-1.1 marks the commit that
+records this.
+
