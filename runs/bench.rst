@@ -156,8 +156,8 @@ release does not count:
     files = ["tb/coho_acq_tb.sv", "tests/unit/schedule/coho_acq_schedule_tb.sv"]
     plusargs = ["+test=fit"]
 
-signoff/coho_acq.toml does not list it yet, so CI does not run the check. Run B2 added the entry in a copy of the
-repository and ran ``--only design,bench,coverage,mutants -j 3``: all four checks passed with the same coverage and
+signoff/coho_acq.toml and signoff/coho_acq_eco.toml list it (since commit 5ffb639), so CI runs the check with the
+bench, coverage and mutants. Before that entry was committed, run B2 added it in a copy of the repository and ran ``--only design,bench,coverage,mutants -j 3``: all four checks passed with the same coverage and
 mutant figures as B1, and the check ran in the coverage build and in the mutants build on the flattened netlist,
 each bank printing ``35840 writes matched to their reads, spans 9 to 9 edges, 0 over 9``. B2 took 11 min 49 s (mutants
 708 s), against 8 min 53 s for B1, but its bench check, which does not run the extra bench, also took 345 s against

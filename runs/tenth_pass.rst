@@ -126,6 +126,6 @@ with runs/signoff.csv as recorded from F13, ended::
     SIGNOFF PASS coho_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS coho_acq_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-with ``release`` true in each report.json and no check left out. The tag release-1.1 marks the commit that
-records this.
+with ``release`` true in each report.json and no check left out. Release 1.1 is commit 36ec3a9, which records
+this run of the design and flow of commit dcd4549.
 

@@ -26,9 +26,9 @@ of 30 and 18 of 20. Every own check passed, among them the core insertion delay 
 Its layout is, instance for instance, that of run F12, which had reached the same result from F11's ECO database
 (runs/ninth_pass.rst).
 
-Release 1.1 (tag release-1.1) is this design and flow with run F13's figures (doc/integration.rst):
-`signoff run signoff/NAME.toml --release` on F13's build ended SIGNOFF PASS for both revisions. Release 1.0 (tag
-release-1.0, commit 5165150) carries run F9's figures and was not signed off.
+Release 1.1 is commit 36ec3a9, which records run F13 of the design and flow of commit dcd4549
+(doc/integration.rst): `signoff run signoff/NAME.toml --release` on F13's build ended SIGNOFF PASS for both
+revisions. Release 1.0 is commit 5165150, with run F9's figures, and was not signed off.
 
 ## Targets and results
 
