@@ -2,7 +2,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 THREADS ?= 8
-BUILD ?= build/flow
+# level: base builds coho_acq (and, from its routed database, the ECO revision coho_acq_eco); 125 builds the speed
+# grade coho_acq_125 in its own folder (make signoff-125)
+REVISION ?= base
+export REVISION
+GRADE_BUILD ?= build/flow125
+BUILD ?= $(if $(filter 125,$(REVISION)),$(GRADE_BUILD),build/flow)
 RTL_DIR ?= $(CURDIR)/rtl
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -218,13 +223,16 @@ SIGNOFF_OUT = build/signoff
 signoff-ci:
 	signoff run signoff/coho_acq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
-# every stage to GDS for both revisions, the hand-off views, then the own checks and full sign-off runs
+# every level to GDS, with its hand-off views, own checks and sign-off run
+signoff: signoff-base signoff-125
+
+# the base and the ECO revision
 # Once the base has reached GDS, two branches run side by side: the base's views, own checks and sign-off, and the
 # ECO revision's build, views, own checks and sign-off. The ECO branch's output goes to its log and is printed after
 # it ends. Each step runs even when an earlier one fails, and make fails afterwards.
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: $(BUILD)/final.gds
+signoff-base: $(BUILD)/final.gds
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) check-power-sources; power=$$?; \
 	{ $(MAKE) eco-revision && $(MAKE) handoff-eco && $(MAKE) signoff-eco; } > $(SIGNOFF_OUT)/eco_branch.log 2>&1 & \
@@ -240,6 +248,30 @@ signoff: $(BUILD)/final.gds
 	test $$power -eq 0 && test $$handoff -eq 0 && test $$own -eq 0 && test $$status -eq 0 && test $$eco -eq 0 && \
 	  test $$model -eq 0
 
+# the speed grade coho_acq_125, in its own build folder
+GRADE = $(MAKE) REVISION=125 BUILD=$(GRADE_BUILD)
+
+.PHONY: grade signoff-base signoff-125 signoff-early-125
+grade:
+	$(GRADE) $(GRADE_BUILD)/final.gds
+
+signoff-125: grade
+	@mkdir -p $(SIGNOFF_OUT)
+	$(GRADE) check-power-sources; power=$$?; \
+	$(MAKE) handoff-125; handoff=$$?; \
+	REVISION=125 scripts/own_checks.sh $(GRADE_BUILD) $(GRADE_BUILD)/checks grade_; own=$$?; \
+	signoff run signoff/coho_acq_125.toml -j $(SIGNOFF_JOBS) -D grade_build=$(GRADE_BUILD) \
+	  --out $(SIGNOFF_OUT)/coho_acq_125; status=$$?; \
+	$(MAKE) check-timing-model-125; model=$$?; \
+	echo "signoff steps: power sources $$power, views $$handoff, own checks $$own, sign-off $$status," \
+	  "timing models $$model (0 is a pass)"; \
+	test $$power -eq 0 && test $$handoff -eq 0 && test $$own -eq 0 && test $$status -eq 0 && test $$model -eq 0
+
+signoff-early-125:
+	$(GRADE) $(GRADE_BUILD)/place.odb
+	signoff run signoff/coho_acq_125.toml --early $(GRADE_BUILD)/place.odb -D grade_build=$(GRADE_BUILD) \
+	  --out $(SIGNOFF_OUT)/early_125
+
 signoff-early: $(BUILD)/place.odb
 	signoff run signoff/coho_acq.toml --early $(BUILD)/place.odb --out $(SIGNOFF_OUT)/early
 
@@ -253,3 +285,8 @@ test:
 	$(MAKE) check-floorplan
 	$(MAKE) check-power-sources
 	$(MAKE) signoff-early
+	signoff run signoff/coho_acq_125.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_125
+	$(MAKE) signoff-early-125
+	$(GRADE) CHECK_MODE=func check-constraints
+	$(GRADE) check-placement
+	$(GRADE) check-floorplan

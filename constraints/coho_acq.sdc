@@ -15,7 +15,8 @@ if {[info exists ::REVISION]} {
 } else {
   set revision base
 }
-if {$revision ni {base eco}} {
+# base and eco are the two revisions of coho_acq at 118 MHz; 125 is the speed grade coho_acq_125
+if {$revision ni {base eco 125}} {
   error "coho_acq.sdc: unknown revision $revision"
 }
 
@@ -23,6 +24,10 @@ if {$revision ni {base eco}} {
 if {$mode eq "shift"} {
   set core_period 40.0
   set fe_period 40.0
+  set reg_period 40.0
+} elseif {$revision eq "125"} {
+  set core_period 8.0
+  set fe_period 48.876
   set reg_period 40.0
 } else {
   set core_period 8.47
@@ -66,8 +71,8 @@ source /opt/signoff/sdc.tcl
 # port budgets
 # The requirements state each budget as a time and as a share of the period. The larger external delay of the two
 # is used, so the sample inputs get 22 ns where 45% is 21.994 ns, and the command and result ports 3.4 ns where 40%
-# is 3.388 ns. The ECO revision moves the result record and tightens it and the command inputs to 50% (4.235 ns,
-# above the stated 4.2 ns).
+# is 3.388 ns (3.2 ns at the speed grade's 8.0 ns). The ECO revision moves the result record and tightens it and
+# the command inputs to 50% (4.235 ns, above the stated 4.2 ns).
 if {$mode eq "shift"} {
   set sample_in_delay [expr {0.40 * $fe_period}]
   set reg_delay [expr {0.40 * $reg_period}]

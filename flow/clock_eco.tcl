@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

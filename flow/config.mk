@@ -30,5 +30,6 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 # Cells are mapped at the slow corner, where the core clock has to close.
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8470
+# The speed grade (REVISION=125) maps at its own period.
+export ABC_CLOCK_PERIOD_IN_PS = $(if $(filter 125,$(REVISION)),8000,8470)
 export SYNTH_HIERARCHICAL = 0

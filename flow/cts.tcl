@@ -73,7 +73,7 @@ foreach gate $gates {
   puts "cts: [lmap inst $moved {$inst getName}] at the root"
   incr column
 }
-detailed_placement
+legalize
 
 # sram clock pins
 # The macros leave the register tree and get a branch of their own from the port after it is built, so that
@@ -486,7 +486,7 @@ while {$removed} {
   }
 }
 puts "cts: $moved_gates read gates on the sram branch, $removed_buffers clock buffers left without loads removed"
-detailed_placement
+legalize
 
 # The port budgets of the constraints follow the latencies of the finished tree, so they are read once more.
 read_sdc $project/constraints/coho_acq.sdc
@@ -497,7 +497,7 @@ report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt
 # timing repair at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-detailed_placement
+legalize
 check_placement -verbose
 
 global_connect

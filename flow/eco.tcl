@@ -148,7 +148,7 @@ while {($setup < $setup_margin || $hold < $hold_margin || $electrical > 0) && $r
       lappend locked $inst
     }
   }
-  detailed_placement
+  legalize
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 }
 puts "grt: $diode_count diodes at macro pins"
 global_connect
-detailed_placement
+legalize
 check_placement -verbose
 
 # global route
@@ -93,13 +93,13 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 # that had run below zero (GRT-0228, run F8).
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-detailed_placement
+legalize
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-detailed_placement
+legalize
 # The incremental router writes a congestion report under a garbled name in the working folder, so none is asked for.
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing

@@ -1,3 +1,6 @@
+# level: base (coho_acq, and the ECO revision built from it) or 125 (the speed grade coho_acq_125)
+set level [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "125" ? "125" : "base"}]
+
 # floorplan
 set utilization 0.52
 set aspect_ratio 1.4
@@ -78,3 +81,21 @@ set scan_band 60.0
 set lockup_cell sg13g2_dllrq_1
 set sync_first_stage {*stage1_q*}
 set read_register_names {^u_\w+\.(a_)?rdata}
+
+# placement region of the magnitude unit, speed grade only (specification, Speed grade coho_acq_125)
+# The unit's squaring pipeline runs from its entry registers to the energy register. Placed freely, its stages
+# spread between the lane channel and the surface bank, and the router takes their nets round u_wrk3 (run F13).
+# The region keeps the whole unit in the south channel under u_wrk3: x from the east end of the middle gap to
+# 24.86 um short of u_wrk3's east edge, clear of the east strip and its command-pin registers; y from 20 um above
+# u_srf's pin edge, which leaves its read registers, read gate and clock-branch buffer a strip of their own. The
+# height follows from the unit's measured area (flow/open.tcl, unit_region_box).
+if {$level eq "125"} {
+  set unit_region_prefixes {u_magnitude.}
+  set unit_region_x {1285.44 1977.60}
+  set unit_region_floor u_srf
+  set unit_region_strip 20.0
+  set unit_region_ceiling u_wrk3
+  set unit_region_clearance 25.0
+} else {
+  set unit_region_prefixes {}
+}
