@@ -330,34 +330,86 @@ a setup arc against its clock, which is the first stage of its reset synchronize
 block, so the chip can treat the resets as asynchronous, as the block's SDC does (8.0 ns from the pin to every flop,
 no hold check).
 
-``make check-timing-model`` compares the slow model of each revision with the routed block timed in the same
-conditions (slow corner and parasitics, functional SDC, no driving cell, no derate). It takes the setup and hold
-requirement of every data input and the clock-to-output delay of every data output at 25 fF, from the block with
-OpenROAD and from the model alone with OpenSTA, and fails on a difference over 30 ps or a missing arc.
-``make check-timing-model-case`` runs it on two bad copies of the model, one with the ``cmd_valid`` setup arc 100 ps
-later and one without the ``res_ready`` setup arc, and passes only when both are refused.
+``make check-timing-model`` compares the slow and fast models of each revision with its routed block, timed as the
+models were written (functional SDC, no driving cell, no derate or clock uncertainty, 25 fF at every output). Each
+corner is timed in a session of its own that holds only that corner's libraries and its parasitics
+(``final_slow.spef`` or ``final_fast.spef``), the block with OpenROAD and the model alone with OpenSTA.
 
 .. list-table::
    :header-rows: 1
 
-   * - run F13, slow models
+   * - model
+     - compared with the block
+     - tolerance
+   * - slow
+     - setup and hold requirement of every data input, latest clock-to-output of every data output
+     - 30 ps
+   * - fast
+     - hold requirement of every data input, earliest clock-to-output of every data output
+     - 10 ps
+
+The check fails on a difference over the tolerance, or on an arc that only one of the two has. Each output has one
+clock-to-output arc, which the chip reads for setup and hold alike, so the fast check takes the earlier of its rise
+and fall tables at the load and compares it with the block's earliest arrival. The fast tolerance is the tighter one
+because the hold arcs of the register port change little between corners. The typical model, checked as the fast
+model on run F13's base views, came within 22.7 ps of the fast block (the ``reg_addr[10]`` hold arc), and it was
+refused on all 212 of its arcs with a path.
+
+``make check-timing-model-case`` runs the check on six bad copies of the models, each beside the real model of the
+other corner, and passes only when every copy is refused on its changed arc alone while the other model passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of
+     - change
+   * - slow model
+     - ``cmd_valid`` setup arc 100 ps later
+   * - slow model
+     - ``res_ready`` setup arc left out
+   * - fast model
+     - ``cmd_valid`` hold arc 100 ps later
+   * - fast model
+     - ``res_ready`` hold arc left out
+   * - fast model
+     - ``cmd_ready`` clock-to-output 100 ps earlier
+   * - fast model
+     - ``res_valid`` clock-to-output arc left out
+
+The check and its bad copies were run on run F13's views of both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run F13's views
      - base revision
      - ECO revision
-   * - arcs compared
-     - 331, and 8 of the four ignored command bits, with no path in either
+   * - slow arcs compared
+     - 331, of which 8 (the four ignored command bits) have no path in either
      - 331, and the same 8 without a path
-   * - largest difference
+   * - slow, largest difference
      - 2.6 ps (``reg_rdata[21]``, an output arc)
      - 2.6 ps (``reg_rdata[21]``)
-   * - largest requirements
+   * - slow, largest requirements
      - setup -0.041 ns at ``reg_addr[10]`` (``clk_reg``), hold 1.326 ns at ``cmd_data[15]``, clock-to-output
        3.026 ns at ``res_data[49]``
      - setup -0.039 ns at ``reg_addr[10]``, hold 1.326 ns at ``cmd_data[15]``, clock-to-output 4.041 ns at
        ``res_data[6]`` on the north edge
+   * - fast arcs compared
+     - 216 (115 hold, 101 clock-to-output), of which the 4 hold arcs of the ignored command bits have no path in
+       either
+     - 216, and the same 4 without a path
+   * - fast, largest difference
+     - 2.2 ps (``reg_rdata[7]``, an output arc); every hold arc within 0.1 ps
+     - 2.2 ps (``reg_rdata[7]``); every hold arc within 0.1 ps
+   * - fast requirements
+     - hold up to 0.559 ns at ``cmd_data[15]``, earliest clock-to-output 0.451 ns (``reg_rdata[23]``) to 1.256 ns
+       (``res_data[49]``)
+     - hold up to 0.559 ns at ``cmd_data[15]``, earliest clock-to-output 0.450 ns (``reg_rdata[23]``) to 1.582 ns
+       (``res_data[6]``)
    * - bad models
-     - a copy of F13's base model with the ``cmd_valid`` setup arc 100 ps later and one without the
-       ``res_ready`` setup arc, both refused (``make check-timing-model-case``, run after F13)
-     - not run
+     - all six refused, each on its changed arc alone
+     - all six refused, each on its changed arc alone
 
 Resets and scan
 ---------------
@@ -412,7 +464,7 @@ as often as assumed.
 Not run
 -------
 
-The typical and fast models have not been
-compared with the block. No chip-level run has used the views: the models have not been timed in a chip, the
+The typical model has not been compared with the block, nor have the fast model's setup arcs and latest
+clock-to-output. No chip-level run has used the views: the models have not been timed in a chip, the
 abstract has not been placed in a chip floorplan or joined to a chip grid, and the handed-off SDC files have not
 been read back by the sign-off.

@@ -36,10 +36,11 @@ define handoff_step
 	@echo "   $$(cat $(HANDOFF_LOGS)/$(1).seconds) s, log $(HANDOFF_LOGS)/$(1).log"
 endef
 
-.PHONY: handoff handoff-base handoff-eco handoff-views check-timing-model check-timing-model-views check-timing-model-case
+.PHONY: handoff handoff-base handoff-eco handoff-125 handoff-views
+.PHONY: check-timing-model check-timing-model-125 check-timing-model-views check-timing-model-case
 HANDOFF_MAKEFILE = $(firstword $(MAKEFILE_LIST))
 
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-125
 
 handoff-base:
 	$(MAKE) -f $(HANDOFF_MAKEFILE) handoff-views HANDOFF_REVISION=base HANDOFF_BUILD=$(BUILD) \
@@ -48,6 +49,10 @@ handoff-base:
 handoff-eco:
 	$(MAKE) -f $(HANDOFF_MAKEFILE) handoff-views HANDOFF_REVISION=eco HANDOFF_BUILD=$(HANDOFF_ECO_BUILD) \
 	  HANDOFF_DESIGN=coho_acq_eco
+
+handoff-125:
+	$(MAKE) -f $(HANDOFF_MAKEFILE) handoff-views REVISION=125 HANDOFF_REVISION=125 HANDOFF_BUILD=$(GRADE_BUILD) \
+	  HANDOFF_DESIGN=coho_acq_125
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -96,18 +101,22 @@ $(HANDOFF_NAME)_%.lib: $(HANDOFF_NAME)_func.sdc $(HANDOFF_DIR)/inputs.stamp
 	  HANDOFF_LIBRARY=$(HANDOFF_DESIGN)_$* HANDOFF_LIB=$@.tmp $(HANDOFF_OPENROAD) flow/handoff_model.tcl)
 	mv $@.tmp $@
 
-# slow model against the routed block
+# slow and fast models against the routed block
 check-timing-model:
 	$(MAKE) -f $(HANDOFF_MAKEFILE) check-timing-model-views HANDOFF_REVISION=base HANDOFF_BUILD=$(BUILD) \
 	  HANDOFF_DESIGN=coho_acq
 	$(MAKE) -f $(HANDOFF_MAKEFILE) check-timing-model-views HANDOFF_REVISION=eco HANDOFF_BUILD=$(HANDOFF_ECO_BUILD) \
 	  HANDOFF_DESIGN=coho_acq_eco
 
-check-timing-model-views: $(HANDOFF_NAME)_slow.lib
-	REVISION=$(HANDOFF_REVISION) scripts/check_timing_model.sh $< $(HANDOFF_BUILD)/final.odb \
-	  $(HANDOFF_BUILD)/final_slow.spef $(HANDOFF_LOGS)/check_timing_model
+check-timing-model-125:
+	$(MAKE) -f $(HANDOFF_MAKEFILE) check-timing-model-views REVISION=125 HANDOFF_REVISION=125 \
+	  HANDOFF_BUILD=$(GRADE_BUILD) HANDOFF_DESIGN=coho_acq_125
+
+check-timing-model-views: $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_fast.lib
+	REVISION=$(HANDOFF_REVISION) scripts/check_timing_model.sh $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_fast.lib \
+	  $(HANDOFF_BUILD) $(HANDOFF_LOGS)/check_timing_model
 
 # the check on bad models, which it must refuse
-check-timing-model-case: $(HANDOFF_NAME)_slow.lib
-	REVISION=$(HANDOFF_REVISION) tests/cases/check_timing_model/run.sh $< $(HANDOFF_BUILD)/final.odb \
-	  $(HANDOFF_BUILD)/final_slow.spef $(HANDOFF_LOGS)/check_timing_model_case
+check-timing-model-case: $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_fast.lib
+	REVISION=$(HANDOFF_REVISION) tests/cases/check_timing_model/run.sh $(HANDOFF_NAME)_slow.lib \
+	  $(HANDOFF_NAME)_fast.lib $(HANDOFF_BUILD) $(HANDOFF_LOGS)/check_timing_model_case

@@ -1,4 +1,4 @@
-foreach name {CHECK_PART CHECK_OUT} {
+foreach name {CHECK_PART CHECK_CORNER CHECK_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL check_timing_model: $name is not set"
     exit 1
@@ -6,9 +6,31 @@ foreach name {CHECK_PART CHECK_OUT} {
 }
 set project [file normalize [file join [file dirname [info script]] ..]]
 set out $::env(CHECK_OUT)
-# The tolerance lies well above the 4 ps that the model's load tables gave on the routed base, and well below
-# the 1.2 ns by which the typical model differed from the slow block.
-set tolerance 0.030
+set corner $::env(CHECK_CORNER)
+
+# corners
+# The slow model is checked for setup, hold and the latest clock-to-output, the fast model for hold and the
+# earliest clock-to-output, which the model takes from its one clock-to-output table.
+# The slow tolerance lies well above the 4 ps that the model's load tables gave on the routed base, and well below
+# the 1.2 ns by which the typical model differed from the slow block. The fast tolerance lies well above the 2.2 ps
+# of the fast model's load tables, and below the 23 ps by which the typical model's closest hold arc (reg_addr[10])
+# differed from the fast block.
+switch $corner {
+  slow {
+    set input_kinds {setup hold}
+    set output_kinds {output}
+    set tolerance 0.030
+  }
+  fast {
+    set input_kinds {hold}
+    set output_kinds {min_output}
+    set tolerance 0.010
+  }
+  default {
+    puts "FAIL check_timing_model: CHECK_CORNER is $corner, not slow or fast"
+    exit 1
+  }
+}
 
 set input_groups {
   commands {cmd_data[*] cmd_valid}
@@ -47,12 +69,22 @@ proc worst_path {direction port delay} {
 
 # The margins are those of the model. Setup is data delay less the capture clock latency plus the setup time
 # (period - port arrival - slack), hold is the clock latency plus the hold time less the data delay (port arrival
-# - slack), and an output is the arrival at the port after the launching edge at time zero.
+# - slack), and an output is the latest (output) or earliest (min_output) arrival at the port after the launching
+# edge at time zero.
 proc arc_value {kind port} {
-  if {$kind eq "output"} {
-    set path [worst_path -to $port max]
-  } else {
-    set path [worst_path -from $port [expr {$kind eq "setup" ? "max" : "min"}]]
+  switch $kind {
+    setup {
+      set path [worst_path -from $port max]
+    }
+    hold {
+      set path [worst_path -from $port min]
+    }
+    output {
+      set path [worst_path -to $port max]
+    }
+    min_output {
+      set path [worst_path -to $port min]
+    }
   }
   if {$path eq ""} {
     return {}
@@ -65,7 +97,7 @@ proc arc_value {kind port} {
     hold {
       set value [expr {$first - $slack}]
     }
-    output {
+    default {
       set value $last
     }
   }
@@ -81,10 +113,11 @@ proc ports_of {patterns} {
 }
 
 # block
-# The routed block is timed as the model was written: slow corner, its parasitics, the functional constraints,
-# no driving cell, and no derate or uncertainty, which write_timing_model leaves out of the arcs as well.
+# The routed block is timed as the model was written: the model's corner alone, its parasitics, the functional
+# constraints, no driving cell, and no derate or uncertainty, which write_timing_model leaves out of the arcs as
+# well.
 proc time_block {} {
-  global project out input_groups output_groups
+  global project out corner input_groups output_groups input_kinds output_kinds
   foreach name {CHECK_DB CHECK_SPEF CHECK_LIBS REVISION} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
       error "$name is not set"
@@ -114,7 +147,7 @@ proc time_block {} {
   }
   foreach {group patterns} $input_groups {
     foreach port [ports_of $patterns] {
-      foreach kind {setup hold} {
+      foreach kind $input_kinds {
         lappend lines [list arc $group $kind $port {*}[arc_value $kind $port]]
       }
     }
@@ -122,7 +155,10 @@ proc time_block {} {
   foreach {group patterns} $output_groups {
     foreach port [ports_of $patterns] {
       set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $port] max]]
-      lappend lines [list arc $group output $port {*}[arc_value output $port]] [list load $port $load]
+      foreach kind $output_kinds {
+        lappend lines [list arc $group $kind $port {*}[arc_value $kind $port]]
+      }
+      lappend lines [list load $port $load]
     }
   }
   set handle [open $out/block_arcs.txt w]
@@ -162,14 +198,14 @@ proc time_block {} {
   puts $handle "  [[ord::get_db_block] getName] u_model (\n[join $connections ",\n"]\n  );"
   puts $handle "endmodule"
   close $handle
-  puts "check_timing_model: block timed, [llength $lines] lines in $out/block_arcs.txt"
+  puts "check_timing_model: $corner block timed, [llength $lines] lines in $out/block_arcs.txt"
 }
 
 # model
 # The model is timed as one instance with the block's port loads. Its clocks are propagated: with an ideal
 # clock, OpenSTA takes the model's clock tree path out of every arc.
 proc time_model {} {
-  global out tolerance
+  global out corner tolerance
   if {![info exists ::env(CHECK_MODEL)] || ![file exists $::env(CHECK_MODEL)]} {
     error "no model: [expr {[info exists ::env(CHECK_MODEL)] ? $::env(CHECK_MODEL) : {CHECK_MODEL is not set}}]"
   }
@@ -216,9 +252,9 @@ proc time_model {} {
       }
       set clock [dict get $group_clocks $group,$kind]
     }
-    if {$kind eq "output"} {
+    if {$kind in {output min_output}} {
       set_output_delay 0.0 -clock $clock [get_ports $port]
-    } elseif {$kind eq "setup"} {
+    } else {
       set_input_delay 0.0 -clock $clock [get_ports $port]
     }
   }
@@ -245,8 +281,8 @@ proc time_model {} {
   # report
   # Every arc goes to the report file. The worst arc of each group and kind, and every failing arc, are printed.
   set handle [open $out/arcs.rpt w]
-  set header [format "%-4s  %-9s  %-6s  %-18s  %-8s  %9s  %9s  %9s" status group kind port clock block model \
-    difference]
+  set header [format "%-4s  %-9s  %-10s  %-18s  %-8s  %9s  %9s  %9s" status group kind port clock block \
+    model difference]
   puts $handle $header
   foreach result $results {
     puts $handle [format_result $result]
@@ -280,16 +316,18 @@ proc time_model {} {
       puts [format_result $result]
     }
   }
-  puts [format "check_timing_model: %d arcs, %d failed, %d without a path, largest passing difference %.1f ps,\
-    tolerance %.0f ps" [llength $results] $failed $unused [expr {1000.0 * $largest}] [expr {1000.0 * $tolerance}]]
+  puts [format "check_timing_model: %s, %d arcs, %d failed, %d without a path, largest passing difference %.1f ps,\
+    tolerance %.0f ps" $corner [llength $results] $failed $unused [expr {1000.0 * $largest}] \
+    [expr {1000.0 * $tolerance}]]
   if {[llength $results] == 0} {
     error "no arc compared"
   }
   if {$failed} {
-    error "$failed of [llength $results] arcs differ by more than [expr {1000.0 * $tolerance}] ps or are missing,\
-      $::env(CHECK_MODEL)"
+    error "$corner, $failed of [llength $results] arcs differ by more than [expr {1000.0 * $tolerance}] ps or are\
+      missing, $::env(CHECK_MODEL)"
   }
-  puts "PASS check_timing_model: [llength $results] arcs within [expr {1000.0 * $tolerance}] ps, $::env(CHECK_MODEL)"
+  puts "PASS check_timing_model: $corner, [llength $results] arcs within [expr {1000.0 * $tolerance}] ps,\
+    $::env(CHECK_MODEL)"
 }
 
 proc format_result {result} {
@@ -302,7 +340,7 @@ proc format_result {result} {
       lappend numbers [format %9s $value]
     }
   }
-  return [format "%-4s  %-9s  %-6s  %-18s  %-8s  %s  %s  %s" $status $group $kind $port $clock {*}$numbers]
+  return [format "%-4s  %-9s  %-10s  %-18s  %-8s  %s  %s  %s" $status $group $kind $port $clock {*}$numbers]
 }
 
 switch $::env(CHECK_PART) {
