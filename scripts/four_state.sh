@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
-# four-state reset check of the RTL in Icarus: scripts/four_state.sh [RTL_DIR] [OUT_DIR]
+# four-state reset check of the RTL in Icarus: scripts/four_state.sh [RTL_DIR] [OUT_DIR] [PERIOD_NS]
+# PERIOD_NS is the level's clk_core period (scripts/own_checks.sh reads it from the constraints). Without it the bench
+# keeps the base's, which the speed grade (REVISION=125) refuses.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 rtl="${1:-rtl}"
 out="${2:-build/checks/four_state}"
+period="${3:-}"
 seconds="${FOUR_STATE_SECONDS:-600}"
 
 fail() {
@@ -37,6 +40,13 @@ sources=("$bench" "$rtl"/*.v "${models[@]}")
 for file in "${sources[@]}" "$cells/sg13g2_stdcell.v"; do
   test -f "$file" || fail "missing $file"
 done
+plusargs=()
+if [ -n "$period" ]; then
+  [[ "$period" =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "clk_core period '$period' is not a number of nanoseconds"
+  plusargs=("+period_ns=$period")
+elif [ "${REVISION:-base}" = 125 ]; then
+  fail "no clk_core period given for REVISION 125"
+fi
 
 # compile
 # The bench goes first so that its timescale also covers the RTL, which has none. The cell library is read
@@ -48,7 +58,7 @@ iverilog -g2012 -DFUNCTIONAL -Wall -Wno-timescale -Wno-implicit-dimensions -s co
 
 # simulate
 start=$(date +%s)
-timeout "$seconds" vvp -n "$out/four_state.vvp" > "$out/sim.log" 2>&1
+timeout "$seconds" vvp -n "$out/four_state.vvp" "${plusargs[@]}" > "$out/sim.log" 2>&1
 status=$?
 cat "$out/sim.log"
 test $status -ne 124 || fail "time-out after $seconds s"

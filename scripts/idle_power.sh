@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # idle and full-load standard-cell power of the final layout: scripts/idle_power.sh [DATABASE] [SPEF] [OUT_DIR]
-# A SPEF of "-" takes the placement estimate of the parasitics, which serves only before routing.
+# A SPEF of "-" takes the placement estimate of the parasitics, which serves only before routing. The workload runs
+# at the clk_core period that the constraints give for the level in REVISION (base by default, or 125).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,7 +40,7 @@ cells="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 bench=(tests/power/coho_acq_power.sv tb/coho_acq_tb.sv)
 sdc=constraints/coho_acq.sdc
 for file in "$database" "$cells" "$sdc" "${models[@]}" "${bench[@]}" scripts/idle_power_netlist.tcl \
-  scripts/idle_power.tcl; do
+  scripts/idle_power.tcl scripts/core_period.tcl; do
   test -s "$file" || fail "missing $file"
 done
 if [ "$spef" = "-" ]; then
@@ -52,6 +53,8 @@ fi
 # The windows are named by the workload's FIGURE lines: idle from, idle to, busy from, busy to.
 windows=(${IDLE_POWER_WINDOWS:-idle_start_ns idle_end_ns busy_start_ns busy_end_ns})
 test ${#windows[@]} -eq 4 || fail "IDLE_POWER_WINDOWS needs four names, got: ${windows[*]}"
+# IDLE_POWER_PLUSARGS go to every run of the workload ahead of the script's own, so they take precedence.
+extra=(${IDLE_POWER_PLUSARGS:-})
 mkdir -p "$out"
 start=$(date +%s)
 
@@ -62,6 +65,13 @@ POWER_DB="$out/database.odb" POWER_NETLIST="$out/netlist.v" timeout "$seconds" \
   openroad -no_init -exit -threads 1 scripts/idle_power_netlist.tcl > "$out/netlist.log" 2>&1 \
   || { tail -20 "$out/netlist.log"; fail "no netlist from $database"; }
 test -s "$out/netlist.v" || fail "empty netlist"
+
+# core period of the level
+PERIOD_DB="$out/database.odb" timeout "$seconds" openroad -no_init -exit -threads 1 scripts/core_period.tcl \
+  > "$out/period.log" 2>&1 || { tail -5 "$out/period.log"; fail "no clk_core period from $sdc"; }
+period=$(awk '$1 == "period" && $2 == "clk_core" { print $3 }' "$out/period.log")
+[[ "$period" =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no clk_core period in $out/period.log"
+echo "idle_power: REVISION ${REVISION:-base}, clk_core period $period ns from $sdc"
 
 # cell models
 # Liberty gives no function for the clock gates, so they are skipped here and tests/power models the one used.
@@ -90,7 +100,7 @@ fi
 echo "idle_power: netlist and simulation model ready, $(( $(date +%s) - start )) s"
 
 # workload
-timeout "$seconds" "$model" +test=workload > "$out/workload.log" 2>&1
+timeout "$seconds" "$model" "${extra[@]}" +test=workload +period_ns="$period" > "$out/workload.log" 2>&1
 status=$?
 test $status -ne 124 || fail "workload time-out after $seconds s"
 test $status -eq 0 || fail "workload exited with $status, log $out/workload.log"
@@ -114,8 +124,8 @@ test "$busy_to" -gt "$busy_from" || fail "empty busy window $busy_from to $busy_
 # only taken at instance pins.
 record() {
   local window=$1 from=$2 to=$3
-  timeout "$seconds" "$model" +test=workload +power_file="$out/$window.raw.saif" +power_start_ns="$from" \
-    +power_end_ns="$to" > "$out/${window}_sim.log" 2>&1
+  timeout "$seconds" "$model" "${extra[@]}" +test=workload +period_ns="$period" +power_file="$out/$window.raw.saif" \
+    +power_start_ns="$from" +power_end_ns="$to" > "$out/${window}_sim.log" 2>&1
   local status=$?
   test $status -ne 124 || { echo "$window window: time-out after $seconds s"; return 1; }
   test $status -eq 0 || { echo "$window window: simulation exited with $status"; return 1; }
@@ -141,21 +151,26 @@ record() {
     END { if (!bad && !fixed) { print "no duration" > "/dev/stderr"; exit 1 } }
   ' "$out/$window.raw.saif" > "$out/$window.saif" || { echo "$window window: activity file not usable"; return 1; }
 
-  # The core clock port must toggle twice a period over exactly the window.
+  # The core clock port must toggle twice a period of the level over exactly the window.
   local toggles expected
   toggles=$(awk '/^ *\(INSTANCE dut$/ { dut = 1 } dut && /^ *\(clk_core \(T0 / { sub(/.*\(TC /, ""); sub(/\).*/, ""); print; exit }' \
     "$out/$window.saif")
-  expected=$(awk -v from="$from" -v to="$to" 'BEGIN { printf "%.0f", 2 * (to - from) / 8.47 }')
+  expected=$(awk -v from="$from" -v to="$to" -v period="$period" 'BEGIN { printf "%.0f", 2 * (to - from) / period }')
   [[ "$toggles" =~ ^[0-9]+$ ]] || { echo "$window window: no clk_core toggle count"; return 1; }
   test $(( toggles - expected )) -le 3 && test $(( expected - toggles )) -le 3 \
-    || { echo "$window window: clk_core toggles $toggles times, $expected expected"; return 1; }
+    || { echo "$window window: clk_core toggles $toggles times, $expected expected at $period ns"; return 1; }
 }
 record idle "$idle_from" "$idle_to" > "$out/idle_record.log" 2>&1 &
 idle_job=$!
 record busy "$busy_from" "$busy_to" > "$out/busy_record.log" 2>&1 &
 busy_job=$!
-wait $idle_job || fail "$(tail -1 "$out/idle_record.log")"
-wait $busy_job || fail "$(tail -1 "$out/busy_record.log")"
+# Both windows are waited for before either failure is reported, so that no simulation outlives the check.
+wait $idle_job
+idle_status=$?
+wait $busy_job
+busy_status=$?
+test $idle_status -eq 0 || fail "$(tail -1 "$out/idle_record.log")"
+test $busy_status -eq 0 || fail "$(tail -1 "$out/busy_record.log")"
 echo "idle_power: windows simulated, $(( $(date +%s) - start )) s"
 
 # power in each window

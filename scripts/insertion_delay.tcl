@@ -124,6 +124,9 @@ proc run {} {
   set ::clock_tree_built 1
   read_sdc $project/constraints/coho_acq.sdc
   set_propagated_clock [all_clocks]
+  set revision [expr {[info exists ::env(REVISION)] && $::env(REVISION) ne "" ? $::env(REVISION) : "base"}]
+  puts [format "clk_core %s: period %.3f ns in the constraints for REVISION %s" $corner \
+    [get_property [get_clocks clk_core] period] $revision]
 
   # parasitics
   # The placement estimate is for development on a database that has no extraction yet.

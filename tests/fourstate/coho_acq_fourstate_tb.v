@@ -63,7 +63,15 @@ module coho_acq_fourstate_tb;
     );
 
     // clocks, out of phase with one another
-    always #4.235 clk_core = ~clk_core;
+    real core_period;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", core_period)) begin
+            core_period = 8.47;
+        end
+        $display("four_state: clk_core period %0.3f ns", core_period);
+        forever #(core_period / 2.0) clk_core = ~clk_core;
+    end
     always #24.438 clk_fe = ~clk_fe;
     initial begin
         #7.0;
