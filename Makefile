@@ -42,6 +42,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan scan pdn place report check-constraints check-placement check-floorplan clean-flow FORCE
+.PHONY: test-check-placement-125 test-idle-power-period
 .PHONY: power-sources check-power-sources
 FORCE:
 
@@ -195,6 +196,21 @@ check-constraints: $(BUILD)/place.odb
 check-placement: $(BUILD)/place.odb
 	CHECK_DB=$(FLOW_BUILD)/place.odb $(OPENROAD) scripts/check_placement.tcl
 
+# The placement check must refuse a cell of the speed grade's region in the strip at u_srf's pins.
+test-check-placement-125:
+	$(GRADE) $(GRADE_BUILD)/place.odb
+	REVISION=125 tests/cases/check_placement/run.sh $(GRADE_BUILD)/place.odb $(GRADE_BUILD)/cases/check_placement
+
+# The idle power check must refuse a workload simulated at the base's period for the speed grade.
+test-idle-power-period: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/cases
+	set -a; . tests/cases/idle_power/wrong_period.env; set +a; \
+	if scripts/idle_power.sh $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/cases/idle_power \
+	  > $(BUILD)/cases/idle_power_wrong_period.log 2>&1; then \
+	  echo "FAIL  wrong_period: idle_power.sh passed it"; exit 1; \
+	fi; \
+	grep '^FAIL' $(BUILD)/cases/idle_power_wrong_period.log
+
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DB=$(FLOW_BUILD)/place.odb CHECK_SETTINGS=$(CHECK_SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -290,3 +306,4 @@ test:
 	$(GRADE) CHECK_MODE=func check-constraints
 	$(GRADE) check-placement
 	$(GRADE) check-floorplan
+	$(MAKE) test-check-placement-125

@@ -129,8 +129,8 @@ proc cell_area_um2 {cells} {
 }
 
 # The region spans unit_region_x and starts unit_region_strip above the top edge of the macro
-# unit_region_floor; its height follows from the unit's measured area, grown by repair_growth, at the placement
-# density, in whole rows. It must end unit_region_clearance below the macro unit_region_ceiling and hold no
+# unit_region_floor; its height follows from the unit's measured area, grown by unit_region_growth, at the
+# placement density, in whole rows. It must end unit_region_clearance below the macro unit_region_ceiling and hold no
 # macro or fixed cell. Returns the unit's cells and the box in database units.
 proc unit_region_box {} {
   set block [ord::get_db_block]
@@ -153,7 +153,7 @@ proc unit_region_box {} {
   set width [expr {$x1 - $x0}]
   set y0 [expr {[[$floor getBBox] yMax] / $dbu + $::unit_region_strip}]
   set y0 [expr {$core_y + ceil(($y0 - $core_y) / $::row_height) * $::row_height}]
-  set rows [expr {int(ceil($area * $::repair_growth / $::place_density / $width / $::row_height))}]
+  set rows [expr {int(ceil($area * $::unit_region_growth / $::place_density / $width / $::row_height))}]
   set y1 [expr {$y0 + $rows * $::row_height}]
   set limit [expr {[[$ceiling getBBox] yMin] / $dbu - $::unit_region_clearance}]
   puts [format "region: %s, %d cells, %.0f um2; x %.2f to %.2f um, y %.2f to %.2f um (%d rows), %.0f um2" \
@@ -191,8 +191,8 @@ proc unit_region_box {} {
   }
   set free [expr {$width * ($y1 - $y0) - $fixed}]
   puts [format "region: fixed cells %.0f um2, free %.0f um2, unit at %.1f%% of it, %.1f%% after growth" $fixed \
-    $free [expr {100.0 * $area / $free}] [expr {100.0 * $area * $::repair_growth / $free}]]
-  if {$area * $::repair_growth > $::place_density * $free} {
+    $free [expr {100.0 * $area / $free}] [expr {100.0 * $area * $::unit_region_growth / $free}]]
+  if {$area * $::unit_region_growth > $::place_density * $free} {
     error "unit_region_box: the unit does not fit the free area at the placement density"
   }
   return [list $cells $box]
