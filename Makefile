@@ -21,7 +21,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/coho_acq/base
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) RTL_DIR=$(RTL_DIR)
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 RTL = $(sort $(wildcard $(RTL_DIR)/*.v))
-FLOW_TCL = flow/config.mk flow/open.tcl flow/settings.tcl constraints/coho_acq.sdc
+FLOW_TCL = flow/config.mk flow/open.tcl flow/settings.tcl constraints/coho_acq.sdc $(if $(filter 125,$(REVISION)),flow/grade125.tcl)
 
 # A stage runs again only when the content of one of its inputs changes. Each stage keeps the sha256 of its
 # inputs in a stamp, and the stamp is rewritten only when that list differs.

@@ -53,46 +53,8 @@ foreach macro [$block getInsts] {
 global_placement -density $place_density -timing_driven
 
 # placement region of a unit, where the level's settings name one
-# The global placer's own regions count every placement blockage of the core as fixed area inside the region
-# (153,166 um2 here, the pin fronts and the row gaps, against a region of about 105,000 um2), so it diverges with
-# GPL-0305 (runs P6 and P8). A second global placement of the unit alone in the region, for wire length, spread
-# each register bus over the region's whole width (run P12). The unit's cells are therefore moved from their
-# timing-driven places into the region as one piece, shifted in x and scaled in y, and legalised there, which also
-# moves every other cell out of the region. The region and its group hold them there in every later stage.
 if {[unit_region_active]} {
-  lassign [unit_region_box] unit_cells box
-  lassign $box box_x0 box_y0 box_x1 box_y1
-  set xs [lmap inst $unit_cells {lindex [$inst getLocation] 0}]
-  set ys [lmap inst $unit_cells {lindex [$inst getLocation] 1}]
-  set spread_x0 [tcl::mathfunc::min {*}$xs]
-  set spread_x1 [tcl::mathfunc::max {*}$xs]
-  set spread_y0 [tcl::mathfunc::min {*}$ys]
-  set spread_y1 [tcl::mathfunc::max {*}$ys]
-  set scale_x [expr {min(1.0, double($box_x1 - $box_x0) / max(1, $spread_x1 - $spread_x0))}]
-  set scale_y [expr {min(1.0, double($box_y1 - $box_y0) / max(1, $spread_y1 - $spread_y0))}]
-  set shift_x [expr {max($box_x0 - $spread_x0, min(0, $box_x1 - $spread_x1))}]
-  puts [format "region: the unit spreads over x %.2f to %.2f um, y %.2f to %.2f um; scaled %.3f in x, %.3f in y" \
-    [expr {$spread_x0 / double($dbu)}] [expr {$spread_x1 / double($dbu)}] [expr {$spread_y0 / double($dbu)}] \
-    [expr {$spread_y1 / double($dbu)}] $scale_x $scale_y]
-  foreach inst $unit_cells {
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    if {$scale_x < 1.0} {
-      set x [expr {$box_x0 + round(($x - $spread_x0) * $scale_x)}]
-    } else {
-      set x [expr {$x + $shift_x}]
-    }
-    set y [expr {$box_y0 + round(($y - $spread_y0) * $scale_y)}]
-    $inst setLocation [expr {min($x, $box_x1 - $width)}] [expr {min($y, $box_y1 - $height)}]
-  }
-  set region [odb::dbRegion_create $block unit_region]
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region unit_group]
-  foreach inst $unit_cells {
-    $group addInst $inst
-  }
-  detailed_placement
+  place_unit_region
 }
 
 foreach inst $read_registers {

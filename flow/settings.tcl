@@ -82,23 +82,7 @@ set lockup_cell sg13g2_dllrq_1
 set sync_first_stage {*stage1_q*}
 set read_register_names {^u_\w+\.(a_)?rdata}
 
-# placement region of the magnitude unit, speed grade only (specification, Speed grade coho_acq_125)
-# The unit's squaring pipeline runs from its entry registers to the energy register. Placed freely, its stages
-# spread between the lane channel and the surface bank, and the router takes their nets round u_wrk3 (run F13).
-# The region keeps the whole unit in the south channel under u_wrk3: x from the east end of the middle gap to 5 um
-# short of the east strip and its command-pin registers; y from above the strip at u_srf's pins, its pin front and
-# the six rows that u_srf's 273 cells, its read registers and read gate among them, fill once legalised (run F13:
-# up to the row 39.24 um above the pin edge), to at most the macro halo under u_wrk3. The height follows from the
-# unit's measured area (flow/open.tcl, unit_region_box) and its growth in placement repair at 8.0 ns, from 54,740 to
-# 72,699 um2 (run P13), where the flow's allowance is 18%.
+# speed grade: the magnitude unit's region (flow/grade125.tcl)
 if {$level eq "125"} {
-  set unit_region_prefixes {u_magnitude.}
-  set unit_region_x {1285.44 1997.28}
-  set unit_region_floor u_srf
-  set unit_region_strip [expr {$pin_front_depth + ($read_register_rows + 2) * $row_height}]
-  set unit_region_ceiling u_wrk3
-  set unit_region_clearance $macro_halo
-  set unit_region_growth 1.33
-} else {
-  set unit_region_prefixes {}
+  source [file join [file dirname [info script]] grade125.tcl]
 }

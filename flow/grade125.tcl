@@ -1,0 +1,253 @@
+# placement region of the magnitude unit (specification, Speed grade coho_acq_125)
+# The unit's squaring pipeline runs from its entry registers to the energy register. Placed freely, its stages
+# spread between the lane channel and the surface bank, and the router takes their nets round u_wrk3 (run F13).
+# The region keeps the whole unit in the south channel under u_wrk3: x from the east end of the middle gap to 5 um
+# short of the east strip and its command-pin registers; y from above the strip at u_srf's pins, its pin front and
+# the six rows that u_srf's 273 cells, its read registers and read gate among them, fill once legalised (run F13:
+# up to the row 39.24 um above the pin edge), to at most the macro halo under u_wrk3. The height follows from the
+# unit's measured area (unit_region_box, below) and its growth in placement repair at 8.0 ns, from 54,740 to
+# 72,699 um2 (run P13), where the flow's allowance is 18%.
+set unit_region_prefixes {u_magnitude.}
+set unit_region_x {1285.44 1997.28}
+set unit_region_floor u_srf
+set unit_region_strip [expr {$pin_front_depth + ($read_register_rows + 2) * $row_height}]
+set unit_region_ceiling u_wrk3
+set unit_region_clearance $macro_halo
+set unit_region_growth 1.33
+
+# cells of the unit: its registers, named by prefix, and every combinational cell whose outputs reach only cells
+# of the unit (its exclusive fan-in cone, found from the registers backwards)
+proc unit_cells {block prefixes} {
+  set members [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      continue
+    }
+    foreach prefix $prefixes {
+      if {[string match $prefix* [$inst getName]]} {
+        dict set members [$inst getName] 1
+        lappend queue $inst
+        break
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set cell [$driver getInst]
+        set master [$cell getMaster]
+        if {[dict exists $members [$cell getName]] || [$master isBlock] || [$master isSequential] ||
+            [$master getType] ne "CORE"} {
+          continue
+        }
+        set inside 1
+        foreach output [$cell getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          if {[llength [[$output getNet] getBTerms]]} {
+            set inside 0
+            break
+          }
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+              set inside 0
+              break
+            }
+          }
+          if {!$inside} {
+            break
+          }
+        }
+        if {$inside} {
+          dict set members [$cell getName] 1
+          lappend queue $cell
+        }
+      }
+    }
+  }
+  return [lmap name [dict keys $members] {[ord::get_db_block] findInst $name}]
+}
+
+proc cell_area_um2 {cells} {
+  set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# The region spans unit_region_x and starts unit_region_strip above the top edge of the macro
+# unit_region_floor; its height follows from the unit's measured area, grown by unit_region_growth, at the
+# placement density, in whole rows. It must end unit_region_clearance below the macro unit_region_ceiling and hold
+# no macro or fixed cell. Returns the unit's cells and the box in database units.
+proc unit_region_box {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set cells [unit_cells $block $::unit_region_prefixes]
+  set area [cell_area_um2 $cells]
+  set edges {}
+  foreach prefix [list $::unit_region_floor $::unit_region_ceiling] {
+    set found [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+      expr {[$inst isBlock] ? [$inst getName] : ""}}] $prefix.*]
+    if {[llength $found] != 1} {
+      error "unit_region_box: [llength $found] macros match $prefix"
+    }
+    lappend edges [$block findInst [lindex $found 0]]
+  }
+  lassign $edges floor ceiling
+  set core [$block getCoreArea]
+  set core_y [expr {[$core yMin] / $dbu}]
+  lassign $::unit_region_x x0 x1
+  set width [expr {$x1 - $x0}]
+  set y0 [expr {[[$floor getBBox] yMax] / $dbu + $::unit_region_strip}]
+  set y0 [expr {$core_y + ceil(($y0 - $core_y) / $::row_height) * $::row_height}]
+  set rows [expr {int(ceil($area * $::unit_region_growth / $::place_density / $width / $::row_height))}]
+  set y1 [expr {$y0 + $rows * $::row_height}]
+  set limit [expr {[[$ceiling getBBox] yMin] / $dbu - $::unit_region_clearance}]
+  puts [format "region: %s, %d cells, %.0f um2; x %.2f to %.2f um, y %.2f to %.2f um (%d rows), %.0f um2" \
+    $::unit_region_prefixes [llength $cells] $area $x0 $x1 $y0 $y1 $rows [expr {$width * ($y1 - $y0)}]]
+  if {$y1 > $limit} {
+    error [format "unit_region_box: the region would end at y %.2f um, above the limit of %.2f um" $y1 $limit]
+  }
+
+  # what already stands in the box: macros and their halos, and cells that the placer may not move
+  set box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
+    [expr {round($y1 * $dbu)}]]
+  set fixed 0.0
+  set halo [expr {round($::macro_halo * $dbu)}]
+  foreach inst [$block getInsts] {
+    set b [$inst getBBox]
+    set grow [expr {[$inst isBlock] ? $halo : 0}]
+    set ox [expr {min([$b xMax] + $grow, [lindex $box 2]) - max([$b xMin] - $grow, [lindex $box 0])}]
+    set oy [expr {min([$b yMax] + $grow, [lindex $box 3]) - max([$b yMin] - $grow, [lindex $box 1])}]
+    if {$ox <= 0 || $oy <= 0} {
+      continue
+    }
+    if {[$inst isBlock]} {
+      error "unit_region_box: macro [$inst getName] overlaps the region"
+    }
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+      set fixed [expr {$fixed + double($ox) * $oy / $dbu / $dbu}]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set b [$blockage getBBox]
+    if {min([$b xMax], [lindex $box 2]) > max([$b xMin], [lindex $box 0]) &&
+        min([$b yMax], [lindex $box 3]) > max([$b yMin], [lindex $box 1])} {
+      error "unit_region_box: a placement blockage overlaps the region"
+    }
+  }
+  set free [expr {$width * ($y1 - $y0) - $fixed}]
+  puts [format "region: fixed cells %.0f um2, free %.0f um2, unit at %.1f%% of it, %.1f%% after growth" $fixed \
+    $free [expr {100.0 * $area / $free}] [expr {100.0 * $area * $::unit_region_growth / $free}]]
+  if {$area * $::unit_region_growth > $::place_density * $free} {
+    error "unit_region_box: the unit does not fit the free area at the placement density"
+  }
+  return [list $cells $box]
+}
+
+# Before each legalisation, cells that repair or the tree added to the unit's cone join its group, and so does a
+# cell that stands in the region and shares a net of at most 32 pins with the group: a repair buffer on one of the
+# unit's outputs, or a clock buffer of its registers. The legaliser keeps every other cell out of a region.
+proc join_unit_region {} {
+  set block [ord::get_db_block]
+  set region [$block findRegion unit_region]
+  if {$region eq "NULL"} {
+    error "join_unit_region: the database has no unit_region"
+  }
+  set group [lindex [$region getGroups] 0]
+  set box [lindex [$region getBoundaries] 0]
+  set joined 0
+  foreach inst [unit_cells $block $::unit_region_prefixes] {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  # nets of the group's cells, supplies and nets of more than 32 pins (a clock before its tree, resets) aside
+  set nets [dict create]
+  foreach inst [$group getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} &&
+          [llength [$net getITerms]] <= 32} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ni {PLACED NONE}} {
+      continue
+    }
+    set b [$inst getBBox]
+    if {[$b xMin] < [$box xMin] || [$b xMax] > [$box xMax] || [$b yMin] < [$box yMin] ||
+        [$b yMax] > [$box yMax]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $nets [$net getName]]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "region: $joined cells joined [$group getName], [llength [$group getInsts]] in all"
+}
+
+# the unit from its timing-driven places into the region, legalised there
+# The global placer's own regions count every placement blockage of the core as fixed area inside the region
+# (153,166 um2 here, the pin fronts and the row gaps, against a region of about 105,000 um2), so it diverges with
+# GPL-0305 (runs P6 and P8). A second global placement of the unit alone in the region, for wire length, spread
+# each register bus over the region's whole width (run P12). The unit's cells are therefore moved from their
+# timing-driven places into the region as one piece, shifted in x and scaled in y, and legalised there, which also
+# moves every other cell out of the region. The region and its group hold them there in every later stage.
+proc place_unit_region {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [unit_region_box] unit_cells box
+  lassign $box box_x0 box_y0 box_x1 box_y1
+  set xs [lmap inst $unit_cells {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $unit_cells {lindex [$inst getLocation] 1}]
+  set spread_x0 [tcl::mathfunc::min {*}$xs]
+  set spread_x1 [tcl::mathfunc::max {*}$xs]
+  set spread_y0 [tcl::mathfunc::min {*}$ys]
+  set spread_y1 [tcl::mathfunc::max {*}$ys]
+  set scale_x [expr {min(1.0, double($box_x1 - $box_x0) / max(1, $spread_x1 - $spread_x0))}]
+  set scale_y [expr {min(1.0, double($box_y1 - $box_y0) / max(1, $spread_y1 - $spread_y0))}]
+  set shift_x [expr {max($box_x0 - $spread_x0, min(0, $box_x1 - $spread_x1))}]
+  puts [format "region: the unit spreads over x %.2f to %.2f um, y %.2f to %.2f um; scaled %.3f in x, %.3f in y" \
+    [expr {$spread_x0 / double($dbu)}] [expr {$spread_x1 / double($dbu)}] [expr {$spread_y0 / double($dbu)}] \
+    [expr {$spread_y1 / double($dbu)}] $scale_x $scale_y]
+  foreach inst $unit_cells {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    if {$scale_x < 1.0} {
+      set x [expr {$box_x0 + round(($x - $spread_x0) * $scale_x)}]
+    } else {
+      set x [expr {$x + $shift_x}]
+    }
+    set y [expr {$box_y0 + round(($y - $spread_y0) * $scale_y)}]
+    $inst setLocation [expr {min($x, $box_x1 - $width)}] [expr {min($y, $box_y1 - $height)}]
+  }
+  set region [odb::dbRegion_create $block unit_region]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region unit_group]
+  foreach inst $unit_cells {
+    $group addInst $inst
+  }
+  detailed_placement
+}
