@@ -147,3 +147,74 @@ fix, and says so where that run has not been made yet. Every bench run named bel
      - minor
      - Both are decided at one point in the sequencer; the command wins and the access is refused.
      - bench run ``test=tables``
+
+Speed grade coho_acq_125
+------------------------
+
+The plan of the speed grade, which closes the frozen RTL at 8.0 ns with the magnitude unit in a placement region,
+was reviewed before its first run. Each fault below was shown by a concrete failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S1
+     - Two register stages planned at the magnitude unit's entry already exist: the unit takes lane 0's output
+       registers and registers them again (``pair_i``, ``pair_j``, ``index_a``, ``valid_a``), and F13's worst
+       endpoints (``sq_sum``, ``sq_carry``, ``energy``) start at those registers. The stages would change no gate on
+       those paths and would reopen the frozen RTL of both signed-off revisions.
+     - serious
+     - No RTL change. The speed grade is a flow configuration of the frozen RTL, and the placement region is the fix.
+     - the speed grade's routed timing before the ECO, with the magnitude unit's paths and their nets' lengths
+       (runs/eleventh_pass.rst)
+   * - S2
+     - The planned stages delayed ``valid`` but not the first and last flags, so a second, weaker fit would keep the
+       first fit's Doppler bin and the done pulse would fire two cycles early.
+     - serious
+     - None needed, since S1 removes the stages. Any later stage on that path carries every flag with the data.
+     - the testbench's fit runs, unchanged, at 8.0 ns (``signoff run signoff/coho_acq_125.toml --only bench``: 17
+       of 17 items passed)
+   * - S3
+     - Other paths were to be judged at global route, where repair drives the slack to about zero, while detailed
+       routing read -2.034 ns in F13. A lane path at +0.30 ns routed at 8.47 ns would be at -0.17 ns at 8.0 ns and
+       still read about zero at global route.
+     - serious
+     - Every endpoint of F13's routed databases below 0.6 ns is listed by unit, and the speed grade is judged at
+       detailed routing before the ECO.
+     - runs/eleventh_pass.rst: F13's endpoints below 0.6 ns at both periods, before and after the ECO
+       (scripts/slack_by_unit.tcl)
+   * - S4
+     - The command and result budgets were relaxed to 40% of 8.0 ns, 3.2 ns, while the stated time is 3.4 ns and
+       the larger external delay binds, which would leave the chip 0.2 ns short.
+     - serious
+     - The speed grade's limits bind ``cmd_data*``, ``cmd_valid`` and ``res_*`` to 3.4 ns, samples to 22 ns and the
+       register port to 20 ns in the functional mode, and the SDC takes the larger delay.
+     - the speed grade's SDC (constraints/coho_acq.sdc, ``REVISION=125``) and its sign-off sdc and slack checks
+   * - S5
+     - A region over x 1,420 to 2,204 um and y 191 to 415 um excludes the surface bank's read registers, its read
+       gate, the OR gates of its users and the SRAM branch's buffer at its clock pin, which then stand up to 395 um
+       away, and takes 35% of the command pins' span in the east strip. The 512x64 read leaves 0.86 ns at 8.0 ns
+       for a short wire only.
+     - serious
+     - The region starts above the strip at ``u_srf``'s pins, its pin front and the six rows that ``u_srf``'s cells
+       fill (42.68 um), and ends 5 um short of the east strip, sized from the unit's measured area.
+     - scripts/check_placement.tcl on the speed grade's placement (read registers within 50 um of their pins, no
+       region cell in the strip), which refused run P13's placement (40 read registers 100 to 191 um away) and a
+       case with one region cell in the strip; the SRAM read paths in the speed grade's routed timing
+   * - S6
+     - The speed grade has no north-edge revision, so if the north move is approved it has no matching pin-out.
+     - minor
+     - None in this job. The ECO script would run on the speed grade's routed database at 4.2 ns in a later job.
+     - none yet; the README and doc/integration.rst list it as open
+   * - S7
+     - The 512-word SRAM's delay was understated: at the largest load F13's macro gives 6.56 ns, 6.89 ns derated,
+       not 6.4 and 6.8 ns.
+     - minor
+     - The plan carries 6.56 and 6.89 ns and about 0.85 ns of margin at 8.0 ns.
+     - the SRAM read paths in F13's final database timed at 8.0 ns: ``u_srf`` +0.549 ns, ``u_csp`` +0.994 ns
+       (runs/eleventh_pass.rst); the speed grade's routed timing

@@ -9,7 +9,8 @@ peak: it wipes code and rate off the stored samples, transforms the result for D
 slope with a CORDIC.
 
 The block is one flat level, ``coho_acq``, in IHP SG13G2 with ten SRAM macros, clocked at 118 MHz. Two revisions are
-delivered: the base revision, and ``coho_acq_eco``, in which the result port moves to the north edge. The ports,
+delivered: the base revision, and ``coho_acq_eco``, in which the result port moves to the north edge. A speed grade,
+``coho_acq_125``, closes the same RTL at 125 MHz (Speed grade coho_acq_125, below). The ports,
 command and result formats and the register map are in the interface specification (doc/interface.rst).
 
 The RTL is frozen at commit 4e53d87, which gated the SRAM read registers after the first full pass to GDS measured
@@ -735,3 +736,96 @@ points from the power grid into signoff/coho_acq.power.toml. Idle standard-cell 
 streaming and no command pending, must be at most 15% of the full-load power. The clock gates of the core and the
 front end are what keep it there, because the sequencer, the synchronizers and the SRAM clock pins are the only
 loads of the core tree that run while idle.
+
+Speed grade coho_acq_125
+------------------------
+
+The speed grade is the base revision with the core clock at 8.0 ns (125 MHz) at the slow corner. Its RTL, macros,
+outline, pins, power grid and scan are the base's, and every target not named here is the base's. It is built by
+the same flow with ``REVISION=125`` in a build folder of its own (``make grade``, ``make signoff-125``), and its
+limits stand in signoff/coho_acq_125.limits.toml. The synthesized netlist is the base's cell for cell, because the
+area script of ABC maps the same gates at 8.0 ns as at 8.47 ns. There is no north-edge revision of the speed grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - coho_acq_125
+   * - ``clk_core``
+     - 8.0 ns at the slow corner, setup uncertainty 0.25 ns, hold uncertainty 50 ps, 5% OCV
+   * - ``clk_fe``, ``clk_reg``
+     - 48.876 ns and 40 ns, asynchronous to the core, as in the base
+   * - ``shift``
+     - 25 MHz on every clock, eight chains
+   * - core insertion delay
+     - at most 3.0 ns at both corners
+   * - idle standard-cell power
+     - at most 15% of full load, from the workload run at 8.0 ns
+   * - throughput
+     - ``bin_cycles x lanes`` at most 13,200
+
+The port budgets follow the base's rule, the larger external delay of the stated time and the share of the period.
+At 8.0 ns, 40% is 3.2 ns, so the command and result ports keep the stated 3.4 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - stated
+     - share of 8.0 ns or of the port's clock
+     - SDC delay
+   * - ``cmd_data``, ``cmd_valid`` (input)
+     - 3.4 ns
+     - 40% = 3.2 ns
+     - 3.4 ns
+   * - ``res_data``, ``res_valid`` (output), ``res_ready`` (input)
+     - 3.4 ns
+     - 40% = 3.2 ns
+     - 3.4 ns
+   * - ``cmd_ready`` (output)
+     - none
+     - 40% = 3.2 ns
+     - 3.4 ns, the command port's stated time
+   * - ``s_axis_tdata``, ``s_axis_tvalid`` (input)
+     - 22 ns
+     - 45% of 48.876 ns = 21.994 ns
+     - 22.0 ns
+   * - ``s_axis_tready`` (output)
+     - none
+     - 40% of 48.876 ns
+     - 19.55 ns
+   * - ``reg_*`` (inputs and outputs)
+     - 20 ns
+     - 50% of 40 ns
+     - 20.0 ns
+
+The constraints file is the base's (constraints/coho_acq.sdc), which takes the period from the revision.
+
+Magnitude unit region
+~~~~~~~~~~~~~~~~~~~~~
+
+Placed freely, the magnitude unit spreads from the lane channel, where lane 0's output registers feed its entry
+registers, to the surface bank in the south channel. Its squaring pipeline then crosses the middle-south row, and
+the router takes those nets round ``u_wrk3``. In run F13 this cost 2.03 ns after detailed routing at 8.47 ns, which
+the placement estimate and global routing did not show and which three ECO rounds bought back. At 8.0 ns the same
+layout misses by 0.17 ns after its ECO. The unit's inputs are registered at both ends already (lane 0's output
+registers, and ``pair_i``, ``pair_j``, ``index_a`` and ``valid_a`` at the unit's entry), so the loss lies inside
+the unit and is a matter of placement, not of pipelining.
+
+The speed grade therefore keeps the whole unit in a region of the south channel under ``u_wrk3``. The unit is its
+registers, whose names start with ``u_magnitude.``, and every combinational cell whose outputs reach only cells of
+the unit. The region spans x 1,285.44 to 1,997.28 um, from the east end of the middle gap to 5 um short of the east
+strip, so the command pins' boundary registers stay outside it. It starts on the first row above a strip of 42.68 um
+at the pin edge of ``u_srf``: the 20 um pin front and six rows, which the surface bank's read registers, its read
+gate, the OR gates of its users and the buffer of the SRAM branch at its clock pin fill once legalised. Its height
+is the unit's measured cell area at the placement density of 0.60, grown by 33% in whole rows, and it may reach the
+macro halo under ``u_wrk3``. The growth is the unit's own in placement repair at 8.0 ns, where the flow allows 18%
+for the whole design. The peak tracker does not fit beside it: the two units measure 108,806 um2 before repair,
+about 90% of the channel.
+
+The global placer's own regions cannot serve here, since they count every placement blockage of the core as fixed
+area inside the region. Placement therefore runs the timing-driven global placement of the base, moves the unit's
+cells into the region as one piece (shifted in x, scaled in y, their order kept), and legalises them there, which
+also moves every other cell out of the region. A group on the region then holds the unit inside it in every later
+legalisation, and the cells that repair and the clock tree add to the unit join the group first (flow/open.tcl,
+flow/place.tcl).

@@ -157,9 +157,12 @@ proc unit_region_box {} {
   return [list $cells $box]
 }
 
-# Before each legalisation, cells that repair or the tree added to the unit's cone join its group, and so does a
-# cell that stands in the region and shares a net of at most 32 pins with the group: a repair buffer on one of the
-# unit's outputs, or a clock buffer of its registers. The legaliser keeps every other cell out of a region.
+# Before each legalisation, a cell that repair or the tree placed in the region joins its group when it belongs to
+# the unit's cone or shares a net of at most 32 pins with the group: a repair buffer inside the unit or on one of
+# its outputs, or a clock buffer of its registers. A cone cell outside the region stays out: repair buffers the
+# long nets from lane 0's output registers to the unit's entry registers along their way, and the buffers nearest
+# the entry registers drive only the unit, so joining them moved them up to 600 um (run P15). The legaliser keeps
+# every other cell out of a region.
 proc join_unit_region {} {
   set block [ord::get_db_block]
   set region [$block findRegion unit_region]
@@ -168,13 +171,11 @@ proc join_unit_region {} {
   }
   set group [lindex [$region getGroups] 0]
   set box [lindex [$region getBoundaries] 0]
-  set joined 0
+  set cone [dict create]
   foreach inst [unit_cells $block $::unit_region_prefixes] {
-    if {[$inst getGroup] eq "NULL"} {
-      $group addInst $inst
-      incr joined
-    }
+    dict set cone [$inst getName] 1
   }
+
   # nets of the group's cells, supplies and nets of more than 32 pins (a clock before its tree, resets) aside
   set nets [dict create]
   foreach inst [$group getInsts] {
@@ -186,6 +187,8 @@ proc join_unit_region {} {
       }
     }
   }
+
+  set joined 0
   foreach inst [$block getInsts] {
     if {[$inst isBlock] || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ni {PLACED NONE}} {
       continue
@@ -195,13 +198,17 @@ proc join_unit_region {} {
         [$b yMax] > [$box yMax]} {
       continue
     }
+    set member [dict exists $cone [$inst getName]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [dict exists $nets [$net getName]]} {
-        $group addInst $inst
-        incr joined
+        set member 1
         break
       }
+    }
+    if {$member} {
+      $group addInst $inst
+      incr joined
     }
   }
   puts "region: $joined cells joined [$group getName], [llength [$group getInsts]] in all"
@@ -211,37 +218,45 @@ proc join_unit_region {} {
 # The global placer's own regions count every placement blockage of the core as fixed area inside the region
 # (153,166 um2 here, the pin fronts and the row gaps, against a region of about 105,000 um2), so it diverges with
 # GPL-0305 (runs P6 and P8). A second global placement of the unit alone in the region, for wire length, spread
-# each register bus over the region's whole width (run P12). The unit's cells are therefore moved from their
-# timing-driven places into the region as one piece, shifted in x and scaled in y, and legalised there, which also
-# moves every other cell out of the region. The region and its group hold them there in every later stage.
+# each register bus over the region's whole width (run P12), and a linear squeeze into the region packed the unit's
+# clusters far above the region's density, so that the legaliser scattered their cells along the rows by up to
+# 240 um (runs G1 and G2). Each cell therefore keeps its rank among the unit's cells in x and in y: its place in the
+# region is that rank's share of the region's width and height, which keeps the order of the timing-driven
+# placement and spreads the unit evenly before legalisation.
 proc place_unit_region {} {
   set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+  # The timing-driven placer buffered the unit's nets for their old places (run G1: valid_b's fanout through
+  # buffers at x 945 um, y 1,398 um), so those buffers go before the move, and repair buffers the unit again.
+  set buffers {}
+  foreach inst [unit_cells $block $::unit_region_prefixes] {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend buffers [$inst getName]
+    }
+  }
+  puts "region: [llength $buffers] buffers of the placer removed from the unit"
+  if {[llength $buffers]} {
+    remove_buffers {*}[get_cells $buffers]
+  }
+
   lassign [unit_region_box] unit_cells box
   lassign $box box_x0 box_y0 box_x1 box_y1
-  set xs [lmap inst $unit_cells {lindex [$inst getLocation] 0}]
-  set ys [lmap inst $unit_cells {lindex [$inst getLocation] 1}]
-  set spread_x0 [tcl::mathfunc::min {*}$xs]
-  set spread_x1 [tcl::mathfunc::max {*}$xs]
-  set spread_y0 [tcl::mathfunc::min {*}$ys]
-  set spread_y1 [tcl::mathfunc::max {*}$ys]
-  set scale_x [expr {min(1.0, double($box_x1 - $box_x0) / max(1, $spread_x1 - $spread_x0))}]
-  set scale_y [expr {min(1.0, double($box_y1 - $box_y0) / max(1, $spread_y1 - $spread_y0))}]
-  set shift_x [expr {max($box_x0 - $spread_x0, min(0, $box_x1 - $spread_x1))}]
-  puts [format "region: the unit spreads over x %.2f to %.2f um, y %.2f to %.2f um; scaled %.3f in x, %.3f in y" \
-    [expr {$spread_x0 / double($dbu)}] [expr {$spread_x1 / double($dbu)}] [expr {$spread_y0 / double($dbu)}] \
-    [expr {$spread_y1 / double($dbu)}] $scale_x $scale_y]
+  set count [llength $unit_cells]
+  foreach axis {0 1} {
+    set order [lsort -integer -index 1 [lmap inst $unit_cells {list $inst [lindex [$inst getLocation] $axis]}]]
+    set rank 0
+    foreach item $order {
+      dict set place_rank [[lindex $item 0] getName] $axis $rank
+      incr rank
+    }
+  }
   foreach inst $unit_cells {
-    lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    if {$scale_x < 1.0} {
-      set x [expr {$box_x0 + round(($x - $spread_x0) * $scale_x)}]
-    } else {
-      set x [expr {$x + $shift_x}]
-    }
-    set y [expr {$box_y0 + round(($y - $spread_y0) * $scale_y)}]
-    $inst setLocation [expr {min($x, $box_x1 - $width)}] [expr {min($y, $box_y1 - $height)}]
+    set rank_x [expr {([dict get $place_rank [$inst getName] 0] + 0.5) / $count}]
+    set rank_y [expr {([dict get $place_rank [$inst getName] 1] + 0.5) / $count}]
+    $inst setLocation [expr {$box_x0 + round(($box_x1 - $box_x0 - $width) * $rank_x)}] \
+      [expr {$box_y0 + round(($box_y1 - $box_y0 - $height) * $rank_y)}]
   }
   set region [odb::dbRegion_create $block unit_region]
   odb::dbBox_create $region {*}$box

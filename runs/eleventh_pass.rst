@@ -1,0 +1,163 @@
+Speed grade coho_acq_125: near-critical paths of F13, the magnitude unit's region, runs P8 to P12 and G1
+=======================================================================================================
+
+The speed grade closes the base's RTL at 8.0 ns. This record lists the paths of run F13 that 8.0 ns can break, the
+placement trials that led to the magnitude unit's region, and the speed grade's first clean-checkout run, G1.
+
+Paths of F13 that 8.0 ns can break
+----------------------------------
+
+scripts/slack_by_unit.tcl timed F13's routed database before the ECO (route.odb, the flow's own extraction scaled
+to the slow and fast corners) and its final database (final.odb), each at 8.47 ns and again at 8.0 ns
+(``REVISION=125``), and grouped the setup endpoints below 0.6 ns by unit. Every slack moves by exactly 0.470 ns
+between the two periods, since the port budgets stay at 3.4 ns.
+
+.. list-table:: Setup at the slow corner, functional mode
+   :header-rows: 1
+
+   * - database, period
+     - WNS / TNS (ns)
+     - below 0.6 ns
+     - below 0
+     - groups: count, worst slack (ns)
+   * - route, 8.47 ns
+     - -2.034 / -37.219
+     - 73
+     - 50
+     - u_magnitude 64, -2.034 (``sq_sum[17]`` from ``valid_b``); u_lag_product 9, +0.262 (``lag_y[110]`` from
+       ``lag_one``)
+   * - route, 8.0 ns
+     - -2.504 / -65.690
+     - 129
+     - 69
+     - u_magnitude 67, -2.504; u_lag_product 33, -0.208; lane 0 3, +0.545 (``pass_in[15]`` from
+       ``u_fft_ctrl.cfg_sample``); u_srf 26, +0.569 (``rdata[8]`` from the macro's ``A_DOUT[8]``)
+   * - final, 8.47 ns
+     - +0.300 / 0
+     - 10
+     - 0
+     - u_magnitude 7, +0.300 (``sq_sum[13]``); u_lag_product 3, +0.386 (``lag_y[95]``)
+   * - final, 8.0 ns
+     - -0.170 / -0.540
+     - 85
+     - 6
+     - u_magnitude 8, -0.170; u_lag_product 25, -0.084; u_srf 52, +0.549 (``rdata[11]``)
+
+The six failures of the final database at 8.0 ns are three ``u_magnitude.sq_sum``, one ``u_magnitude.sq_carry``
+and two ``u_lag_product.lag_y`` endpoints. The ``lag_y`` bits 64 to 127 are the lag product's Booth trees behind
+the ``lag_one`` operand select. Before the ECO the magnitude unit's ``energy``, ``dop_energy`` and ``dop_bin``
+fail as well.
+
+The paths named in the plan besides these stay above 0.6 ns at 8.0 ns on both databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - worst slack at 8.0 ns, route / final (ns)
+   * - SRAM reads, ``u_srf`` (512x64)
+     - +0.569 / +0.549
+   * - SRAM reads, ``u_csp``, ``u_smp1``, ``u_smp0``
+     - final +0.994, +1.108, +1.141
+   * - SRAM reads, ``u_chp``, work banks, ``u_twd``
+     - final +2.103, about +2.34, +2.568
+   * - lane 0 Booth multiplier (``u_cmul.im_s1``, ``re_s1``)
+     - +0.899 / +0.871, +1.014 / +0.960
+   * - wipe unit carry-save sums (``u_wipe.re_sum_q``)
+     - +1.986 / above +2.0
+
+Hold is the same at both periods: 15 fast-corner misses at route (11 at work banks 1 and 3, worst -0.048 ns at
+``u_wrk1`` ``B_DIN[14]``), none on the final database (worst +0.045 ns). The script's read order matters for hold:
+it reads the constraints after the parasitics, as flow/eco.tcl and the sign-off do. flow/final.tcl reads them
+before, so its port reference pins are chosen without the extracted wires, which is why its final hold reads
++0.014 ns where the sign-off reads +0.045 ns. Given a missing slow SPEF, a SPEF with a syntax error, or the route
+SPEF on the final database, the script stopped with an error each time.
+
+Placement of the magnitude unit
+-------------------------------
+
+The region spans x 1,285.44 to 1,977.60 um and starts on the row at y 234.36 um, 20 um above ``u_srf``'s pin edge.
+Its height comes from the unit's measured area. On the power-grid database the unit's cone is 3,757 cells and
+52,422 um2. After the base's timing-driven global placement it is 4,070 cells and 54,740 um2, which at 18% growth
+and a density of 0.60 takes 42 rows, to y 393.12 um (109,887 um2). No fixed cell stands in it. The peak tracker's
+cone adds 3,216 cells and 56,363 um2, and the two together (108,806 um2 before repair) would fill 89% of the whole
+channel up to y 410 um, so the peak tracker stays outside.
+
+P8 gave the unit's cells a placement region and group before global placement, as P6 had done in the lane
+channel. The global placer counted 153,166 um2 of fixed area in a region of 104,655 um2 and diverged, as P6 had,
+with the same figure::
+
+    [INFO GPL-0015] Region area:                 104654.592 um^2
+    [INFO GPL-0017] Fixed instances area:        153166.205 um^2
+    [INFO GPL-0019] Utilization:                  -119.351 %
+    [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
+
+The figure does not depend on the region: it is the area that the core's 14 placement blockages take (ten pin
+fronts at 30% density and four row gaps), which the placer counts inside every region. So the unit was placed in
+passes without the placer's regions. The next runs placed the whole design as the base does, moved the unit into
+the region, legalised it there with a group on the region, and then placed the unit alone in the region (every
+other cell held, the core outside the region blocked) and the rest round it (the unit held, the region blocked).
+
+- P9 left the group in place during the two passes, so the unit was neither movable nor fixed in them
+  (``GPL-0123 No placeable instances``). The script was corrected.
+- P10 placed both passes timing-driven. The pass of the other cells stopped in the placer's buffering::
+
+      [ERROR RSZ-3006] Failed to insert buffer before loads for net _31901_
+
+- P11 placed the unit's pass timing-driven and the other cells' for wire length. Both passes ended, but the scan
+  stitch then found that a lockup latch it had just created was replaced by another new cell (``invalid command
+  name "NULL"`` at ``connect_input $latch D``, chain 1). The cause was not found. The stitch runs unchanged in the
+  base and in P12.
+- P12 placed both passes for wire length. Placement ended, but the unit's pass had spread every register bus over
+  the region's whole width (``sq_sum`` at x 1,285 to 1,974 um, y 234 to 382 um, likewise ``sq_carry``,
+  ``energy``, ``pair_i``). After placement repair the estimate read -2.80 ns at ``u_magnitude.energy[30]``, from
+  ``sq_sum[6]`` through a chain that crosses the region twice. F13's placement, timed at 8.0 ns in the same way,
+  reads +0.23 ns (``u_lag_product.lag_y[78]``), with no magnitude path among its worst 25. The run was stopped.
+
+P13 kept the placer's timing-driven places. After the base's global placement, the unit's cells were moved into
+the region as one piece, shifted in x where needed and scaled in y, and legalised there. The unit spread over
+x 1,165.00 to 1,890.12 um and y 241.56 to 802.50 um, and was scaled 0.955 in x and 0.283 in y::
+
+    region: u_magnitude., 4070 cells, 54740 um2; x 1285.44 to 1977.60 um, y 234.36 to 393.12 um (42 rows), 109887 um2
+    region: fixed cells 0 um2, free 109887 um2, unit at 49.8% of it, 58.8% after growth
+    region: 186 cells joined unit_group, 4256 in all
+
+Placement repair started from -1.699 ns (41 endpoints) and ended at +0.019 ns at 8.0 ns, in 378 s against 327 s
+for F13's placement. The group then held 5,025 cells and 72,699 um2, 33% more than the unit's 54,740 um2 and 66% of
+the region. The project's placement check on P13's database found the region's members in place but 40 of
+``u_srf``'s 64 read registers 100 to 191 um from their pins: the region's first row, 20 um above the pin edge, is
+one of the six rows that ``u_srf``'s cells fill once legalised (rows at 234.36 to 253.26 um in F13), so the
+legaliser moved them out. P13 was stopped at the clock tree, and so was the first start of G1 (commit a420041),
+which had the same placement.
+
+G1 (commit cc82b8f) started the region above those six rows, at y 257.04 um, with the same 42 rows. Placement
+repair started from -11.409 ns (170 endpoints) and ended at -2.548 ns and -2.602 ns at ``u_magnitude.sq_sum[14]``,
+and the last legalisation stopped::
+
+    [ERROR DPL-0017] cannot place instance u_magnitude.srf_wdata\[16\]$_DFF_PN0_.
+
+Before repair the worst path ran from ``valid_b`` through 30 cells to ``sq_sum[14]`` (18.76 ns), going back and
+forth in x between 1,334 and 1,912 um on single-strength cells. P13 and G1 differ only in the region's first row,
+and why G1 started so much worse was not found. The failed legalisation is a matter of room: the region was sized
+for the flow's 18% growth, and the unit grows by 33% in placement repair at 8.0 ns. The region now reaches from the
+strip to the macro halo under ``u_wrk3`` and to 5 um short of the east strip (x 1,285.44 to 1,997.28 um), and is
+sized for the measured 33%. From G2 on, the region's settings and procedures are in flow/grade125.tcl, which only
+the speed grade's stages read, so that a change to them leaves the base's stage inputs as they are.
+
+G2 (commit 49fe2c7) had the larger region, 46 rows to y 430.92 um, and started placement repair from -12.052 ns.
+It was stopped there. F13's global placement and the speed grade's, saved before the region (runs P1B and P1G),
+hold the path of G1 in one cluster: its cells lie within x 1,465 to 1,605 um, from y 797 um down to 415 um. The
+region had scattered it:
+
+- P14 replaced the linear squeeze by ranks: each cell's place in the region is its rank among the unit's cells in x
+  and in y, which spreads the unit evenly. Repair still started from -8.842 ns.
+- P15 also removed the 313 buffers that the timing-driven placer had put on the unit's nets for their old places
+  (``place19171`` on ``valid_b``'s fanout stood at x 945 um, y 1,398 um in F13), and saved the database at each
+  step. Timed in the flow mode, the unit read -4.55 ns after the move and -1.90 ns after electrical repair, and
+  -12.29 ns after the next legalisation. That legalisation moved cells up to 604.5 um: repair had buffered the
+  long nets from lane 0's output registers (in the lane channel) to the unit's entry registers along their way, and
+  the buffers nearest the entry registers drive only the unit, so the group took them in and the legaliser pulled
+  them 450 to 580 um into the region (``wire22271`` from y 775 um to y 397 um).
+
+A cell outside the region now stays out of the group, whatever it drives.
