@@ -2,7 +2,8 @@ coho-acq integration notes
 ==========================
 
 ``coho_acq`` is delivered as a hard block in two revisions that share one RTL: the base revision, and
-``coho_acq_eco``, in which the result port sits on the north edge. Each revision is handed over as GDS, a LEF
+``coho_acq_eco``, in which the result port sits on the north edge. A speed grade of the base, ``coho_acq_125``,
+closes the same RTL at 125 MHz (Speed grade coho_acq_125, below). Each revision is handed over as GDS, a LEF
 abstract, Liberty timing models at the slow, typical and fast corners, the final netlist, SPEF at each corner, the
 SDC of each mode and the pin order. All of them are built by ``make`` from this repository.
 
@@ -460,6 +461,28 @@ The drop is an estimate. It was computed at 46.4 mW, the typical-corner power of
 SRAM is an abstract that draws its current at its Metal4 supply pins, so the drop inside the macros is left out. The
 chip may use the remaining 35.5 mV of each rail provided that its TopMetal2 straps meet the block's straps at least
 as often as assumed.
+
+Speed grade coho_acq_125
+------------------------
+
+``coho_acq_125`` is the base revision with ``clk_core`` at 8.0 ns (125 MHz). Its RTL, synthesized netlist, macros,
+outline, pins and their order, power grid and scan chains are the base's, and so are its clocks ``clk_fe`` and
+``clk_reg``, its ``shift`` mode and its port budgets: 3.4 ns on ``cmd_data``, ``cmd_valid``, ``res_data``,
+``res_valid`` and ``res_ready`` (40% of 8.0 ns is 3.2 ns, so the stated time binds), 22 ns on the samples and 20 ns
+on the register port. Inside, the magnitude unit stands in a region of the south channel under ``u_wrk3``
+(specification, Speed grade coho_acq_125), so its layout differs from the base's cell for cell. The core insertion
+delay is held to 3.0 ns at both corners, as in the base.
+
+``make handoff-125`` writes its views into ``build/flow125/handoff`` under the name ``coho_acq_125``, with the same
+files as the other revisions. The cell, the GDS top cell and the netlist module are ``coho_acq``. The timing-model
+check runs on its slow and fast models (``make check-timing-model-125``).
+
+The speed grade has no north-edge revision. The ECO script (eco/coho_acq_eco.tcl) has been run only on the base; on
+the speed grade's routed database it would move the result record to the north edge at budgets of 4.2 ns, and that
+is left to a later release.
+
+The speed grade is not signed off yet, and no views of it have been built from a routed database. Its figures will
+stand here once its sign-off run has been made.
 
 Not run
 -------

@@ -824,8 +824,10 @@ for the whole design. The peak tracker does not fit beside it: the two units mea
 about 90% of the channel.
 
 The global placer's own regions cannot serve here, since they count every placement blockage of the core as fixed
-area inside the region. Placement therefore runs the timing-driven global placement of the base, moves the unit's
-cells into the region as one piece (shifted in x, scaled in y, their order kept), and legalises them there, which
-also moves every other cell out of the region. A group on the region then holds the unit inside it in every later
-legalisation, and the cells that repair and the clock tree add to the unit join the group first (flow/open.tcl,
-flow/place.tcl).
+area inside the region. Placement therefore runs the timing-driven global placement of the base, removes the
+buffers that it put on the unit's nets for their old places, and moves the unit's cells into the region by rank:
+each cell's place in x and in y is its rank among the unit's cells, as a share of the region's width and height.
+This keeps the order of the timing-driven placement and spreads the unit evenly, and the legaliser then moves
+every other cell out of the region. A group on the region holds the unit inside it in every later legalisation.
+Before each one, a cell that repair or the clock tree placed inside the region joins the group when it belongs to
+the unit or shares a net with it, and a cell outside the region stays out (flow/grade125.tcl).

@@ -14,6 +14,7 @@ set unit_region_strip [expr {$pin_front_depth + ($read_register_rows + 2) * $row
 set unit_region_ceiling u_wrk3
 set unit_region_clearance $macro_halo
 set unit_region_growth 1.33
+set unit_region_reach 200.0
 
 # cells of the unit: its registers, named by prefix, and every combinational cell whose outputs reach only cells
 # of the unit (its exclusive fan-in cone, found from the registers backwards)
@@ -222,7 +223,7 @@ proc join_unit_region {} {
 # clusters far above the region's density, so that the legaliser scattered their cells along the rows by up to
 # 240 um (runs G1 and G2). Each cell therefore keeps its rank among the unit's cells in x and in y: its place in the
 # region is that rank's share of the region's width and height, which keeps the order of the timing-driven
-# placement and spreads the unit evenly before legalisation.
+# placement and spreads the unit evenly before legalisation. The cells round the region are then placed again.
 proc place_unit_region {} {
   set block [ord::get_db_block]
 
@@ -258,11 +259,59 @@ proc place_unit_region {} {
     $inst setLocation [expr {$box_x0 + round(($box_x1 - $box_x0 - $width) * $rank_x)}] \
       [expr {$box_y0 + round(($box_y1 - $box_y0 - $height) * $rank_y)}]
   }
-  set region [odb::dbRegion_create $block unit_region]
+
+  set group [make_unit_group $unit_cells $box]
+  detailed_placement
+
+  # the other cells round the unit
+  # Legalised straight away, the cells that the placer had put in the region fill the nearest rows, which are the
+  # strip at u_srf's pins (run G3: 87% of it taken, against 56% in F13), and push u_srf's read registers off it, and
+  # a second placement of every other cell moved read registers elsewhere (run P17: u_smp1.rdata[17] 52.2 um from
+  # its pin). So the cells within unit_region_reach of the region are placed again for wire length, with the region
+  # blocked and every other cell held where the legaliser put it. The global placer's regions are left out of that
+  # pass (above), so the group is made again afterwards.
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  set reach [expr {round($::unit_region_reach * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  lassign $box box_x0 box_y0 box_x1 box_y1
+  set unit_names [dict create]
+  foreach inst $unit_cells {
+    dict set unit_names [$inst getName] 1
+  }
+  set moved {}
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {![dict exists $unit_names [$inst getName]] && $x > $box_x0 - $reach && $x < $box_x1 + $reach &&
+        $y > $box_y0 - $reach && $y < $box_y1 + $reach} {
+      lappend moved $inst
+    } else {
+      lappend held $inst
+      $inst setPlacementStatus FIRM
+    }
+  }
+  puts "region: [llength $moved] cells round the region placed again"
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  global_placement -density $::place_density -skip_initial_place
+  odb::dbBlockage_destroy $blockage
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  make_unit_group $unit_cells $box
+  detailed_placement
+}
+
+# region and group of the unit
+proc make_unit_group {cells box} {
+  set region [odb::dbRegion_create [ord::get_db_block] unit_region]
   odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region unit_group]
-  foreach inst $unit_cells {
+  foreach inst $cells {
     $group addInst $inst
   }
-  detailed_placement
+  return $group
 }

@@ -160,4 +160,19 @@ region had scattered it:
   the buffers nearest the entry registers drive only the unit, so the group took them in and the legaliser pulled
   them 450 to 580 um into the region (``wire22271`` from y 775 um to y 397 um).
 
-A cell outside the region now stays out of the group, whatever it drives.
+A cell outside the region now stays out of the group, whatever it drives. P16 (that flow, placement only) started
+repair from -1.909 ns and ended at +0.006 ns with no violation.
+
+G3 (commit 875c516) repeated P16's placement (411 s) and its clock tree met setup at +0.051 ns. The project's
+placement check refused the placement: ``u_srf.rdata[26]`` stood 55.7 um from its pin, against the check's 50 um
+(43.6 um at most in F13). The six rows above ``u_srf``'s pin front held 872 cells and 15,526 um2 over the bank's
+width, 87% of their area, against 516 cells and 56% in F13: the cells that the placer had put in the region had
+been legalised into the nearest rows. Global routing then stopped before it began, in the legalisation after the
+diodes at the macro pins::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+P17 placed every other cell again for wire length with the unit held and the region blocked. The strip fell to
+367 cells and 42%, but the check then found ``u_smp1.rdata[17]`` 52.2 um from its pin, at the west end of the die:
+the second placement had moved cells everywhere. The flow now places again only the cells within 200 um of the
+region, with every other cell held where the legaliser put it.
