@@ -1,8 +1,9 @@
-Speed grade coho_acq_125: near-critical paths of F13, the magnitude unit's region, runs P8 to P12 and G1
-=======================================================================================================
+Speed grade coho_acq_125: near-critical paths of F13, the magnitude unit's region, runs P8 to P18 and G1 to G4
+=============================================================================================================
 
 The speed grade closes the base's RTL at 8.0 ns. This record lists the paths of run F13 that 8.0 ns can break, the
-placement trials that led to the magnitude unit's region, and the speed grade's first clean-checkout run, G1.
+placement trials that led to the magnitude unit's region, and the speed grade's clean-checkout runs G1 to G4, none
+of which has reached detailed routing.
 
 Paths of F13 that 8.0 ns can break
 ----------------------------------
@@ -146,8 +147,8 @@ sized for the measured 33%. From G2 on, the region's settings and procedures are
 the speed grade's stages read, so that a change to them leaves the base's stage inputs as they are.
 
 G2 (commit 49fe2c7) had the larger region, 46 rows to y 430.92 um, and started placement repair from -12.052 ns.
-It was stopped there. F13's global placement and the speed grade's, saved before the region (runs P1B and P1G),
-hold the path of G1 in one cluster: its cells lie within x 1,465 to 1,605 um, from y 797 um down to 415 um. The
+It was stopped there. F13's global placement and the speed grade's, each saved before the region in a session of
+its own, hold the path of G1 in one cluster: its cells lie within x 1,465 to 1,605 um, from y 797 um down to 415 um. The
 region had scattered it:
 
 - P14 replaced the linear squeeze by ranks: each cell's place in the region is its rank among the unit's cells in x
@@ -176,3 +177,67 @@ P17 placed every other cell again for wire length with the unit held and the reg
 367 cells and 42%, but the check then found ``u_smp1.rdata[17]`` 52.2 um from its pin, at the west end of the die:
 the second placement had moved cells everywhere. The flow now places again only the cells within 200 um of the
 region, with every other cell held where the legaliser put it.
+
+Run G4
+------
+
+G4 is ``make signoff-125 THREADS=8 SIGNOFF_JOBS=4`` in a fresh clone of commit efbef1e, P18's flow. Its placement
+equals P18's (478 s), and the placement check passed on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
+     - result at 8.0 ns
+   * - placement
+     - 478
+     - repair from -1.906 ns to +0.020 ns (``u_magnitude.sq_sum[16]``); region 44 rows, y 257.04 to 423.36 um,
+       4,154 members, 56,315 um2, 47.6% of it; farthest read register 41.3 um from its pin
+   * - clock tree
+     - 130
+     - setup +0.050 ns after repair, 281 hold buffers
+   * - global route
+     - stopped after about 1,900
+     - not converged: 50 congestion iterations, then ``GRT-0273 Disabled NDR (to reduce congestion)`` on
+       ``clknet_1_0_0_clk_core_regs`` and later on ``clk_core`` itself, and 64 more iterations
+
+F13's global route had also needed all 50 iterations, and ended with one overflowing gcell. To see where G4's
+congestion lies, both clock-tree databases were routed globally again with the flow's layer adjustments and only
+three congestion iterations, and the overflow of the congestion reports was summed in boxes of 200 x 100 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - F13
+     - G4
+   * - whole core
+     - 1,205
+     - 1,734
+   * - middle gap between ``u_wrk2`` and ``u_wrk3`` (x 1,199 to 1,300 um, y 400 to 600 um)
+     - 12, on 53 nets
+     - 163, on 185 nets
+   * - over ``u_wrk3``'s west part (x 1,200 to 1,400 um, y 400 to 600 um)
+     - below the ten largest boxes
+     - 360
+
+In G4, 156 of the 185 nets in the gap run between two buffers of long buffered nets, and eight more are the
+magnitude unit's own. The region put the whole unit south of the middle-south row, so the buses between it and the
+lane channel (lane 0's outputs into its entry registers, and its results and controls) now all cross the row, and
+the nearest crossing is the 100 um gap. In F13 the unit stood on both sides of the row, which cost its internal
+paths the detours round ``u_wrk3`` but shared the crossings between the gap, the macro's east end and the unit's
+own cells. Detailed routing was not started: the global-route stage stops above a few overflowing gcells
+(flow/grt.tcl), because detailed routing then runs for hours without converging. The region's placement is therefore fixed and checked, but it is not yet
+shown to route, and 8.0 ns has not been judged at detailed routing.
+
+Base rebuild B1
+---------------
+
+The speed grade changed files that the base is built from (the constraints, flow/config.mk, flow/open.tcl,
+flow/settings.tcl and the stages' scripts, where ``detailed_placement`` became ``legalize``). B1 rebuilds the base
+from a clean clone of commit 49fe2c7 (``make THREADS=10 build/flow/final.gds eco-revision``, at low priority beside
+the speed grade's runs); none of those files has changed for the base since. Its stages to detailed routing took
+100, 279, 88, 1,090 and 3,406 s, and its routed database equals F13's instance for instance: all 186,201 instances
+have the same name, master, place and orientation, and routing logged the same figures (WNS -2.034 ns, TNS
+-37.219 ns, hold TNS -0.716 ns).

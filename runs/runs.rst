@@ -390,8 +390,74 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - -0.890 before repair, 0.000 after
      - 0 router violations; both revisions SIGNOFF PASS; layout F12's to the instance; see runs/tenth_pass.rst
      - 51.68%
+   * - P8
+     - speed grade at 8.0 ns: the magnitude unit in a region and group of the global placer
+     - global placement (stopped, GPL-0305: 153,166 um2 of blockages counted in a region of 104,655 um2)
+     -
+     -
+     -
+     -
+     - see runs/eleventh_pass.rst
+     -
+   * - P9 to P12
+     - the unit placed alone in the region and the rest round it, in passes (P9 script fault, P10 RSZ-3006, P11 a
+       lost lockup latch in the scan stitch, P12 register buses spread over the region)
+     - placement (P12: -2.80 after repair, placement estimate)
+     -
+     -
+     -
+     -
+     - see runs/eleventh_pass.rst
+     -
+   * - P13
+     - the unit moved into the region by a linear squeeze, region from 20 um above ``u_srf``'s pins
+     - placement (+0.019 after repair)
+     -
+     -
+     -
+     -
+     - 40 ``u_srf`` read registers 100 to 191 um from their pins
+     -
+   * - G1, G2
+     - clean clones of cc82b8f and 49fe2c7: region above ``u_srf``'s strip, 42 and 46 rows
+     - placement (G1 DPL-0017; G2 stopped)
+     - -2.602 after repair (G1); G2 -12.052 before repair
+     -
+     -
+     -
+     - see runs/eleventh_pass.rst
+     -
+   * - P14 to P16
+     - the unit moved into the region by rank (P14), the placer's buffers on its nets removed (P15), no join of
+       cells outside the region (P16)
+     - placement
+     - P14 -8.842, P15 -12.291 before repair; P16 -1.909 before, +0.006 after
+     -
+     -
+     -
+     -
+     -
+   * - G3
+     - clean clone of 875c516 (P16's flow), 8 threads
+     - global route (stopped, DPL-0036 at the macro diodes)
+     - +0.006 after placement repair; +0.051 after the tree
+     -
+     -
+     -
+     - strip at ``u_srf``'s pins 87% full; a read register 55.7 um from its pin
+     -
+   * - P17, P18
+     - the other cells placed again round the region (P17 all of them, P18 those within 200 um)
+     - placement
+     - P17 +0.003, P18 +0.020 after repair
+     -
+     -
+     -
+     - P17 a ``u_smp1`` read register 52.2 um from its pin; P18 placement check passed (41.3 um at most)
+     -
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 
 Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
-second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F8A, and the ECO revision), seventh_pass.rst (the clean-checkout sign-off of both revisions, F9, with E7 and E7A), eighth_pass.rst (F10, and the detoured clock net with the sessions RR1 to RR3 and GR2 to GR4), ninth_pass.rst (F11, the clock-slew repair CE1 and F12), tenth_pass.rst (F13, the clean-checkout sign-off with the clock-slew repair), bench.rst (testbench, coverage and mutants).
+second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F8A, and the ECO revision), seventh_pass.rst (the clean-checkout sign-off of both revisions, F9, with E7 and E7A), eighth_pass.rst (F10, and the detoured clock net with the sessions RR1 to RR3 and GR2 to GR4), ninth_pass.rst (F11, the clock-slew repair CE1 and F12), tenth_pass.rst (F13, the clean-checkout sign-off with the clock-slew repair), eleventh_pass.rst (the speed grade: F13's
+near-critical endpoints, P8 to P18 and G1 to G4), bench.rst (testbench, coverage and mutants).

@@ -5,13 +5,28 @@ blackout it stores two blocks of 1,024 samples, forms a lag product that turns t
 and searches rate bins by correlating that product against the product-code spectrum with a 1,024-point FFT and its
 inverse. A fit command then wipes code and rate off the stored samples, finds the Doppler bin and fits the residual
 phase slope with a CORDIC. The block is one flat level, `coho_acq`, in IHP SG13G2 with ten SRAM macros, clocked at
-118 MHz. A second revision, `coho_acq_eco`, moves the result port to the north edge by an ECO on the routed base.
+118 MHz. A second revision, `coho_acq_eco`, moves the result port to the north edge by an ECO on the routed base. A
+speed grade, `coho_acq_125`, closes the same RTL at 125 MHz with the magnitude unit in a placement region.
 
 ![macros (green) and placed cells (grey) of run F13](runs/layout.png)
 
 The picture is run F13's final database, drawn by scripts/placement_picture.py.
 
 ## Status
+
+**The speed grade `coho_acq_125` is not signed off.** Its level (`make grade`, `make signoff-125`), constraints,
+locked limits, sign-off configuration, own checks and magnitude-unit region are in place. Its best run, G4 (a clean
+clone of commit efbef1e, runs/eleventh_pass.rst), met 8.0 ns after placement repair (+0.020 ns) and after the clock
+tree (+0.050 ns), and its placement passed the project's placement check, but its global routing did not converge:
+after 50 congestion iterations the router began taking the tree's non-default rules off `clk_core`'s nets, and the
+run was stopped 64 iterations later. The overflow lies in the 100 um gap between `u_wrk2` and `u_wrk3`, which now
+carries the buses between the lane channel and the unit in its region south of the macro row (163 against F13's 12
+after three iterations). No routed database of the speed grade exists yet, so it has no views, no
+sign-off figures and no row in runs/signoff.csv. Release 1.2, which is to carry it, has not been made.
+
+The speed grade changed files that the base is built from. A rebuild of the base from a clean clone (run B1,
+runs/eleventh_pass.rst) reached detailed routing with a database equal to F13's instance for instance; its ECO and
+final stages, and the ECO revision, have not been compared yet, so release 1.1's sign-off still rests on F13.
 
 **The base revision is signed off: `signoff run signoff/coho_acq.toml` ended SIGNOFF PASS in run F13.**
 **The ECO revision is signed off too: `signoff run signoff/coho_acq_eco.toml` ended SIGNOFF PASS in the same run.**
@@ -32,24 +47,27 @@ revisions. Release 1.0 is commit 5165150, with run F9's figures, and was not sig
 
 ## Targets and results
 
-Figures are from run F13 (commit dcd4549) unless the source says otherwise. Slack figures are the sign-off's.
+The base and ECO revisions' figures are from run F13 (commit dcd4549) unless the source says otherwise, and their
+slack figures are the sign-off's. The speed grade's are the flow's own, from run G4 (commit efbef1e), which stopped
+in global routing; its targets are the base's except the core clock of 8.0 ns (doc/spec.rst, Speed grade
+coho_acq_125).
 
-| target | specification | base revision | ECO revision | source |
-|---|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.300 ns (`u_magnitude.sq_sum[13]`), hold +0.045 ns (fast corner); shift mode setup +2.427 ns, hold +0.045 ns | met: setup +0.299 ns, hold +0.046 ns | `signoff` slack |
-| front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns and listed | as the base | `signoff` slack, constrained and crossings |
-| port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.572 ns on the result outputs, +2.148 ns on `res_ready`, +2.343 ns on the command inputs (slow corner, eco/report.tcl) | `signoff` sdc and slack; doc/spec.rst, Port budgets |
-| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | met: port skew 0.217 ns on `clk_core` (slow corner; the report's `port_skew_ns`, 0.371 ns, is `clk_fe` in the shift mode against 1.2 ns), clock-pin slew 77.8 ps at most (F11: 155.45 ps at one pin, repaired by the stage clock_eco) | the base's tree, kept by the ECO: the same figures | `signoff` clocks |
-| slew, load and fanout | Liberty's limits, fanout 8 | met | met | `signoff` electrical |
-| throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | same RTL | bench run `test=workload` |
-| size | about 33,000 cells | 35,127 cells in the RTL's own count (scripts/count_cells.sh: Yosys with the typical library, no buffers); the sign-off's `synth_cells`, every cell of the flow's synthesized netlist with its buffers, 50,484; 39,782 logic cells in the final layout (`logic_cells`) | 299 cells added (port buffers and antenna diodes, nothing resized or moved, clock tree unchanged) of 1,500 (scripts/count_eco_cells.sh) | runs/synthesis.rst, `signoff` size |
-| outline | 1.4:1, 52% utilization, die at most 3,600,000 um2 | 2,244.00 x 1,602.72 um, 3,596,504 um2, 51.68% | the base's outline, 51.79% | scripts/check_utilization.tcl, `signoff` goals |
-| core insertion delay | at most 3.0 ns | met: 2.782 ns slow at `u_reg_bridge.north_q[29]`, 1.101 ns fast, each corner on the sign-off's capacitance; F11 2.902 ns, F10 3.335 ns (missed) | 2.781 ns slow | scripts/insertion_delay.sh |
-| idle standard-cell power | at most 15% of full load | 14.2% (5.039 of 35.426 mW, typical corner) | 14.2% (5.040 of 35.427 mW) | scripts/idle_power.sh |
-| static IR drop | 3% per rail | 0.46 mV, 0.04% | 0.46 mV, 0.04% | `signoff` ir |
-| signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | met | `signoff` routing, scripts/check_topmetal2.py |
-| DRC and LVS | clean | clean | clean | `signoff` drc and lvs |
-| testbench | self-checking, twelve runs and the schedule bench | 12 runs pass; mutants caught 28 of 30 and 18 of 20; coverage 99.80% of lines and 99.47% of branches | same RTL | `signoff` bench, coverage and mutants |
+| target | specification | base revision | ECO revision | speed grade `coho_acq_125` | source |
+|---|---|---|---|---|---|
+| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.300 ns (`u_magnitude.sq_sum[13]`), hold +0.045 ns (fast corner); shift mode setup +2.427 ns, hold +0.045 ns | met: setup +0.299 ns, hold +0.046 ns | target 8.0 ns at the slow corner; not judged: +0.020 ns after placement repair, +0.050 ns after the tree (G4), no routed database | `signoff` slack |
+| front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns and listed | as the base | as the base; not routed | `signoff` slack, constrained and crossings |
+| port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.572 ns on the result outputs, +2.148 ns on `res_ready`, +2.343 ns on the command inputs (slow corner, eco/report.tcl) | the base's times: 3.4 ns binds over 40% of 8.0 ns (3.2 ns); not routed | `signoff` sdc and slack; doc/spec.rst, Port budgets |
+| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | met: port skew 0.217 ns on `clk_core` (slow corner; the report's `port_skew_ns`, 0.371 ns, is `clk_fe` in the shift mode against 1.2 ns), clock-pin slew 77.8 ps at most (F11: 155.45 ps at one pin, repaired by the stage clock_eco) | the base's tree, kept by the ECO: the same figures | built in G4; not measured on a routed database | `signoff` clocks |
+| slew, load and fanout | Liberty's limits, fanout 8 | met | met | not measured | `signoff` electrical |
+| throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | same RTL | 10,930 x 1 with the bench at 8.0 ns (`signoff --only bench`: 17 of 17 passed) | bench run `test=workload` |
+| size | about 33,000 cells | 35,127 cells in the RTL's own count (scripts/count_cells.sh: Yosys with the typical library, no buffers); the sign-off's `synth_cells`, every cell of the flow's synthesized netlist with its buffers, 50,484; 39,782 logic cells in the final layout (`logic_cells`) | 299 cells added (port buffers and antenna diodes, nothing resized or moved, clock tree unchanged) of 1,500 (scripts/count_eco_cells.sh) | the base's synthesized netlist, cell for cell (synthesis at 8.0 ns, paths aside) | runs/synthesis.rst, `signoff` size |
+| outline | 1.4:1, 52% utilization, die at most 3,600,000 um2 | 2,244.00 x 1,602.72 um, 3,596,504 um2, 51.68% | the base's outline, 51.79% | the base's floorplan: 2,244.00 x 1,602.72 um (G4) | scripts/check_utilization.tcl, `signoff` goals |
+| core insertion delay | at most 3.0 ns | met: 2.782 ns slow at `u_reg_bridge.north_q[29]`, 1.101 ns fast, each corner on the sign-off's capacitance; F11 2.902 ns, F10 3.335 ns (missed) | 2.781 ns slow | not measured | scripts/insertion_delay.sh |
+| idle standard-cell power | at most 15% of full load | 14.2% (5.039 of 35.426 mW, typical corner) | 14.2% (5.040 of 35.427 mW) | not measured | scripts/idle_power.sh |
+| static IR drop | 3% per rail | 0.46 mV, 0.04% | 0.46 mV, 0.04% | not measured | `signoff` ir |
+| signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | met | not measured | `signoff` routing, scripts/check_topmetal2.py |
+| DRC and LVS | clean | clean | clean | not measured | `signoff` drc and lvs |
+| testbench | self-checking, twelve runs and the schedule bench | 12 runs pass; mutants caught 28 of 30 and 18 of 20; coverage 99.80% of lines and 99.47% of branches | same RTL | the locked bench at 8.0 ns: 12 runs and the schedule bench pass; coverage and mutants are the base's RTL's | `signoff` bench, coverage and mutants |
 
 The `signoff` command does not measure every target. The project's own checks (scripts/own_checks.sh, run by
 `make signoff` for each revision) cover the rest: a scan shift through every chain of the final netlist
@@ -71,11 +89,11 @@ run F1 measured the idle power at 28.7%.
 | tb/ | self-checking top-level testbench |
 | model/ | bit-exact reference model and the generator of tests/cases/ |
 | tests/ | test cases (tests/cases/), unit testbenches (tests/unit/), benches of the own checks |
-| constraints/ | SDC for the `func` and `shift` modes of both revisions |
-| flow/ | synthesis settings, the OpenROAD stages after synthesis, and the hand-off views |
+| constraints/ | SDC for the `func` and `shift` modes of every level |
+| flow/ | synthesis settings, the OpenROAD stages after synthesis, the speed grade's region (flow/grade125.tcl) and the hand-off views |
 | eco/ | the ECO revision `coho_acq_eco`, a script on the base's routed database |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration of both revisions, the locked limits and the pending list |
+| signoff/ | sign-off configuration of every level, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
 
@@ -86,11 +104,14 @@ with NumPy, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` comman
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: the model's self-checks, the lock, design, bench, coverage and mutant checks of `signoff`, the flow through placement, the constraint, placement and floorplan checks, and `signoff --early` on the placed database |
+| `make test` | the test command: the model's self-checks, the lock, design, bench, coverage and mutant checks of `signoff`, the flow through placement, the constraint, placement and floorplan checks, and `signoff --early` on the placed database, for the base and for the speed grade (its lock, design and bench checks, placement, region case and early sign-off) |
 | `make model` | regenerates tests/cases/ from the reference model |
 | `make place` | synthesis, floorplan, scan, power grid and placement into build/flow/ |
 | `make eco-revision` | the ECO revision from the base's routed database into build/eco/ |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC and pin order of both revisions |
-| `make signoff` | every stage of both revisions to GDS, the hand-off views, the own checks and the full sign-off of both |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC and pin order of every level |
+| `make grade` | the speed grade `coho_acq_125` to GDS in build/flow125/ (`REVISION=125`) |
+| `make signoff-base` | every stage of both revisions to GDS, the hand-off views, the own checks and the full sign-off of both |
+| `make signoff-125` | the same for the speed grade |
+| `make signoff` | both of the above |
 
 build/ may be a link to a folder outside the checkout. Every result is rebuilt from the committed files.
