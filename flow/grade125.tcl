@@ -16,6 +16,13 @@ set unit_region_clearance $macro_halo
 set unit_region_growth 1.33
 set unit_region_reach 200.0
 
+# global-route adjustments
+# With the unit south of the middle-south row, the buses between it and the lane channel cross the row where the
+# vertical layers are free, and the nearest crossing is the 100 um gap between u_wrk2 and u_wrk3. Run G4's global
+# routing did not converge there (overflow 163 against F13's 12 after three iterations), so the speed grade derates
+# Metal2 by 0.45 instead of 0.65.
+set routing_adjustments {Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
 # cells of the unit: its registers, named by prefix, and every combinational cell whose outputs reach only cells
 # of the unit (its exclusive fan-in cone, found from the registers backwards)
 proc unit_cells {block prefixes} {
