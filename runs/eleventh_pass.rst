@@ -231,6 +231,40 @@ own cells. Detailed routing was not started: the global-route stage stops above 
 (flow/grt.tcl), because detailed routing then runs for hours without converging. The region's placement is therefore fixed and checked, but it is not yet
 shown to route, and 8.0 ns has not been judged at detailed routing.
 
+Run G5
+------
+
+G5 is G4's flow with Metal2 derated by 0.45 instead of 0.65 in the speed grade's global routing (commit db5b0d3,
+a fresh clone, ``make signoff-125 THREADS=8 SIGNOFF_JOBS=4``). Its placement and clock tree are G4's. Global
+routing converged with no overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - F13 resource / demand / overflow
+     - G5 resource / demand / overflow
+   * - Metal2
+     - 189,217 / 78,327 / 0
+     - 303,188 / 113,152 / 0
+   * - Metal3
+     - 400,894 / 161,387 / 1
+     - 400,894 / 169,825 / 0
+   * - Metal4
+     - 472,342 / 91,657 / 0
+     - 472,342 / 67,066 / 0
+   * - Metal5
+     - 600,970 / 94,552 / 0
+     - 600,970 / 94,612 / 0
+   * - total wire length
+     - 4,024,821 um
+     - 4,199,680 um
+
+At global route, before repair, setup read -0.351 ns (TNS -3.384 ns) and hold -0.598 ns at 8.0 ns, against
+F13's -0.890 ns before repair at 8.47 ns. After repair setup read -0.058 ns at one endpoint and hold +0.039 ns. The
+stage took 982 s (F13: 1,073 s). Detailed routing started at 20:03 and had not ended when this record was
+written, so the speed grade has still not been judged at detailed routing.
+
 Base rebuild B1
 ---------------
 
@@ -240,4 +274,6 @@ from a clean clone of commit 49fe2c7 (``make THREADS=10 build/flow/final.gds eco
 the speed grade's runs); none of those files has changed for the base since. Its stages to detailed routing took
 100, 279, 88, 1,090 and 3,406 s, and its routed database equals F13's instance for instance: all 186,201 instances
 have the same name, master, place and orientation, and routing logged the same figures (WNS -2.034 ns, TNS
--37.219 ns, hold TNS -0.716 ns).
+-37.219 ns, hold TNS -0.716 ns). Its ECO took 4,350 s, logged F13's three rounds line for line (642, 53 and 11
+cells added; setup +0.299 ns and hold +0.051 ns after the third), and its ECO database also equals F13's instance
+for instance (186,399 instances).

@@ -455,9 +455,36 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      -
      - P17 a ``u_smp1`` read register 52.2 um from its pin; P18 placement check passed (41.3 um at most)
      -
+   * - G4
+     - clean clone of efbef1e (P18's flow), 8 threads
+     - global route (stopped, not converged after 114 iterations, NDR taken off ``clk_core``)
+     - +0.020 after placement repair; +0.050 after the tree
+     - 281 hold buffers at the tree
+     - not converged; 163 in the middle gap after three iterations (F13: 12)
+     -
+     - see runs/eleventh_pass.rst
+     - 50% at placement
+   * - G5
+     - clean clone of db5b0d3: G4 with Metal2 derated by 0.45 in global routing, 8 threads
+     - detailed routing (not ended when recorded)
+     - +0.020 after placement repair; GR -0.351 before repair, -0.058 after
+     - GR -0.598 before repair, +0.039 after
+     - 0 / 0 / 0
+     - -0.351 before repair, -0.058 after
+     - see runs/eleventh_pass.rst
+     - 50% at placement
+   * - B1
+     - the base rebuilt from a clean clone of 49fe2c7, 10 threads, low priority
+     - ECO (rounds 1 to 3 as F13), then clock-slew repair; not ended when recorded
+     - -2.034 / -37.2 at routing, as F13
+     - -0.716 TNS at routing, as F13
+     - as F13
+     - as F13
+     - route.odb F13's instance for instance; see runs/eleventh_pass.rst
+     - 51.68%
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 
 Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
 second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F8A, and the ECO revision), seventh_pass.rst (the clean-checkout sign-off of both revisions, F9, with E7 and E7A), eighth_pass.rst (F10, and the detoured clock net with the sessions RR1 to RR3 and GR2 to GR4), ninth_pass.rst (F11, the clock-slew repair CE1 and F12), tenth_pass.rst (F13, the clean-checkout sign-off with the clock-slew repair), eleventh_pass.rst (the speed grade: F13's
-near-critical endpoints, P8 to P18 and G1 to G4), bench.rst (testbench, coverage and mutants).
+near-critical endpoints, P8 to P18, G1 to G5 and the base rebuild B1), bench.rst (testbench, coverage and mutants).

@@ -21,12 +21,15 @@ tree (+0.050 ns), and its placement passed the project's placement check, but it
 after 50 congestion iterations the router began taking the tree's non-default rules off `clk_core`'s nets, and the
 run was stopped 64 iterations later. The overflow lies in the 100 um gap between `u_wrk2` and `u_wrk3`, which now
 carries the buses between the lane channel and the unit in its region south of the macro row (163 against F13's 12
-after three iterations). No routed database of the speed grade exists yet, so it has no views, no
+after three iterations). Run G5 (commit db5b0d3) derates Metal2 by 0.45 instead of 0.65 for the speed grade, and
+its global routing converged with no overflow; after repair it read -0.058 ns at one endpoint and hold +0.039 ns.
+Its detailed routing had not ended when this was written. No routed database of the speed grade exists yet, so it has no views, no
 sign-off figures and no row in runs/signoff.csv. Release 1.2, which is to carry it, has not been made.
 
 The speed grade changed files that the base is built from. A rebuild of the base from a clean clone (run B1,
-runs/eleventh_pass.rst) reached detailed routing with a database equal to F13's instance for instance; its ECO and
-final stages, and the ECO revision, have not been compared yet, so release 1.1's sign-off still rests on F13.
+runs/eleventh_pass.rst) gave F13's databases instance for instance after detailed routing and after the ECO; its
+clock-slew repair, final stages and ECO revision had not been compared when this was written, so release 1.1's
+sign-off still rests on F13.
 
 **The base revision is signed off: `signoff run signoff/coho_acq.toml` ended SIGNOFF PASS in run F13.**
 **The ECO revision is signed off too: `signoff run signoff/coho_acq_eco.toml` ended SIGNOFF PASS in the same run.**
@@ -48,8 +51,8 @@ revisions. Release 1.0 is commit 5165150, with run F9's figures, and was not sig
 ## Targets and results
 
 The base and ECO revisions' figures are from run F13 (commit dcd4549) unless the source says otherwise, and their
-slack figures are the sign-off's. The speed grade's are the flow's own, from run G4 (commit efbef1e), which stopped
-in global routing; its targets are the base's except the core clock of 8.0 ns (doc/spec.rst, Speed grade
+slack figures are the sign-off's. The speed grade's are the flow's own, from runs G4 and G5 (commits efbef1e and
+db5b0d3), neither of which has finished detailed routing; its targets are the base's except the core clock of 8.0 ns (doc/spec.rst, Speed grade
 coho_acq_125).
 
 | target | specification | base revision | ECO revision | speed grade `coho_acq_125` | source |
