@@ -831,3 +831,8 @@ This keeps the order of the timing-driven placement and spreads the unit evenly,
 every other cell out of the region. A group on the region holds the unit inside it in every later legalisation.
 Before each one, a cell that repair or the clock tree placed inside the region joins the group when it belongs to
 the unit or shares a net with it, and a cell outside the region stays out (flow/grade125.tcl).
+
+With the whole unit south of the middle-south row, the buses between it and the lane channel cross that row where
+the vertical layers are free, and the nearest crossing is the 100 um gap between ``u_wrk2`` and ``u_wrk3``. The
+speed grade therefore derates Metal2 by 0.45 in global routing, where the base takes 0.65 to shorten detailed
+routing (runs/eleventh_pass.rst, runs G4 and G5).
