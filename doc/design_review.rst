@@ -171,7 +171,8 @@ was reviewed before its first run. Each fault below was shown by a concrete fail
      - serious
      - No RTL change. The speed grade is a flow configuration of the frozen RTL, and the placement region is the fix.
      - the speed grade's routed timing before the ECO, with the magnitude unit's paths and their nets' lengths
-       (runs/eleventh_pass.rst)
+       (runs/eleventh_pass.rst); not made yet, since no run of the speed grade has finished detailed routing.
+       F13's routed paths at 8.0 ns for comparison: 2,560 to 2,720 um of wire, single nets of 1,276 to 1,359 um
    * - S2
      - The planned stages delayed ``valid`` but not the first and last flags, so a second, weaker fit would keep the
        first fit's Doppler bin and the done pulse would fire two cycles early.
@@ -205,7 +206,8 @@ was reviewed before its first run. Each fault below was shown by a concrete fail
        fill (42.68 um), and ends 5 um short of the east strip, sized from the unit's measured area.
      - scripts/check_placement.tcl on the speed grade's placement (read registers within 50 um of their pins, no
        region cell in the strip), which refused run P13's placement (40 read registers 100 to 191 um away) and a
-       case with one region cell in the strip; the SRAM read paths in the speed grade's routed timing
+       case with one region cell in the strip, and passed G4's (41.3 um at most); the SRAM read paths in the speed
+       grade's routed timing, not made yet
    * - S6
      - The speed grade has no north-edge revision, so if the north move is approved it has no matching pin-out.
      - minor
@@ -217,4 +219,4 @@ was reviewed before its first run. Each fault below was shown by a concrete fail
      - minor
      - The plan carries 6.56 and 6.89 ns and about 0.85 ns of margin at 8.0 ns.
      - the SRAM read paths in F13's final database timed at 8.0 ns: ``u_srf`` +0.549 ns, ``u_csp`` +0.994 ns
-       (runs/eleventh_pass.rst); the speed grade's routed timing
+       (runs/eleventh_pass.rst); the speed grade's routed timing, not made yet

@@ -49,6 +49,11 @@ and two ``u_lag_product.lag_y`` endpoints. The ``lag_y`` bits 64 to 127 are the 
 the ``lag_one`` operand select. Before the ECO the magnitude unit's ``energy``, ``dop_energy`` and ``dop_bin``
 fail as well.
 
+On F13's routed database timed at 8.0 ns, the three worst magnitude paths (to ``sq_sum[17]``, ``sq_sum[11]`` and
+``sq_carry[12]``, -2.504 to -2.277 ns) run through 25 to 29 nets with 2,560 to 2,720 um of routed wire, and one net
+on each takes 1,276 um (``_00048_``) or 1,359 um (``_13026_``) round ``u_wrk3``. 73 of the 200 worst endpoints are
+the magnitude unit's.
+
 The paths named in the plan besides these stay above 0.6 ns at 8.0 ns on both databases:
 
 .. list-table::
