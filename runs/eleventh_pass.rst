@@ -281,4 +281,8 @@ the speed grade's runs); none of those files has changed for the base since. Its
 have the same name, master, place and orientation, and routing logged the same figures (WNS -2.034 ns, TNS
 -37.219 ns, hold TNS -0.716 ns). Its ECO took 4,350 s, logged F13's three rounds line for line (642, 53 and 11
 cells added; setup +0.299 ns and hold +0.051 ns after the third), and its ECO database also equals F13's instance
-for instance (186,399 instances).
+for instance (186,399 instances). After the clock-slew repair (1,057 s), the final stage (101 s) and the GDS
+(17 s), its final database equals F13's instance for instance (186,398 instances), and its netlist is F13's byte for
+byte. Its final DEF and SPEF differ from F13's only in the date lines and in the clone's path, which Yosys writes
+into the names of some nets (``.../work/b1/rtl/coho_cmul.v:148...``); with that path and the dates taken out they are
+the same files. The GDS differs in its header's date.

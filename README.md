@@ -27,9 +27,9 @@ Its detailed routing had not ended when this was written. No routed database of 
 sign-off figures and no row in runs/signoff.csv. Release 1.2, which is to carry it, has not been made.
 
 The speed grade changed files that the base is built from. A rebuild of the base from a clean clone (run B1,
-runs/eleventh_pass.rst) gave F13's databases instance for instance after detailed routing and after the ECO; its
-clock-slew repair, final stages and ECO revision had not been compared when this was written, so release 1.1's
-sign-off still rests on F13.
+runs/eleventh_pass.rst) gave F13's databases instance for instance after detailed routing, after the ECO and at
+the final stage, where its netlist is F13's byte for byte and its DEF and SPEF differ only in dates and the clone's
+path inside some net names. Its ECO revision had not been compared when this was written.
 
 **The base revision is signed off: `signoff run signoff/coho_acq.toml` ended SIGNOFF PASS in run F13.**
 **The ECO revision is signed off too: `signoff run signoff/coho_acq_eco.toml` ended SIGNOFF PASS in the same run.**
