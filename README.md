@@ -57,7 +57,7 @@ coho_acq_125).
 
 | target | specification | base revision | ECO revision | speed grade `coho_acq_125` | source |
 |---|---|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.300 ns (`u_magnitude.sq_sum[13]`), hold +0.045 ns (fast corner); shift mode setup +2.427 ns, hold +0.045 ns | met: setup +0.299 ns, hold +0.046 ns | target 8.0 ns at the slow corner; not judged: +0.020 ns after placement repair, +0.050 ns after the tree (G4), no routed database | `signoff` slack |
+| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.300 ns (`u_magnitude.sq_sum[13]`), hold +0.045 ns (fast corner); shift mode setup +2.427 ns, hold +0.045 ns | met: setup +0.299 ns, hold +0.046 ns | target 8.0 ns at the slow corner; not judged: +0.020 ns after placement repair, +0.050 ns after the tree, -0.058 ns at one endpoint after global-route repair (G5), no routed database | `signoff` slack |
 | front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns and listed | as the base | as the base; not routed | `signoff` slack, constrained and crossings |
 | port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.572 ns on the result outputs, +2.148 ns on `res_ready`, +2.343 ns on the command inputs (slow corner, eco/report.tcl) | the base's times: 3.4 ns binds over 40% of 8.0 ns (3.2 ns); not routed | `signoff` sdc and slack; doc/spec.rst, Port budgets |
 | clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | met: port skew 0.217 ns on `clk_core` (slow corner; the report's `port_skew_ns`, 0.371 ns, is `clk_fe` in the shift mode against 1.2 ns), clock-pin slew 77.8 ps at most (F11: 155.45 ps at one pin, repaired by the stage clock_eco) | the base's tree, kept by the ECO: the same figures | built in G4; not measured on a routed database | `signoff` clocks |
