@@ -285,4 +285,8 @@ for instance (186,399 instances). After the clock-slew repair (1,057 s), the fin
 (17 s), its final database equals F13's instance for instance (186,398 instances), and its netlist is F13's byte for
 byte. Its final DEF and SPEF differ from F13's only in the date lines and in the clone's path, which Yosys writes
 into the names of some nets (``.../work/b1/rtl/coho_cmul.v:148...``); with that path and the dates taken out they are
-the same files. The GDS differs in its header's date.
+the same files. The GDS differs in its header's date. B1's ECO revision (``make eco-revision`` on that base) also
+equals F13's instance for instance (186,688 instances), with the same netlist, the same SPEF apart from dates and
+the path, and the same result-pin order (eco/report.tcl's result_pins.rst byte for byte). Since 49fe2c7 no file
+under flow/, constraints/, eco/ or rtl/ has changed except flow/grade125.tcl, which only the speed grade reads, so
+B1 stands for the base and the ECO revision of the current commit: both released revisions rebuild to F13's layout.

@@ -475,12 +475,12 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - 50% at placement
    * - B1
      - the base rebuilt from a clean clone of 49fe2c7, 10 threads, low priority
-     - GDS of the base; ECO revision not ended when recorded
+     - GDS, both revisions (no sign-off)
      - -2.034 / -37.2 at routing, as F13
      - -0.716 TNS at routing, as F13
      - as F13
      - as F13
-     - route, ECO and final databases F13's instance for instance; see runs/eleventh_pass.rst
+     - route, ECO and final databases of both revisions F13's instance for instance; see runs/eleventh_pass.rst
      - 51.68%
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).

@@ -29,7 +29,9 @@ sign-off figures and no row in runs/signoff.csv. Release 1.2, which is to carry 
 The speed grade changed files that the base is built from. A rebuild of the base from a clean clone (run B1,
 runs/eleventh_pass.rst) gave F13's databases instance for instance after detailed routing, after the ECO and at
 the final stage, where its netlist is F13's byte for byte and its DEF and SPEF differ only in dates and the clone's
-path inside some net names. Its ECO revision had not been compared when this was written.
+path inside some net names. Its ECO revision equals F13's in the same way, result-pin order included. No file
+that the two revisions are built from has changed since, except the speed grade's own flow/grade125.tcl, so both
+still rebuild to release 1.1's layout.
 
 **The base revision is signed off: `signoff run signoff/coho_acq.toml` ended SIGNOFF PASS in run F13.**
 **The ECO revision is signed off too: `signoff run signoff/coho_acq_eco.toml` ended SIGNOFF PASS in the same run.**
