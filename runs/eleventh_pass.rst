@@ -267,8 +267,11 @@ routing converged with no overflow:
 
 At global route, before repair, setup read -0.351 ns (TNS -3.384 ns) and hold -0.598 ns at 8.0 ns, against
 F13's -0.890 ns before repair at 8.47 ns. After repair setup read -0.058 ns at one endpoint and hold +0.039 ns. The
-stage took 982 s (F13: 1,073 s). Detailed routing started at 20:03 and had not ended when this record was
-written, so the speed grade has still not been judged at detailed routing.
+stage took 982 s (F13: 1,073 s). Detailed routing started at 20:03. Its first pass ended with no router
+violation after eight iterations (20,419, 7,721, 7,420, 244, 8, 7, 7 and 0 violations, against F13's 14,881, 4,237,
+3,833, 135, 8, 6, 6 and 0), and the pass that routes the 1,168 clock nets again alone had reached 0 as well (2,379,
+654, 609, 1, 0; F13 2,507, 618, 597, 0) when this record was written, at 21:15, before the antenna repair and the
+extraction. So the speed grade has still not been timed after detailed routing.
 
 Base rebuild B1
 ---------------

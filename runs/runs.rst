@@ -466,7 +466,7 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - 50% at placement
    * - G5
      - clean clone of db5b0d3: G4 with Metal2 derated by 0.45 in global routing, 8 threads
-     - detailed routing (not ended when recorded)
+     - detailed routing, 0 router violations before the antenna repair (not ended when recorded)
      - +0.020 after placement repair; GR -0.351 before repair, -0.058 after
      - GR -0.598 before repair, +0.039 after
      - 0 / 0 / 0

@@ -23,7 +23,8 @@ run was stopped 64 iterations later. The overflow lies in the 100 um gap between
 carries the buses between the lane channel and the unit in its region south of the macro row (163 against F13's 12
 after three iterations). Run G5 (commit db5b0d3) derates Metal2 by 0.45 instead of 0.65 for the speed grade, and
 its global routing converged with no overflow; after repair it read -0.058 ns at one endpoint and hold +0.039 ns.
-Its detailed routing had not ended when this was written. No routed database of the speed grade exists yet, so it has no views, no
+Its detailed routing had reached no router violation, but had not yet repaired antennas or been extracted and
+timed, when this was written. No routed database of the speed grade exists yet, so it has no views, no
 sign-off figures and no row in runs/signoff.csv. Release 1.2, which is to carry it, has not been made.
 
 The speed grade changed files that the base is built from. A rebuild of the base from a clean clone (run B1,
