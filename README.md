@@ -15,7 +15,7 @@ The picture is run F13's final database, drawn by scripts/placement_picture.py.
 ## Status
 
 **The speed grade `coho_acq_125` is not signed off.** Its level (`make grade`, `make signoff-125`), constraints,
-locked limits, sign-off configuration, own checks and magnitude-unit region are in place. Its best run, G4 (a clean
+locked limits, sign-off configuration, own checks and magnitude-unit region are in place. Run G4 (a clean
 clone of commit efbef1e, runs/eleventh_pass.rst), met 8.0 ns after placement repair (+0.020 ns) and after the clock
 tree (+0.050 ns), and its placement passed the project's placement check, but its global routing did not converge:
 after 50 congestion iterations the router began taking the tree's non-default rules off `clk_core`'s nets, and the
@@ -24,7 +24,7 @@ carries the buses between the lane channel and the unit in its region south of t
 after three iterations). Run G5 (commit db5b0d3) derates Metal2 by 0.45 instead of 0.65 for the speed grade, and
 its global routing converged with no overflow; after repair it read -0.058 ns at one endpoint and hold +0.039 ns.
 Its detailed routing had reached no router violation, but had not yet repaired antennas or been extracted and
-timed, when this was written. No routed database of the speed grade exists yet, so it has no views, no
+timed, when this was written. No finished routed database of the speed grade exists yet, so it has no views, no
 sign-off figures and no row in runs/signoff.csv. Release 1.2, which is to carry it, has not been made.
 
 The speed grade changed files that the base is built from. A rebuild of the base from a clean clone (run B1,
