@@ -159,12 +159,23 @@ $(BUILD)/clock_eco.odb: $(BUILD)/clock_eco.stamp
 	    CLOCK_SLEW_TARGET=0.150 CLOCK_SLEW_OUT=$(FLOW_BUILD)/clock_eco_out.list $(CLOCK_SLEW) && \
 	  sed 's/^/clock_eco: over 150 ps after repair: /' $(FLOW_BUILD)/clock_eco_out.list; })
 
+# the speed grade's SRAM read nets: diodes that the legaliser put far from their loads move into the unit's
+# region, and the ECO's buffers at macro outputs go (flow/grade125_reads.tcl)
+$(BUILD)/reads.stamp: $(BUILD)/clock_eco.odb flow/grade125_reads.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/reads.odb: $(BUILD)/reads.stamp
+	$(call run_stage,reads,$(OPENROAD) flow/grade125_reads.tcl)
+
 # database, DEF, netlist and timing of the routed design
-$(BUILD)/final.stamp: $(BUILD)/clock_eco.odb flow/final.tcl $(FLOW_TCL) FORCE
+# The base opens the clock-slew repair's database, the speed grade that of its read-net stage.
+FINAL_SOURCE = $(if $(filter 125,$(REVISION)),reads,clock_eco)
+
+$(BUILD)/final.stamp: $(BUILD)/$(FINAL_SOURCE).odb flow/final.tcl $(FLOW_TCL) FORCE
 	$(stamp)
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
-	$(call run_stage,final,FINAL_SOURCE=clock_eco $(OPENROAD) flow/final.tcl)
+	$(call run_stage,final,FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) flow/final.tcl)
 
 # GDS
 # KLayout reads the LEFs named in the .lyt relative to the DEF's folder, and a DEF streamed with wrong paths

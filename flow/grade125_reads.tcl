@@ -1,0 +1,314 @@
+# SRAM read nets of the speed grade, after the clock slew repair (stage reads, speed grade only)
+# flow/grt.tcl puts a diode beside each load of a macro output, since the SRAM abstracts carry no antenna figures.
+# In the speed grade the strip at u_srf's pins holds the surface bank's read registers, its read gate and the cells
+# that the region pushed out of the south channel, so the legaliser put those diodes up to 194 um from their loads
+# (run G5: 29 of 448 over 50 um, against 4 in F13, at most 62 um there), and the read nets grew to up to 470 um
+# (F13: 97 um). u_srf's A_DOUT[24] then carried 0.10 pF against the macro's 0.06 pF output limit, the ECO gave it a
+# buffer at the macro pin, and the read path lost 0.48 ns (+0.372 ns before the ECO, -0.146 ns after its first
+# round). Here each such diode moves into the region's first row above its load, where the unit's rows have room,
+# and joins the unit's group; the ECO's buffers at macro outputs go, since the short net that is left meets the
+# limit; the changed nets lose their wires and the router joins them again, as in an ECO round.
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+set ::clock_tree_built 1
+if {![unit_region_active]} {
+  error "reads: this stage belongs to a level with a unit region"
+}
+open_stage clock_eco flow
+
+set block [ord::get_db_block]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set reports $build/reports
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# a diode farther than this from the nearest load of its net moves (F13: at most 62 um, runs/eleventh_pass.rst)
+set read_diode_reach 40.0
+# detailed routes of the nets that the router leaves with violations, each on new guides
+set reroute_rounds 2
+
+set region [$block findRegion unit_region]
+if {$region eq "NULL"} {
+  error "reads: the database has no unit_region"
+}
+set group [lindex [$region getGroups] 0]
+set box [lindex [$region getBoundaries] 0]
+
+proc is_diode {inst} {
+  return [expr {[[$inst getMaster] getName] eq $::antenna_diode}]
+}
+
+# loads of a macro output's net other than its diodes
+proc read_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![$inst isBlock] && ![is_diode $inst]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc macro_output_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# nets that the router left with violations
+# From run G5's first ECO round on, u_peak_track.rate_1[5], which runs from below u_wrk3 round its east end to a
+# register above it, kept a short against a VSS strap on Metal5: its guide ran along the top of the macro, where only
+# Metal5 is free of the macro's obstructions, and the net had to cross a strap to leave it. Each detailed route of
+# the later rounds repaired it on the same guide and failed. Here the nets in the ECO's last router report lose
+# their wires with the others, and every net that this stage routes gets its guides with no Metal5 over the macros,
+# so that it leaves them on Metal4 beyond their edges. The nets already routed keep their wires.
+
+# router violations of a detailed route's report, as {net layer x0 y0 x1 y1} in um
+proc router_violations {report} {
+  set violations {}
+  if {![file exists $report]} {
+    return $violations
+  }
+  set handle [open $report]
+  set names {}
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "*srcs:*" $line]} {
+      set names [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+      continue
+    }
+    if {[string match "*bbox*" $line]} {
+      if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line match \
+          x0 y0 x1 y1 layer]} {
+        error "reads: unread line in $report: $line"
+      }
+      foreach name $names {
+        lappend violations [list $name $layer $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  close $handle
+  return $violations
+}
+
+proc violating_nets {report} {
+  set nets [dict create]
+  foreach violation [router_violations $report] {
+    set name [lindex $violation 0]
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "reads: net $name of $report not found"
+    }
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set nets $name $net
+    }
+  }
+  return $nets
+}
+
+set eco_violating [violating_nets $reports/eco_drc.rpt]
+puts "reads: nets in the ECO's router report: [dict keys $eco_violating]"
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set macro [$inst getBBox]
+    set_global_routing_region_adjustment [list [expr {[$macro xMin] / $dbu}] [expr {[$macro yMin] / $dbu}] \
+      [expr {[$macro xMax] / $dbu}] [expr {[$macro yMax] / $dbu}]] -layer $max_routing_layer -adjustment 1.0
+  }
+}
+
+remove_fillers
+global_route -start_incremental -allow_congestion
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set changed_nets [dict create]
+
+# the ECO's buffers at macro outputs
+# flow/eco.tcl names them eco_driver_*; each one is the only non-diode load of a macro output. Their nets lose
+# their wires first, since the wire of the surviving net would still end at the removed buffer's pins.
+set buffers {}
+set buffer_drivers {}
+foreach net [macro_output_nets] {
+  set loads [read_loads $net]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![string match eco_driver_* [$inst getName]] || [[$inst getMaster] getName] ne $driver_buffer} {
+    continue
+  }
+  lappend buffers [$inst getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend buffer_drivers $iterm
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set buffer_net [$iterm getNet]
+    if {$buffer_net ne "NULL" && [$buffer_net getSigType] ni {POWER GROUND}} {
+      if {[$buffer_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$buffer_net getWire]
+      }
+    }
+  }
+}
+puts "reads: [llength $buffers] buffers at macro outputs removed: $buffers"
+if {[llength $buffers]} {
+  remove_buffers {*}[get_cells $buffers]
+}
+
+# diodes far from their loads
+set moved_diodes {}
+foreach net [macro_output_nets] {
+  set loads [read_loads $net]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set diode [$iterm getInst]
+    if {![is_diode $diode]} {
+      continue
+    }
+    lassign [$diode getLocation] dx dy
+    set nearest ""
+    set distance 0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] lx ly
+      set d [expr {(abs($dx - $lx) + abs($dy - $ly)) / $dbu}]
+      if {$nearest eq "" || $d < $distance} {
+        set nearest [$load getInst]
+        set distance $d
+      }
+    }
+    if {$distance <= $read_diode_reach} {
+      continue
+    }
+    lassign [$nearest getLocation] lx ly
+    if {$lx < [$box xMin] || $lx > [$box xMax] - [[$diode getMaster] getWidth] || $ly >= [$box yMin]} {
+      puts [format "reads: %s %.1f um from %s, which is not under the region, left where it is" \
+        [$diode getName] $distance [$nearest getName]]
+      continue
+    }
+    puts [format "reads: %s on %s, %.1f um from %s, into the region above it" [$diode getName] [$net getName] \
+      $distance [$nearest getName]]
+    $diode setLocation $lx [$box yMin]
+    $diode setPlacementStatus PLACED
+    $group addInst $diode
+    lappend moved_diodes $diode
+  }
+}
+puts "reads: [llength $moved_diodes] diodes moved into the region"
+
+# Every other cell is locked, so the legaliser moves only the diodes.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved_diodes $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+legalize
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [lindex $now 0]} {
+    error "reads: $name was resized"
+  }
+  if {![dict exists $before $name]} {
+    error "reads: $name was added"
+  }
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+if {$moved != [llength $moved_diodes]} {
+  error "reads: $moved cells moved, [llength $moved_diodes] diodes meant to"
+}
+foreach net [macro_output_nets] {
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $buffers [[$iterm getInst] getName]] >= 0} {
+      error "reads: buffer [[$iterm getInst] getName] is still on [$net getName]"
+    }
+  }
+}
+foreach name $buffers {
+  if {[$block findInst $name] ne "NULL"} {
+    error "reads: buffer $name was not removed"
+  }
+}
+# the nets that the removed buffers joined, now driven by the macro outputs
+foreach iterm $buffer_drivers {
+  set net [$iterm getNet]
+  dict set changed_nets [$net getName] $net
+}
+dict for {name net} $eco_violating {
+  dict set changed_nets $name $net
+}
+foreach net [dict values $changed_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "reads: $moved cells moved, [llength $buffers] removed, [dict size $changed_nets] nets routed again"
+
+global_route -end_incremental -allow_congestion
+file delete $reports/reads_drc.rpt
+detailed_route -output_drc $reports/reads_drc.rpt -verbose 1
+
+# nets left with violations by this stage's route: again, on new guides
+set reroute_round 0
+while {[dict size [set violating [violating_nets $reports/reads_drc.rpt]]] && $reroute_round < $reroute_rounds} {
+  incr reroute_round
+  puts "reads: reroute round $reroute_round, nets with violations: [dict keys $violating]"
+  global_route -start_incremental -allow_congestion
+  foreach net [dict values $violating] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  file delete $reports/reads_drc.rpt
+  detailed_route -output_drc $reports/reads_drc.rpt -verbose 1
+}
+
+# antennas on the rerouted nets
+set antenna_round 0
+while {[check_antennas -report_file $reports/reads_antennas.rpt] && $antenna_round < 3} {
+  incr antenna_round
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
+  check_placement -verbose
+  file delete $reports/reads_drc.rpt
+  detailed_route -output_drc $reports/reads_drc.rpt -verbose 1
+}
+puts "reads: $antenna_round rounds of antenna repair"
+puts "reads: [dict size [violating_nets $reports/reads_drc.rpt]] nets with router violations left"
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+save_stage reads
