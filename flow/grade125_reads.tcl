@@ -136,38 +136,65 @@ foreach inst [$block getInsts] {
 }
 set changed_nets [dict create]
 
-# the ECO's buffers at macro outputs
-# flow/eco.tcl names them eco_driver_*; each one is the only non-diode load of a macro output. Their nets lose
-# their wires first, since the wire of the surviving net would still end at the removed buffer's pins.
+# buffers between macro outputs and their loads
+# The ECO's rounds buffered the long read nets: a buffer at the macro pin (eco_driver_*, flow/eco.tcl) and repair
+# buffers along the net (run G5: u_srf's A_DOUT[22] drove a buffer 337 um away, at the region's top, and its read
+# path was at -0.257 ns after the third round). Every chain of buffers that a macro output drives alone goes, since
+# the net that is left is short once its diodes move. The chain's nets lose their wires first, since the wire of
+# the surviving net would still end at the removed buffers' pins.
 set buffers {}
 set buffer_drivers {}
 foreach net [macro_output_nets] {
-  set loads [read_loads $net]
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set inst [[lindex $loads 0] getInst]
-  if {![string match eco_driver_* [$inst getName]] || [[$inst getMaster] getName] ne $driver_buffer} {
-    continue
-  }
-  lappend buffers [$inst getName]
+  set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lappend buffer_drivers $iterm
+      set driver $iterm
     }
   }
-  foreach iterm [$inst getITerms] {
-    set buffer_net [$iterm getNet]
-    if {$buffer_net ne "NULL" && [$buffer_net getSigType] ni {POWER GROUND}} {
-      if {[$buffer_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$buffer_net getWire]
+  set chain_net $net
+  set chain {}
+  while {1} {
+    set loads [read_loads $chain_net]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      break
+    }
+    lappend chain $inst
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
       }
+    }
+    if {$output eq "" || $output eq "NULL"} {
+      break
+    }
+    foreach chain_wire [list $chain_net $output] {
+      if {[$chain_wire getWire] ne "NULL"} {
+        odb::dbWire_destroy [$chain_wire getWire]
+      }
+    }
+    set chain_net $output
+  }
+  if {[llength $chain]} {
+    lappend buffer_drivers $driver
+    puts "reads: [[$driver getInst] getName]/[[$driver getMTerm] getName] drives [llength $chain] buffers:\
+      [lmap inst $chain {$inst getName}]"
+    foreach inst $chain {
+      lappend buffers [$inst getName]
     }
   }
 }
-puts "reads: [llength $buffers] buffers at macro outputs removed: $buffers"
+puts "reads: [llength $buffers] buffers at macro outputs removed"
 if {[llength $buffers]} {
-  remove_buffers {*}[get_cells $buffers]
+  set cells [get_cells $buffers]
+  if {[llength $cells] != [llength $buffers]} {
+    error "reads: [llength $cells] of [llength $buffers] buffers found by name"
+  }
+  remove_buffers {*}$cells
 }
 
 # diodes far from their loads
