@@ -140,8 +140,8 @@ set changed_nets [dict create]
 # The ECO's rounds buffered the long read nets: a buffer at the macro pin (eco_driver_*, flow/eco.tcl) and repair
 # buffers along the net (run G5: u_srf's A_DOUT[22] drove a buffer 337 um away, at the region's top, and its read
 # path was at -0.257 ns after the third round). Every chain of buffers that a macro output drives alone goes, since
-# the net that is left is short once its diodes move. The chain's nets lose their wires first, since the wire of
-# the surviving net would still end at the removed buffers' pins.
+# the net that is left is short once its diodes move. The surviving net loses its wire below, since that wire would
+# still end at the removed buffers' pins.
 set buffers {}
 set buffer_drivers {}
 foreach net [macro_output_nets] {
@@ -172,11 +172,6 @@ foreach net [macro_output_nets] {
     if {$output eq "" || $output eq "NULL"} {
       break
     }
-    foreach chain_wire [list $chain_net $output] {
-      if {[$chain_wire getWire] ne "NULL"} {
-        odb::dbWire_destroy [$chain_wire getWire]
-      }
-    }
     set chain_net $output
   }
   if {[llength $chain]} {
@@ -194,6 +189,9 @@ if {[llength $buffers]} {
   if {[llength $cells] != [llength $buffers]} {
     error "reads: [llength $cells] of [llength $buffers] buffers found by name"
   }
+  # The resizer estimates the nets that it changes from placement, as in flow/eco.tcl, since the global routes
+  # rebuilt from the routed wires would not match the changed pins (GRT-0703).
+  estimate_parasitics -placement
   remove_buffers {*}$cells
 }
 
