@@ -128,20 +128,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-remove_fillers
-global_route -start_incremental -allow_congestion
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set changed_nets [dict create]
-
 # buffers between macro outputs and their loads
 # The ECO's rounds buffered the long read nets: a buffer at the macro pin (eco_driver_*, flow/eco.tcl) and repair
 # buffers along the net (run G5: u_srf's A_DOUT[22] drove a buffer 337 um away, at the region's top, and its read
 # path was at -0.257 ns after the third round). Every chain of buffers that a macro output drives alone goes, since
-# the net that is left is short once its diodes move. The surviving net loses its wire below, since that wire would
-# still end at the removed buffers' pins.
+# the net that is left is short once its diodes move.
 set buffers {}
 set buffer_drivers {}
 foreach net [macro_output_nets] {
@@ -189,11 +180,32 @@ if {[llength $buffers]} {
   if {[llength $cells] != [llength $buffers]} {
     error "reads: [llength $cells] of [llength $buffers] buffers found by name"
   }
-  # The resizer estimates the nets that it changes from placement, as in flow/eco.tcl, since the global routes
-  # rebuilt from the routed wires would not match the changed pins (GRT-0703).
+  # The buffers go before the global router's incremental session, which rebuilds each net's route from its wire,
+  # and each surviving net loses its wire at once, since that wire would still end at the removed buffers' pins
+  # (GRT-0703).
   estimate_parasitics -placement
   remove_buffers {*}$cells
 }
+foreach driver $buffer_drivers {
+  set net [$driver getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+remove_fillers
+global_route -start_incremental -allow_congestion
+# The router routes a net again once its pins change: each macro output that lost its buffers is joined again.
+foreach driver $buffer_drivers {
+  set net [$driver getNet]
+  $driver disconnect
+  $driver connect $net
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set changed_nets [dict create]
 
 # diodes far from their loads
 set moved_diodes {}
