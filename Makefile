@@ -282,13 +282,20 @@ GRADE = $(MAKE) REVISION=125 BUILD=$(GRADE_BUILD)
 grade:
 	$(GRADE) $(GRADE_BUILD)/final.gds
 
+# The own checks run beside the sign-off, and their output is printed after it ends. SIGNOFF_ARGS passes further
+# options to the sign-off run, for example --record.
+SIGNOFF_ARGS ?=
+
 signoff-125: grade
 	@mkdir -p $(SIGNOFF_OUT)
 	$(GRADE) check-power-sources; power=$$?; \
 	$(MAKE) handoff-125; handoff=$$?; \
-	REVISION=125 scripts/own_checks.sh $(GRADE_BUILD) $(GRADE_BUILD)/checks grade_; own=$$?; \
-	signoff run signoff/coho_acq_125.toml -j $(SIGNOFF_JOBS) -D grade_build=$(GRADE_BUILD) \
+	REVISION=125 scripts/own_checks.sh $(GRADE_BUILD) $(GRADE_BUILD)/checks grade_ \
+	  > $(SIGNOFF_OUT)/own_checks_125.log 2>&1 & own_pid=$$!; \
+	signoff run signoff/coho_acq_125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -D grade_build=$(GRADE_BUILD) \
 	  --out $(SIGNOFF_OUT)/coho_acq_125; status=$$?; \
+	wait $$own_pid; own=$$?; \
+	echo "== own checks, log $(SIGNOFF_OUT)/own_checks_125.log"; cat $(SIGNOFF_OUT)/own_checks_125.log; \
 	$(MAKE) check-timing-model-125; model=$$?; \
 	echo "signoff steps: power sources $$power, views $$handoff, own checks $$own, sign-off $$status," \
 	  "timing models $$model (0 is a pass)"; \

@@ -68,6 +68,29 @@ proc macro_output_nets {} {
   return $nets
 }
 
+# legalises the given cells with every other cell locked
+proc legalize_only {cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  legalize
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# distance from a macro pin to a load pin, x and y added, in um, as scripts/check_placement.tcl measures it
+proc pin_distance {pin load} {
+  set a [$pin getBBox]
+  set b [$load getBBox]
+  return [expr {(abs([$b xMin] + [$b xMax] - [$a xMin] - [$a xMax]) + abs([$b yMin] + [$b yMax] - [$a yMin] -
+    [$a yMax])) / 2.0 / $::dbu}]
+}
+
 # nets that the router left with violations
 # From run G5's first ECO round on, u_peak_track.rate_1[5], which runs from below u_wrk3 round its east end to a
 # register above it, kept a short against a VSS strap on Metal5: its guide ran along the top of the macro, where only
@@ -207,6 +230,120 @@ foreach inst [$block getInsts] {
 }
 set changed_nets [dict create]
 
+# read registers far from their pins
+# The ECO's rounds resized some read registers, and the legaliser, with the strip at u_srf's pins full, put them
+# elsewhere (run G5: nine registers of u_srf and u_smp1 between 84 and 333 um from their pins, u_srf.rdata[23],
+# sg13g2_sdfrbpq_1 to _2, up at the region's top edge with 107.7 fF on A_DOUT[23] against the macro's 64 fF). Put
+# back in front of their pins, they found no room there (a first try of this stage: 58 to 254 um). Each register
+# farther than read_register_reach from its pin gets the smallest size of its family back and goes into the
+# region's first row above its pin, where the unit's rows have room, and joins the unit's group. A register whose
+# pin is not under the region stays where it is.
+set read_register_reach 50.0
+set moved_registers {}
+foreach macro [$block getInsts] {
+  if {![$macro isBlock]} {
+    continue
+  }
+  foreach pin [$macro getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$pin getNet] getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D" || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set distance [pin_distance $pin $load]
+      if {$distance <= $read_register_reach} {
+        continue
+      }
+      set pin_box [$pin getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+      if {$x < [$box xMin] || $x > [$box xMax] - [[$inst getMaster] getWidth] || [$pin_box yMax] > [$box yMin]} {
+        puts [format "reads: %s %.1f um from %s/%s, which is not under the region, left where it is" \
+          [$inst getName] $distance [$macro getName] [[$pin getMTerm] getName]]
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(.*)_[0-9]+$} $master match family]} {
+        set smallest [[ord::get_db] findMaster ${family}_1]
+        if {$smallest ne "NULL" && [$smallest getName] ne $master} {
+          $inst swapMaster $smallest
+        }
+      }
+      puts [format "reads: %s (%s) %.1f um from %s/%s, as %s into the region above it" [$inst getName] $master \
+        $distance [$macro getName] [[$pin getMTerm] getName] [[$inst getMaster] getName]]
+      $inst setLocation $x [$box yMin]
+      $group addInst $inst
+      lappend moved_registers $inst
+    }
+  }
+}
+
+# distances of the moved registers from their pins, once legalised
+proc report_registers {} {
+  foreach inst $::moved_registers {
+    set load [$inst findITerm D]
+    foreach iterm [[$load getNet] getITerms] {
+      if {[[$iterm getInst] isBlock] && [$iterm isOutputSignal]} {
+        puts [format "reads: %s now %.1f um from its pin" [$inst getName] [pin_distance $iterm $load]]
+      }
+    }
+  }
+}
+
+# macro inputs that the ECO gave a driver buffer
+# The ECO gives the driver of a routed net over its slew or load limit a strong buffer (flow/eco.tcl). On u_srf's
+# A_ADDR[2], driven from above u_wrk3, the router then took the net further, 1,043 um before the ECO and 2,303 um
+# after it, and the pin saw 1.166 ns against its 0.595 ns limit (run G5). Each macro input under the region that
+# such a buffer drives gets a second buffer in the region's first row above the pin, which drives the pin alone.
+set pin_buffers {}
+foreach macro [$block getInsts] {
+  if {![$macro isBlock]} {
+    continue
+  }
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set eco_driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match eco_driver_* [[$iterm getInst] getName]]} {
+        set eco_driver [[$iterm getInst] getName]
+      }
+    }
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {$eco_driver eq "" || $x < [$box xMin] || $x > [$box xMax] || [$pin_box yMax] > [$box yMin]} {
+      continue
+    }
+    set sta_pin [sta::find_pin "[$macro getName]/[[$pin getMTerm] getName]"]
+    set before_insts [dict create]
+    foreach inst [$block getInsts] {
+      dict set before_insts [$inst getName] 1
+    }
+    insert_buffer -buffer_cell $driver_buffer -net [sta::find_net [$net getName]] -load_pins [list $sta_pin] \
+      -location [list [expr {$x / $dbu}] [expr {[$box yMin] / $dbu}]] -buffer_name reads_pin_ \
+      -net_name reads_pin_net_
+    set added {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $before_insts [$inst getName]]} {
+        lappend added $inst
+      }
+    }
+    if {[llength $added] != 1} {
+      error "reads: [llength $added] cells added for [$macro getName]/[[$pin getMTerm] getName]"
+    }
+    set buffer [lindex $added 0]
+    $buffer setLocation [expr {round($x - [[$buffer getMaster] getWidth] / 2)}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $group addInst $buffer
+    lappend pin_buffers $buffer
+    puts "reads: [$macro getName]/[[$pin getMTerm] getName], driven by $eco_driver, [$buffer getName] beside it"
+  }
+}
+
 # diodes far from their loads
 set moved_diodes {}
 foreach net [macro_output_nets] {
@@ -234,7 +371,7 @@ foreach net [macro_output_nets] {
       continue
     }
     lassign [$nearest getLocation] lx ly
-    if {$lx < [$box xMin] || $lx > [$box xMax] - [[$diode getMaster] getWidth] || $ly >= [$box yMin]} {
+    if {$lx < [$box xMin] || $lx > [$box xMax] - [[$diode getMaster] getWidth] || $ly > [$box yMax]} {
       puts [format "reads: %s %.1f um from %s, which is not under the region, left where it is" \
         [$diode getName] $distance [$nearest getName]]
       continue
@@ -249,18 +386,9 @@ foreach net [macro_output_nets] {
 }
 puts "reads: [llength $moved_diodes] diodes moved into the region"
 
-# Every other cell is locked, so the legaliser moves only the diodes.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved_diodes $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-legalize
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Every other cell is locked, so the legaliser moves only the registers, the diodes and the new buffers.
+legalize_only [concat $moved_registers $moved_diodes $pin_buffers]
+report_registers
 
 set moved 0
 foreach inst [$block getInsts] {
@@ -269,10 +397,11 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [lindex $now 0]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [lindex $now 0] &&
+      [lsearch -exact $moved_registers $inst] < 0} {
     error "reads: $name was resized"
   }
-  if {![dict exists $before $name]} {
+  if {![dict exists $before $name] && [lsearch -exact $pin_buffers $inst] < 0} {
     error "reads: $name was added"
   }
   incr moved
@@ -283,8 +412,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$moved != [llength $moved_diodes]} {
-  error "reads: $moved cells moved, [llength $moved_diodes] diodes meant to"
+set meant [expr {[llength $moved_diodes] + [llength $moved_registers] + [llength $pin_buffers]}]
+if {$moved != $meant} {
+  error "reads: $moved cells moved or added, $meant meant to"
 }
 foreach net [macro_output_nets] {
   foreach iterm [$net getITerms] {
@@ -311,7 +441,7 @@ foreach net [dict values $changed_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "reads: $moved cells moved, [llength $buffers] removed, [dict size $changed_nets] nets routed again"
+puts "reads: $moved cells moved or added, [llength $buffers] removed, [dict size $changed_nets] nets routed again"
 
 global_route -end_incremental -allow_congestion
 file delete $reports/reads_drc.rpt
