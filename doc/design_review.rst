@@ -170,9 +170,10 @@ was reviewed before its first run. Each fault below was shown by a concrete fail
        those paths and would reopen the frozen RTL of both signed-off revisions.
      - serious
      - No RTL change. The speed grade is a flow configuration of the frozen RTL, and the placement region is the fix.
-     - the speed grade's routed timing before the ECO, with the magnitude unit's paths and their nets' lengths
-       (runs/eleventh_pass.rst); not made yet, since no run of the speed grade has finished detailed routing.
-       F13's routed paths at 8.0 ns for comparison: 2,560 to 2,720 um of wire, single nets of 1,276 to 1,359 um
+     - run G5's routed timing before the ECO (runs/eleventh_pass.rst): WNS -0.424 ns against -0.058 ns at global
+       route (F13: -2.034 ns at 8.47 ns, -2.504 ns at 8.0 ns); the worst ``sq_sum`` paths run through 2,651 to
+       2,740 um of wire with no net over 408 um, where F13's had 2,560 to 2,720 um with single nets of 1,276 to
+       1,359 um round ``u_wrk3``; after the ECO and the stage reads, the unit's worst endpoint is +0.011 ns
    * - S2
      - The planned stages delayed ``valid`` but not the first and last flags, so a second, weaker fit would keep the
        first fit's Doppler bin and the done pulse would fire two cycles early.
@@ -206,8 +207,12 @@ was reviewed before its first run. Each fault below was shown by a concrete fail
        fill (42.68 um), and ends 5 um short of the east strip, sized from the unit's measured area.
      - scripts/check_placement.tcl on the speed grade's placement (read registers within 50 um of their pins, no
        region cell in the strip), which refused run P13's placement (40 read registers 100 to 191 um away) and a
-       case with one region cell in the strip, and passed G4's (41.3 um at most); the SRAM read paths in the speed
-       grade's routed timing, not made yet
+       case with one region cell in the strip, and passed G4's (41.3 um at most). In run G5 the full strip left
+       the read nets' diodes up to 194 um from their loads, and the ECO buffered the long read nets and moved
+       resized read registers up to 333 um away (read path -0.257 ns, two ``u_srf`` pins over their limits in the
+       sign-off's electrical check); the stage reads (flow/grade125_reads.tcl) took them back, after which the
+       ``u_srf`` reads have +0.578 ns and the electrical check passed. Nine read registers still stand 51 to 108 um
+       from their pins on the final database, which no check judges
    * - S6
      - The speed grade has no north-edge revision, so if the north move is approved it has no matching pin-out.
      - minor
@@ -219,4 +224,4 @@ was reviewed before its first run. Each fault below was shown by a concrete fail
      - minor
      - The plan carries 6.56 and 6.89 ns and about 0.85 ns of margin at 8.0 ns.
      - the SRAM read paths in F13's final database timed at 8.0 ns: ``u_srf`` +0.549 ns, ``u_csp`` +0.994 ns
-       (runs/eleventh_pass.rst); the speed grade's routed timing, not made yet
+       (runs/eleventh_pass.rst); in run G5 after the stage reads: ``u_srf`` +0.578 ns, ``u_csp`` +0.757 ns

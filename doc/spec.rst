@@ -836,3 +836,12 @@ With the whole unit south of the middle-south row, the buses between it and the 
 the vertical layers are free, and the nearest crossing is the 100 um gap between ``u_wrk2`` and ``u_wrk3``. The
 speed grade therefore derates Metal2 by 0.45 in global routing, where the base takes 0.65 to shorten detailed
 routing (runs/eleventh_pass.rst, runs G4 and G5).
+
+The strip at ``u_srf``'s pins is full once the region has pushed the channel's other cells out of the south
+channel. The diodes that the flow puts beside each load of a macro output, and the read registers that the ECO
+resizes, were then legalised up to 194 and 333 um from their pins in run G5, and the ECO buffered the long read
+nets that resulted, which cost the surface bank's read path about 0.5 ns and left two of its pins over their
+Liberty limits. A stage of the speed grade alone (flow/grade125_reads.tcl, after the clock-slew repair) therefore
+removes the buffers that a macro output drives alone, takes such diodes and registers into the region's first row
+above their pins, gives each SRAM input that the ECO buffered at its driver a buffer beside the pin, and routes
+those nets again (runs/eleventh_pass.rst, run G5).

@@ -1,9 +1,9 @@
-Speed grade coho_acq_125: near-critical paths of F13, the magnitude unit's region, runs P8 to P18 and G1 to G4
+Speed grade coho_acq_125: near-critical paths of F13, the magnitude unit's region, runs P8 to P18 and G1 to G5
 =============================================================================================================
 
 The speed grade closes the base's RTL at 8.0 ns. This record lists the paths of run F13 that 8.0 ns can break, the
-placement trials that led to the magnitude unit's region, and the speed grade's clean-checkout runs G1 to G4, none
-of which has reached detailed routing.
+placement trials that led to the magnitude unit's region, and the speed grade's clean-checkout runs G1 to G5. G5 is
+the first to reach GDS and sign-off.
 
 Paths of F13 that 8.0 ns can break
 ----------------------------------
@@ -270,8 +270,252 @@ F13's -0.890 ns before repair at 8.47 ns. After repair setup read -0.058 ns at o
 stage took 982 s (F13: 1,073 s). Detailed routing started at 20:03. Its first pass ended with no router
 violation after eight iterations (20,419, 7,721, 7,420, 244, 8, 7, 7 and 0 violations, against F13's 14,881, 4,237,
 3,833, 135, 8, 6, 6 and 0), and the pass that routes the 1,168 clock nets again alone had reached 0 as well (2,379,
-654, 609, 1, 0; F13 2,507, 618, 597, 0) when this record was written, at 21:15, before the antenna repair and the
-extraction. So the speed grade has still not been timed after detailed routing.
+654, 609, 1, 0; F13 2,507, 618, 597, 0) and the database was saved (route_detailed.odb). The session ended
+during the second antenna round. The next session ran flow/route_antennas.tcl alone on that database, in the same
+clone and build folder (1,271 s: 107 antenna violations, then 2, then none, and no router violation), wrote the
+route stage's stamp from its unchanged inputs, and let ``make signoff-125 THREADS=8`` go on from the ECO.
+
+Routed timing before the ECO, at 8.0 ns (route.odb, the flow's extraction scaled to each corner,
+scripts/slack_by_unit.tcl with ``REVISION=125``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F13 at 8.47 ns / at 8.0 ns
+     - G5 at 8.0 ns
+   * - setup WNS / TNS, slow (ns)
+     - -2.034 / -37.219; -2.504 / -65.690
+     - -0.424 / -2.205
+   * - endpoints below 0.6 ns / below 0
+     - 73 / 50; 129 / 69
+     - 126 / 9
+   * - hold, fast / slow (ns)
+     - -0.048 / -0.104
+     - -0.068 / -0.183
+   * - global-route figure after repair
+     - 0.000 (F13, 8.47 ns)
+     - -0.058 ns
+
+The routed WNS lies 0.366 ns below the global-route figure, where F13's lay 2.034 ns below it. The unit's groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit or register
+     - endpoints below 0.6 ns
+     - worst slack (ns)
+     - worst path
+   * - ``u_magnitude.srf_wdata``
+     - 16
+     - -0.424
+     - from ``energy[28]`` through the surface-bank write select; two hold buffers (``sg13g2_dlygate4sd3_1``) on it
+       add 1.29 ns at the slow corner, where its fast-corner hold slack is +0.740 ns
+   * - ``u_magnitude.sq_sum`` / ``sq_carry``
+     - 22 / 21
+     - -0.166 / -0.009
+     - from ``valid_b``
+   * - ``u_magnitude.energy``
+     - 1
+     - +0.259
+     -
+   * - ``u_lag_product.lag_y``
+     - 16
+     - +0.124
+     - from ``u_smp1.rdata[20]``
+   * - ``u_srf.rdata`` (SRAM read)
+     - 47
+     - +0.372
+     - from the macro's ``A_DOUT[24]``
+   * - ``u_fft_ctrl.count``
+     - 3
+     - +0.442
+     -
+
+Every other SRAM read is above 0.6 ns (``u_csp`` +0.717, ``u_smp1`` +1.125, ``u_smp0`` +1.138, ``u_chp`` +1.931,
+the work banks about +2.34, ``u_twd`` +2.562). Neither lane 0's Booth multiplier nor the wipe unit's carry-save sums
+has an endpoint below 0.6 ns.
+
+The magnitude unit's nets (the nets of the worst paths to a register group as OpenSTA lists them, with their
+routed wire read from the database by a query that the project does not keep): the three worst paths to ``sq_sum`` and ``sq_carry`` (from ``valid_b``, -0.166
+to -0.009 ns) run through 32 or 33 nets with 2,651 to 2,740 um of wire, and the longest single net is 408 um
+(``_11599_``, inside the region). F13's three worst (-2.504 to -2.277 ns at 8.0 ns) ran through 25 to 29 nets with
+2,560 to 2,720 um, and one net on each took 1,276 or 1,359 um round ``u_wrk3``. The wire is about the same, but it
+is now spread over buffered stages inside the region instead of one detour round the macro. The three worst paths
+to ``srf_wdata`` run through 26 nets with 1,714 to 1,749 um, longest 190 um.
+
+ECO
+~~~
+
+flow/eco.tcl ran its three rounds in 8,440 s (F13: 5,202 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - cells added / resized / moved / removed
+     - nets routed again
+     - antenna rounds
+     - setup / hold after the round (ns)
+   * - 0 (routed)
+     -
+     -
+     -
+     - -0.424 / -0.183, 34 pins over their limits
+   * - 1
+     - 572 / 1,121 / 0 / 0 (F13: 642 added, 960 resized)
+     - 3,850
+     - 2
+     - -0.222 / +0.038, 19 pins
+   * - 2
+     - 84 / 210 / 0 / 0 (F13: 53, 113)
+     - 692
+     - 1
+     - -0.050 / +0.041, 3 pins
+   * - 3
+     - 51 / 44 / 0 / 0 (F13: 11, 15)
+     - 187
+     - 2
+     - -0.257 / +0.040, 3 pins
+
+2,007 cells were added, resized, moved or removed in all. The magnitude unit's paths were repaired (round 3:
+``srf_wdata[59]`` +0.02 ns, ``sq_sum[21]`` +0.05 ns), but the SRAM read paths got worse round by round:
+
+- In round 1 the routed net of ``u_srf``'s ``A_DOUT[24]`` carried 0.10 pF against the macro's 0.06 pF output limit,
+  and the ECO gave it a driver buffer at the macro pin (``eco_driver_24941``): the read path went from +0.372 to
+  -0.146 ns. The net was 470 um long because its diode stood 182 um from the register: flow/grt.tcl puts a diode
+  beside each load of a macro output, and the legaliser found no room for it in the strip at ``u_srf``'s pins. 29
+  of the 448 macro-output diodes stood more than 50 um from their loads (up to 194 um), against 4 in F13 (62 um at
+  most).
+- Rounds 2 and 3 buffered ``A_DOUT[22]`` and ``A_DOUT[23]`` the same way, and repair buffers went up to 337 um away
+  (round 3: ``u_srf.rdata[22]`` -0.257 ns). Resized read registers of ``u_srf`` and ``u_smp1`` were legalised 84 to
+  333 um from their pins, ``u_srf.rdata[23]`` at the region's top edge (107.7 fF on ``A_DOUT[23]``).
+- The ECO's driver buffer on ``A_ADDR[2]``, whose driver stands above ``u_wrk3``, led the router to take the net
+  from 1,043 to 2,303 um, and the pin saw 1.166 ns against its 0.595 ns limit.
+- From round 1 on, ``u_peak_track.rate_1[5]``, which runs from below ``u_wrk3`` round its east end to a register
+  above it, kept a short against a VSS strap on Metal5 over the macro: its guide ran along the macro's top, where
+  only Metal5 is free, and every later detailed route repaired it on that guide without success (64 iterations
+  each).
+
+The clock-slew repair (101 s) found no clock pin above its target and saved the database unchanged.
+
+Stage reads
+~~~~~~~~~~~
+
+flow/grade125_reads.tcl is a stage of the speed grade alone, after the clock-slew repair and before the final stage
+(the base's stages and their stamps do not change). On G5's database it:
+
+- removes every chain of buffers that a macro output drives alone (7 buffers on ``u_srf``'s ``A_DOUT[22]``, ``[23]``
+  and ``[24]``);
+- puts each read register farther than 50 um from its pin back to the smallest size of its family and into the
+  region's first row above its pin, in the unit's group;
+- moves each macro-output diode farther than 40 um from its load into the region's first row above the load;
+- gives each macro input that an ECO driver buffer drives (``u_srf``'s ``A_ADDR[2]`` and ``A_DIN[36]``) a buffer in
+  the region's first row above the pin;
+- legalises only those cells, routes their nets again with no Metal5 guides over the macros, together with the
+  nets of the ECO's last router report, and routes any net left with a violation once more on new guides.
+
+It was written and tried in this order, each version on G5's clock-slew database unless named otherwise:
+
+- A first version removed only the ECO's driver buffers and moved diodes farther than 20 um. A scratch run on a
+  copy of the ECO's first-round database (4 threads) moved 36 diodes and removed one buffer, and
+  ``rate_1[5]``'s short came back in the stage's detailed route and twice more on new guides.
+- The second version took the ECO's last router report into the stage and gave every net that it routes no Metal5
+  guides over the macros. On G5's database it found no driver buffer alone on a macro output, since the later
+  rounds had put repair buffers in front of them, and it was stopped.
+- Removing every chain of buffers inside the global router's incremental session stopped with GRT-0703 twice (the
+  router rebuilds each net's route from its wire), so the buffers go before the session.
+- That version removed 7 buffers (on ``A_DOUT[22]``, ``[23]`` and ``[24]``), moved 20 diodes, routed 24 nets again
+  with no router violation (``rate_1[5]`` routed clean round the macro) in 1,008 s, and ``make signoff-125`` went
+  on from it. The final stage read setup +0.018 ns and hold +0.040 ns. Its sign-off run (``--record``) passed lock,
+  design, size, structure, equiv, crossings, placement, parasitics, bench, grid, slack (39 of 39), corners,
+  antenna, coverage, constrained, clocks, exceptions, sdc and gatesim, and failed electrical: ``u_srf``'s
+  ``A_ADDR[2]`` at 1.166 ns (limit 0.595 ns) and ``A_DOUT[23]`` at 107.7 fF (limit 64 fF), in both modes and at
+  every corner. ``u_srf.rdata[23]`` stood at the region's top edge, where the ECO had put it when it resized it,
+  and the ECO's driver buffer on ``A_ADDR[2]`` stood above ``u_wrk3``. The run was stopped during its DRC, before
+  its record was written, and its own checks had not run.
+- Putting the displaced read registers back in front of their pins found no room there (58 to 254 um), so they go
+  into the region's first row instead, and SRAM inputs that an ECO driver buffer drives get a buffer beside the pin.
+
+The last version ran on G5's clock-slew database in a scratch folder at 6 threads (1,104 s, the same script as
+committed in fa618ec). It removed 7 buffers (on ``A_DOUT[22]``, ``[23]`` and ``[24]``), put five ``u_srf`` read
+registers that the ECO had resized and displaced (84 to 333 um from their pins) into the region's first row, 51.5 to
+77.9 um from their pins, left four of ``u_smp1``'s (96 to 108 um, its pins are not under the region), moved 28
+diodes, added buffers beside ``A_ADDR[2]`` and ``A_DIN[36]``, and routed 54 nets again with no router violation and
+no antenna violation; the ECO's shorted net routed clean with the others. Its database was taken into G5's build
+folder with the stage's stamp written from its unchanged inputs, and ``make signoff-125 THREADS=8 SIGNOFF_JOBS=12
+SIGNOFF_ARGS=--record`` went on from the final stage.
+
+After the stage, at 8.0 ns (final.odb, scripts/slack_by_unit.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit or register
+     - endpoints below 0.6 ns
+     - worst slack (ns)
+   * - ``u_magnitude.srf_wdata`` / ``sq_sum`` / ``sq_carry`` / ``energy``
+     - 8 / 17 / 16 / 1
+     - +0.011 / +0.051 / +0.209 / +0.456
+   * - ``u_lag_product.lag_y``
+     - 7
+     - +0.241
+   * - ``u_srf.rdata``
+     - 22
+     - +0.578
+   * - other SRAM reads
+     - 0
+     - ``u_csp`` +0.757, ``u_smp1`` +1.123, ``u_smp0`` +1.138, ``u_chp`` +1.936, work banks +2.339 to +2.349,
+       ``u_twd`` +2.566
+   * - lane 0's Booth multiplier, the wipe unit's carry-save sums
+     - 0
+     - above +0.6
+
+Setup +0.011 ns (TNS 0), hold +0.051 ns at the fast corner and +0.058 ns at the slow one. The lag product's
+``lag_y`` paths, which failed at 8.0 ns on F13's layout (-0.084 ns), have +0.241 ns: they were not changed at
+their cause (``lag_one``'s clock skew and buffer tree), and this layout meets them.
+
+Nine read registers stand more than 50 um from their pins on the final database (the five above, and four of
+``u_smp1``'s at 96 to 108 um). scripts/check_placement.tcl holds them within 50 um at placement only; the ECO's
+resizing moves them, and no check judges the routed database for it. Their nets meet the macros' load limits in
+the sign-off's electrical check.
+
+Sign-off and own checks of G5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-125 THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` in G5's clone (at fa618ec) rebuilt the final
+stage (91 s), the GDS and the views from the stage reads' database, then ran the own checks beside the sign-off.
+
+The sign-off ended::
+
+    PASS  lock, design, size, structure, equiv, crossings, placement, parasitics, bench (17 of 17), grid,
+          electrical (19 of 19), slack (39 of 39), corners, antenna, coverage, constrained, clocks, exceptions,
+          sdc, gatesim, power, macros, mutants, routing, rtl, ir, lvs (14 of 14), drc (3 of 3, 4,011 s), goals
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS coho_acq_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+(one line a check in the log; shortened here). Its figures: setup +0.011 ns and hold +0.051 ns in the functional
+mode (slow and fast corners), shift mode setup +0.701 ns and hold +0.051 ns; clock-pin slew 83.2 ps at most;
+``port_skew_ns`` 0.429 ns; IR drop 0.57 mV (0.048%); 0 DRC and 0 router violations; 39,782 logic cells, 51.99%
+utilization; 3,336,641 um of wire (F13: 3,092,740); power 50.07 mW (F13: 46.36 mW at 8.47 ns). runs/signoff.csv
+holds its 21 figures for ``coho_acq_125``. The timing-model check then passed on the speed grade's slow and fast
+models (216 fast arcs within 10 ps, the largest difference 2.2 ps). The own checks ran beside the sign-off.
+
+The own checks (scripts/own_checks.sh with ``REVISION=125``, at 8.0 ns) passed four-state, scan shift, utilization
+(51.99%, outline 2,244.00 x 1,602.72 um), TopMetal2 and idle power (14.1% of full load: 5.429 of 38.509 mW), and
+failed the insertion delay: ``clk_core`` at the slow corner arrives at 1.381 to 3.257 ns (mean 2.611 ns), over the
+3.0 ns limit at ``u_peak_track.energy_0[7]``; at the fast corner 0.523 to 1.280 ns. ``clk_fe`` and ``clk_reg`` are
+below 2 ns.
+
+The late registers are on the magnitude unit's gated clock ``gclk_mag`` (``u_cg_mag``), which clocks the unit's 324
+registers in the region and 537 registers of the peak tracker, from y 242 to 794 um on both sides of ``u_wrk3``. In
+F13 the clock gate stood beside its tree's root (3 um of wire, both at y 601 um). In G5 the gate stands at the
+region's top edge (x 1,757.8 um, y 427.1 um), the tree's root above the macro (y 601.0 um), and the 660 um of
+wire between them cost the gate's weak output (``sg13g2_slgcp_1``) 0.55 ns at the slow corner, with a slew of
+0.63 ns at the root's input. A scratch session moved the root to the nearest free site in the gate's row (x 1,599.8
+um, 158 um from the gate) and routed the two nets again without a violation: the slow-corner insertion delay fell
+to 3.083 ns, still over. The tree of ``gclk_mag`` is therefore the next fix: a root beside the gate, or the peak
+tracker's registers on a branch of their own, at the clock-tree stage.
 
 Base rebuild B1
 ---------------

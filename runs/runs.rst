@@ -465,14 +465,25 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - see runs/eleventh_pass.rst
      - 50% at placement
    * - G5
-     - clean clone of db5b0d3: G4 with Metal2 derated by 0.45 in global routing, 8 threads
-     - detailed routing, 0 router violations before the antenna repair (not ended when recorded)
-     - +0.020 after placement repair; GR -0.351 before repair, -0.058 after
-     - GR -0.598 before repair, +0.039 after
+     - clean clone of db5b0d3: G4 with Metal2 derated by 0.45 in global routing, 8 threads; the antenna session
+       resumed in the next session; stage reads of fa618ec (scratch run, 6 threads) taken into its build
+     - GDS, views, own checks and sign-off (``--record``)
+     - -0.424 / -2.205 routed (8.0 ns); -0.257 after the ECO (an SRAM read); +0.011 after the stage reads
+     - routed -0.068 fast, -0.183 slow; +0.051 fast at the end
      - 0 / 0 / 0
      - -0.351 before repair, -0.058 after
-     - see runs/eleventh_pass.rst
-     - 50% at placement
+     - clean (sign-off DRC, 0 violations)
+     - 51.99%
+   * - G5 probe
+     - scratch: G5's final database with the magnitude clock tree's root moved to the nearest free site in the
+       clock gate's row
+     - detailed routing of the two clock nets
+     - not timed
+     - not timed
+     -
+     -
+     - 0 router violations
+     - insertion delay 3.083 ns slow (G5: 3.257 ns)
    * - B1
      - the base rebuilt from a clean clone of 49fe2c7, 10 threads, low priority
      - GDS, both revisions (no sign-off)
@@ -487,4 +498,4 @@ Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 
 Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
 second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F8A, and the ECO revision), seventh_pass.rst (the clean-checkout sign-off of both revisions, F9, with E7 and E7A), eighth_pass.rst (F10, and the detoured clock net with the sessions RR1 to RR3 and GR2 to GR4), ninth_pass.rst (F11, the clock-slew repair CE1 and F12), tenth_pass.rst (F13, the clean-checkout sign-off with the clock-slew repair), eleventh_pass.rst (the speed grade: F13's
-near-critical endpoints, P8 to P18, G1 to G5 and the base rebuild B1), bench.rst (testbench, coverage and mutants).
+near-critical endpoints, P8 to P18, G1 to G5 with the stage reads and the base rebuild B1), bench.rst (testbench, coverage and mutants).

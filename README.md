@@ -14,18 +14,22 @@ The picture is run F13's final database, drawn by scripts/placement_picture.py.
 
 ## Status
 
-**The speed grade `coho_acq_125` is not signed off.** Its level (`make grade`, `make signoff-125`), constraints,
-locked limits, sign-off configuration, own checks and magnitude-unit region are in place. Run G4 (a clean
-clone of commit efbef1e, runs/eleventh_pass.rst), met 8.0 ns after placement repair (+0.020 ns) and after the clock
-tree (+0.050 ns), and its placement passed the project's placement check, but its global routing did not converge:
-after 50 congestion iterations the router began taking the tree's non-default rules off `clk_core`'s nets, and the
-run was stopped 64 iterations later. The overflow lies in the 100 um gap between `u_wrk2` and `u_wrk3`, which now
-carries the buses between the lane channel and the unit in its region south of the macro row (163 against F13's 12
-after three iterations). Run G5 (commit db5b0d3) derates Metal2 by 0.45 instead of 0.65 for the speed grade, and
-its global routing converged with no overflow; after repair it read -0.058 ns at one endpoint and hold +0.039 ns.
-Its detailed routing had reached no router violation, but had not yet repaired antennas or been extracted and
-timed, when this was written. No finished routed database of the speed grade exists yet, so it has no views, no
-sign-off figures and no row in runs/signoff.csv. Release 1.2, which is to carry it, has not been made.
+**The speed grade `coho_acq_125` is not signed off: its core insertion delay is 3.257 ns at the slow corner,
+against the limit of 3.0 ns (the project's own check, scripts/insertion_delay.sh).** Run G5 (a clean clone of
+commit db5b0d3, routed in one build folder and carried on there with the stage reads of commit fa618ec,
+runs/eleventh_pass.rst) is its best routed database. With the magnitude unit in its region, detailed routing read
+-0.424 ns before the ECO (F13: -2.034 ns at 8.47 ns), against -0.058 ns at global route, and the unit's worst paths
+have no net over 408 um (F13: 1,276 and 1,359 um round `u_wrk3`). The ECO's three rounds repaired the unit but
+buffered the SRAM read nets that the full strip at `u_srf`'s pins had made long; the speed grade's own stage reads
+(flow/grade125_reads.tcl) took those buffers out and brought the diodes and resized read registers back near their
+pins. The final database then reads setup +0.011 ns and hold +0.051 ns at 8.0 ns, and its sign-off run
+(`make signoff-125 SIGNOFF_ARGS=--record`) ended SIGNOFF PASS (29 checks passed, DRC and LVS clean, the figures recorded in
+runs/signoff.csv), and the timing-model check passed on its slow and fast models. The own checks passed except the insertion delay: the magnitude unit's gated
+clock also clocks 537 registers of the peak tracker on both sides of `u_wrk3`, and the clock gate at the region's
+top drives 660 um of wire to its tree's root above the macro. Moving that root to the nearest free site in the
+gate's row, in a scratch session on G5's final database, gave 3.083 ns, still over; the tree itself is the next
+step. The speed grade's views are built from G5's final database. Release 1.2, which is to carry a signed-off
+speed grade, has not been made.
 
 The speed grade changed files that the base is built from. A rebuild of the base from a clean clone (run B1,
 runs/eleventh_pass.rst) gave F13's databases instance for instance after detailed routing, after the ECO and at
@@ -54,26 +58,26 @@ revisions. Release 1.0 is commit 5165150, with run F9's figures, and was not sig
 ## Targets and results
 
 The base and ECO revisions' figures are from run F13 (commit dcd4549) unless the source says otherwise, and their
-slack figures are the sign-off's. The speed grade's are the flow's own, from runs G4 and G5 (commits efbef1e and
-db5b0d3), neither of which has finished detailed routing; its targets are the base's except the core clock of 8.0 ns (doc/spec.rst, Speed grade
-coho_acq_125).
+slack figures are the sign-off's. The speed grade's are from run G5 (commit db5b0d3 to the clock-slew repair, the
+stage reads of commit fa618ec after it); its targets are the base's except the core clock of 8.0 ns (doc/spec.rst,
+Speed grade coho_acq_125).
 
 | target | specification | base revision | ECO revision | speed grade `coho_acq_125` | source |
 |---|---|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.300 ns (`u_magnitude.sq_sum[13]`), hold +0.045 ns (fast corner); shift mode setup +2.427 ns, hold +0.045 ns | met: setup +0.299 ns, hold +0.046 ns | target 8.0 ns at the slow corner; not judged: +0.020 ns after placement repair, +0.050 ns after the tree, -0.058 ns at one endpoint after global-route repair (G5), no routed database | `signoff` slack |
-| front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns and listed | as the base | as the base; not routed | `signoff` slack, constrained and crossings |
-| port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.572 ns on the result outputs, +2.148 ns on `res_ready`, +2.343 ns on the command inputs (slow corner, eco/report.tcl) | the base's times: 3.4 ns binds over 40% of 8.0 ns (3.2 ns); not routed | `signoff` sdc and slack; doc/spec.rst, Port budgets |
-| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | met: port skew 0.217 ns on `clk_core` (slow corner; the report's `port_skew_ns`, 0.371 ns, is `clk_fe` in the shift mode against 1.2 ns), clock-pin slew 77.8 ps at most (F11: 155.45 ps at one pin, repaired by the stage clock_eco) | the base's tree, kept by the ECO: the same figures | built in G4; not measured on a routed database | `signoff` clocks |
-| slew, load and fanout | Liberty's limits, fanout 8 | met | met | not measured | `signoff` electrical |
+| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.300 ns (`u_magnitude.sq_sum[13]`), hold +0.045 ns (fast corner); shift mode setup +2.427 ns, hold +0.045 ns | met: setup +0.299 ns, hold +0.046 ns | met at 8.0 ns: setup +0.011 ns (`u_magnitude.srf_wdata[59]`), hold +0.051 ns (fast corner); shift mode setup +0.701 ns, hold +0.051 ns; routed -0.424 ns before the ECO | `signoff` slack |
+| front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns and listed | as the base | met; the sign-off's slack, constrained and crossings checks passed | `signoff` slack, constrained and crossings |
+| port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.572 ns on the result outputs, +2.148 ns on `res_ready`, +2.343 ns on the command inputs (slow corner, eco/report.tcl) | met at the base's times: 3.4 ns binds over 40% of 8.0 ns (3.2 ns) | `signoff` sdc and slack; doc/spec.rst, Port budgets |
+| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | met: port skew 0.217 ns on `clk_core` (slow corner; the report's `port_skew_ns`, 0.371 ns, is `clk_fe` in the shift mode against 1.2 ns), clock-pin slew 77.8 ps at most (F11: 155.45 ps at one pin, repaired by the stage clock_eco) | the base's tree, kept by the ECO: the same figures | met: clock-pin slew 83.2 ps at most, the report's `port_skew_ns` 0.429 ns; the clocks check passed 22 of 22 | `signoff` clocks |
+| slew, load and fanout | Liberty's limits, fanout 8 | met | met | met: electrical passed 19 of 19, after the stage reads (before it, two `u_srf` pins over) | `signoff` electrical |
 | throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | same RTL | 10,930 x 1 with the bench at 8.0 ns (`signoff --only bench`: 17 of 17 passed) | bench run `test=workload` |
 | size | about 33,000 cells | 35,127 cells in the RTL's own count (scripts/count_cells.sh: Yosys with the typical library, no buffers); the sign-off's `synth_cells`, every cell of the flow's synthesized netlist with its buffers, 50,484; 39,782 logic cells in the final layout (`logic_cells`) | 299 cells added (port buffers and antenna diodes, nothing resized or moved, clock tree unchanged) of 1,500 (scripts/count_eco_cells.sh) | the base's synthesized netlist, cell for cell (synthesis at 8.0 ns, paths aside) | runs/synthesis.rst, `signoff` size |
-| outline | 1.4:1, 52% utilization, die at most 3,600,000 um2 | 2,244.00 x 1,602.72 um, 3,596,504 um2, 51.68% | the base's outline, 51.79% | the base's floorplan: 2,244.00 x 1,602.72 um (G4) | scripts/check_utilization.tcl, `signoff` goals |
-| core insertion delay | at most 3.0 ns | met: 2.782 ns slow at `u_reg_bridge.north_q[29]`, 1.101 ns fast, each corner on the sign-off's capacitance; F11 2.902 ns, F10 3.335 ns (missed) | 2.781 ns slow | not measured | scripts/insertion_delay.sh |
-| idle standard-cell power | at most 15% of full load | 14.2% (5.039 of 35.426 mW, typical corner) | 14.2% (5.040 of 35.427 mW) | not measured | scripts/idle_power.sh |
-| static IR drop | 3% per rail | 0.46 mV, 0.04% | 0.46 mV, 0.04% | not measured | `signoff` ir |
-| signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | met | not measured | `signoff` routing, scripts/check_topmetal2.py |
-| DRC and LVS | clean | clean | clean | not measured | `signoff` drc and lvs |
-| testbench | self-checking, twelve runs and the schedule bench | 12 runs pass; mutants caught 28 of 30 and 18 of 20; coverage 99.80% of lines and 99.47% of branches | same RTL | the locked bench at 8.0 ns: 12 runs and the schedule bench pass; coverage and mutants are the base's RTL's | `signoff` bench, coverage and mutants |
+| outline | 1.4:1, 52% utilization, die at most 3,600,000 um2 | 2,244.00 x 1,602.72 um, 3,596,504 um2, 51.68% | the base's outline, 51.79% | 2,244.00 x 1,602.72 um, 51.99% | scripts/check_utilization.tcl, `signoff` goals |
+| core insertion delay | at most 3.0 ns | met: 2.782 ns slow at `u_reg_bridge.north_q[29]`, 1.101 ns fast, each corner on the sign-off's capacitance; F11 2.902 ns, F10 3.335 ns (missed) | 2.781 ns slow | **missed: 3.257 ns slow** at `u_peak_track.energy_0[7]` (magnitude unit's gated clock), 1.280 ns fast; 3.083 ns with the tree's root moved, in a scratch session | scripts/insertion_delay.sh |
+| idle standard-cell power | at most 15% of full load | 14.2% (5.039 of 35.426 mW, typical corner) | 14.2% (5.040 of 35.427 mW) | 14.1% (5.429 of 38.509 mW, at 8.0 ns) | scripts/idle_power.sh |
+| static IR drop | 3% per rail | 0.46 mV, 0.04% | 0.46 mV, 0.04% | 0.57 mV, 0.05% | `signoff` ir |
+| signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | met | met: routing passed, nothing on TopMetal2 | `signoff` routing, scripts/check_topmetal2.py |
+| DRC and LVS | clean | clean | clean | clean | `signoff` drc and lvs |
+| testbench | self-checking, twelve runs and the schedule bench | 12 runs pass; mutants caught 28 of 30 and 18 of 20; coverage 99.80% of lines and 99.47% of branches | same RTL | the locked bench at 8.0 ns: 12 runs and the schedule bench pass (17 of 17); coverage 99.80% and 99.47%, mutants passed | `signoff` bench, coverage and mutants |
 
 The `signoff` command does not measure every target. The project's own checks (scripts/own_checks.sh, run by
 `make signoff` for each revision) cover the rest: a scan shift through every chain of the final netlist
