@@ -535,5 +535,8 @@ into the names of some nets (``.../work/b1/rtl/coho_cmul.v:148...``); with that 
 the same files. The GDS differs in its header's date. B1's ECO revision (``make eco-revision`` on that base) also
 equals F13's instance for instance (186,688 instances), with the same netlist, the same SPEF apart from dates and
 the path, and the same result-pin order (eco/report.tcl's result_pins.rst byte for byte). Since 49fe2c7 no file
-under flow/, constraints/, eco/ or rtl/ has changed except flow/grade125.tcl, which only the speed grade reads, so
-B1 stands for the base and the ECO revision of the current commit: both released revisions rebuild to F13's layout.
+under flow/, constraints/, eco/ or rtl/ has changed except flow/grade125.tcl and flow/grade125_reads.tcl, which
+only the speed grade reads, so B1 stands for the base and the ECO revision of the current commit: both released
+revisions rebuild to F13's layout. The Makefile's changes since (the speed grade's stage reads, the final stage's
+source named by a variable, the speed grade's sign-off target) leave the base's stage commands and the files in its
+stamps as they were.

@@ -35,8 +35,9 @@ The speed grade changed files that the base is built from. A rebuild of the base
 runs/eleventh_pass.rst) gave F13's databases instance for instance after detailed routing, after the ECO and at
 the final stage, where its netlist is F13's byte for byte and its DEF and SPEF differ only in dates and the clone's
 path inside some net names. Its ECO revision equals F13's in the same way, result-pin order included. No file
-that the two revisions are built from has changed since, except the speed grade's own flow/grade125.tcl, so both
-still rebuild to release 1.1's layout.
+that the two revisions are built from has changed since, except the speed grade's own flow/grade125.tcl and
+flow/grade125_reads.tcl, and the Makefile, whose base stages run the same commands on the same stamped inputs, so
+both still rebuild to release 1.1's layout (their sign-off was not run again).
 
 **The base revision is signed off: `signoff run signoff/coho_acq.toml` ended SIGNOFF PASS in run F13.**
 **The ECO revision is signed off too: `signoff run signoff/coho_acq_eco.toml` ended SIGNOFF PASS in the same run.**
@@ -100,7 +101,7 @@ run F1 measured the idle power at 28.7%.
 | model/ | bit-exact reference model and the generator of tests/cases/ |
 | tests/ | test cases (tests/cases/), unit testbenches (tests/unit/), benches of the own checks |
 | constraints/ | SDC for the `func` and `shift` modes of every level |
-| flow/ | synthesis settings, the OpenROAD stages after synthesis, the speed grade's region (flow/grade125.tcl) and the hand-off views |
+| flow/ | synthesis settings, the OpenROAD stages after synthesis, the speed grade's region (flow/grade125.tcl) and read-net stage (flow/grade125_reads.tcl), and the hand-off views |
 | eco/ | the ECO revision `coho_acq_eco`, a script on the base's routed database |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration of every level, the locked limits and the pending list |
