@@ -14,22 +14,23 @@ The picture is run F13's final database, drawn by scripts/placement_picture.py.
 
 ## Status
 
-**The speed grade `coho_acq_125` is not signed off: its core insertion delay is 3.257 ns at the slow corner,
-against the limit of 3.0 ns (the project's own check, scripts/insertion_delay.sh).** Run G5 (a clean clone of
-commit db5b0d3, routed in one build folder and carried on there with the stage reads of commit fa618ec,
-runs/eleventh_pass.rst) is its best routed database. With the magnitude unit in its region, detailed routing read
--0.424 ns before the ECO (F13: -2.034 ns at 8.47 ns), against -0.058 ns at global route, and the unit's worst paths
-have no net over 408 um (F13: 1,276 and 1,359 um round `u_wrk3`). The ECO's three rounds repaired the unit but
+**The speed grade `coho_acq_125` is not signed off: its core insertion delay is 3.257 ns at the slow corner, against
+the limit of 3.0 ns (the project's own check, scripts/insertion_delay.sh).** Run G5 (a clean clone of commit
+db5b0d3, carried on in its build folder with the stage reads of commit fa618ec; its antenna session was resumed
+after a session stop, and the stage reads' database was made in a scratch folder at 6 threads and taken in by its
+stamp; runs/eleventh_pass.rst) is its best routed database. With the magnitude unit in its region, detailed routing
+read -0.424 ns before the ECO (F13: -2.034 ns at 8.47 ns), against -0.058 ns at global route, and the unit's worst
+paths have no net over 408 um (F13: 1,276 and 1,359 um round `u_wrk3`). The ECO's three rounds repaired the unit but
 buffered the SRAM read nets that the full strip at `u_srf`'s pins had made long; the speed grade's own stage reads
 (flow/grade125_reads.tcl) took those buffers out and brought the diodes and resized read registers back near their
-pins. The final database then reads setup +0.011 ns and hold +0.051 ns at 8.0 ns, and its sign-off run
-(`make signoff-125 SIGNOFF_ARGS=--record`) ended SIGNOFF PASS (29 checks passed, DRC and LVS clean, the figures recorded in
-runs/signoff.csv), and the timing-model check passed on its slow and fast models. The own checks passed except the insertion delay: the magnitude unit's gated
-clock also clocks 537 registers of the peak tracker on both sides of `u_wrk3`, and the clock gate at the region's
-top drives 660 um of wire to its tree's root above the macro. Moving that root to the nearest free site in the
-gate's row, in a scratch session on G5's final database, gave 3.083 ns, still over; the tree itself is the next
-step. The speed grade's views are built from G5's final database. Release 1.2, which is to carry a signed-off
-speed grade, has not been made.
+pins. The final database then reads setup +0.011 ns and hold +0.051 ns at 8.0 ns, and its sign-off run (`make
+signoff-125 SIGNOFF_ARGS=--record`) ended SIGNOFF PASS (29 checks passed, DRC and LVS clean, the figures recorded in
+runs/signoff.csv), and the timing-model check passed on its slow and fast models. The own checks passed except the
+insertion delay: the magnitude unit's gated clock also clocks 537 registers of the peak tracker on both sides of
+`u_wrk3`, and the clock gate at the region's top drives 660 um of wire to its tree's root above the macro. Moving
+that root to the nearest free site in the gate's row, in a scratch session on G5's final database, gave 3.083 ns,
+still over; the tree itself is the next step. The speed grade's views are built from G5's final database. Release
+1.2, which is to carry a signed-off speed grade, has not been made.
 
 The speed grade changed files that the base is built from. A rebuild of the base from a clean clone (run B1,
 runs/eleventh_pass.rst) gave F13's databases instance for instance after detailed routing, after the ECO and at
@@ -122,7 +123,7 @@ with NumPy, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` comman
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC and pin order of every level |
 | `make grade` | the speed grade `coho_acq_125` to GDS in build/flow125/ (`REVISION=125`) |
 | `make signoff-base` | every stage of both revisions to GDS, the hand-off views, the own checks and the full sign-off of both |
-| `make signoff-125` | the same for the speed grade |
+| `make signoff-125` | the same for the speed grade, its stage reads included; `SIGNOFF_ARGS=--record` passes options to its sign-off run, and its own checks run beside it |
 | `make signoff` | both of the above |
 
 build/ may be a link to a folder outside the checkout. Every result is rebuilt from the committed files.
