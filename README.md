@@ -10,7 +10,8 @@ speed grade, `coho_acq_125`, closes the same RTL at 125 MHz with the magnitude u
 
 ![macros (green) and placed cells (grey) of run F13](runs/layout.png)
 
-The picture is run F13's final database, drawn by scripts/placement_picture.py.
+The picture is run F13's final database, drawn by scripts/placement_picture.py; runs/layout_125.png is the speed
+grade's (run G5), with the magnitude unit's region under `u_wrk3`.
 
 ## Status
 
