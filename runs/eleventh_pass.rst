@@ -514,8 +514,12 @@ region's top edge (x 1,757.8 um, y 427.1 um), the tree's root above the macro (y
 wire between them cost the gate's weak output (``sg13g2_slgcp_1``) 0.55 ns at the slow corner, with a slew of
 0.63 ns at the root's input. A scratch session moved the root to the nearest free site in the gate's row (x 1,599.8
 um, 158 um from the gate) and routed the two nets again without a violation: the slow-corner insertion delay fell
-to 3.083 ns, still over. The tree of ``gclk_mag`` is therefore the next fix: a root beside the gate, or the peak
-tracker's registers on a branch of their own, at the clock-tree stage.
+to 3.083 ns, still over. A second scratch session moved the clock gate instead, to the nearest free site beside
+the tree's root above the macro (x 1,753.9 um, y 646.4 um, 45 um from the root), and routed its four nets again
+without a violation: the insertion delay fell to 2.897 ns at the slow corner and 1.212 ns at the fast one, within
+the limit. That session's timing was not read: the gate's enable net grows, and every path into or out of the
+registers on ``gclk_mag`` sees its clock about 0.3 ns earlier. The next run takes the gate to its tree's root in the
+speed grade's flow and judges the timing and the sign-off again.
 
 Base rebuild B1
 ---------------

@@ -476,14 +476,15 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - 51.99%
    * - G5 probe
      - scratch: G5's final database with the magnitude clock tree's root moved to the nearest free site in the
-       clock gate's row
+       clock gate's row; again with the gate moved beside the root
      - detailed routing of the two clock nets
      - not timed
      - not timed
      -
      -
      - 0 router violations
-     - insertion delay 3.083 ns slow (G5: 3.257 ns)
+     - insertion delay 3.083 ns slow (G5: 3.257 ns); with the clock gate moved beside the root instead, 2.897 ns
+       slow and 1.212 ns fast (timing not read)
    * - B1
      - the base rebuilt from a clean clone of 49fe2c7, 10 threads, low priority
      - GDS, both revisions (no sign-off)

@@ -30,7 +30,8 @@ runs/signoff.csv), and the timing-model check passed on its slow and fast models
 insertion delay: the magnitude unit's gated clock also clocks 537 registers of the peak tracker on both sides of
 `u_wrk3`, and the clock gate at the region's top drives 660 um of wire to its tree's root above the macro. Moving
 that root to the nearest free site in the gate's row, in a scratch session on G5's final database, gave 3.083 ns,
-still over; the tree itself is the next step. The speed grade's views are built from G5's final database. Release
+still over; moving the gate beside the root instead gave 2.897 ns, within the limit, with its timing not yet read.
+Taking the gate to its tree's root in the speed grade's flow is the next step. The speed grade's views are built from G5's final database. Release
 1.2, which is to carry a signed-off speed grade, has not been made.
 
 The speed grade changed files that the base is built from. A rebuild of the base from a clean clone (run B1,
