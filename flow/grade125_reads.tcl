@@ -8,6 +8,7 @@
 # round). Here each such diode moves into the region's first row above its load, where the unit's rows have room,
 # and joins the unit's group; the ECO's buffers at macro outputs go, since the short net that is left meets the
 # limit; the changed nets lose their wires and the router joins them again, as in an ECO round.
+# The stage also takes a clock gate that stands far from its tree's root to that root (below).
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
@@ -386,9 +387,63 @@ foreach net [macro_output_nets] {
 }
 puts "reads: [llength $moved_diodes] diodes moved into the region"
 
-# Every other cell is locked, so the legaliser moves only the registers, the diodes and the new buffers.
-legalize_only [concat $moved_registers $moved_diodes $pin_buffers]
+# clock gates far from their tree's root
+# The global placer places each clock gate before the clock tree exists, pulled towards the cells of its enable
+# and clock nets; the tree's builder then puts the gate's root buffer at the centre of the gate's sinks. In the
+# speed grade, u_cg_mag's gate (gclk_mag: the magnitude unit's 324 registers in the region and the peak tracker's
+# 537 on both sides of u_wrk3) stood at the region's top edge below u_wrk3 and its root above the macro, 175 um
+# apart and 660 um of routed net, which the gate's sg13g2_slgcp_1 drove in 0.55 ns: the slow corner's insertion
+# delay reached 3.257 ns at u_peak_track.energy_0[7] against the 3.0 ns limit (run G5). Moving the root towards the
+# gate gave 3.083 ns, moving the gate beside the root 2.897 ns (runs/eleventh_pass.rst). Each clock gate farther
+# than clock_gate_reach from the one buffer that its output drives goes beside that buffer; every other gate of
+# G5 stands within 9 um of its root.
+set clock_gate_reach 50.0
+set moved_gates {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    error "reads: clock gate [$inst getName] drives no net"
+  }
+  set roots {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend roots [$iterm getInst]
+    }
+  }
+  if {[llength $roots] != 1} {
+    puts "reads: clock gate [$inst getName] drives [llength $roots] cells, left where it is"
+    continue
+  }
+  set root [lindex $roots 0]
+  lassign [$inst getLocation] gx gy
+  lassign [$root getLocation] rx ry
+  set distance [expr {(abs($gx - $rx) + abs($gy - $ry)) / $dbu}]
+  if {$distance <= $clock_gate_reach} {
+    continue
+  }
+  if {[$inst getGroup] ne "NULL"} {
+    error "reads: clock gate [$inst getName] belongs to group [[$inst getGroup] getName]"
+  }
+  puts [format "reads: clock gate %s %.1f um from its root %s, beside it" [$inst getName] $distance [$root getName]]
+  $inst setLocation [expr {$rx - [[$inst getMaster] getWidth]}] $ry
+  $inst setPlacementStatus PLACED
+  lappend moved_gates [list $inst $root]
+}
+
+# Every other cell is locked, so the legaliser moves only the registers, the diodes, the new buffers and the
+# clock gates.
+legalize_only [concat $moved_registers $moved_diodes $pin_buffers [lmap pair $moved_gates {lindex $pair 0}]]
 report_registers
+foreach pair $moved_gates {
+  lassign $pair inst root
+  lassign [$inst getLocation] gx gy
+  lassign [$root getLocation] rx ry
+  puts [format "reads: clock gate %s now %.1f um from its root" [$inst getName] \
+    [expr {(abs($gx - $rx) + abs($gy - $ry)) / $dbu}]]
+}
 
 set moved 0
 foreach inst [$block getInsts] {
@@ -412,7 +467,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set meant [expr {[llength $moved_diodes] + [llength $moved_registers] + [llength $pin_buffers]}]
+set meant [expr {[llength $moved_diodes] + [llength $moved_registers] + [llength $pin_buffers] +
+  [llength $moved_gates]}]
 if {$moved != $meant} {
   error "reads: $moved cells moved or added, $meant meant to"
 }
@@ -474,6 +530,111 @@ while {[check_antennas -report_file $reports/reads_antennas.rpt] && $antenna_rou
 }
 puts "reads: $antenna_round rounds of antenna repair"
 puts "reads: [dict size [violating_nets $reports/reads_drc.rpt]] nets with router violations left"
+
+# hold after the moved clock gate
+# With the clock gate beside its root, the registers on its clock see their clock about 0.35 ns earlier, and the
+# scan paths from the peak tracker's registers to the sequencer's, on the ungated clock, lose as much hold: on
+# G5's databases the fast corner's hold slack fell from +0.051 ns to +0.003 ns at u_sequencer.command[0]'s scan
+# input (a trial of this stage at 6 threads). The stage times the routed result on an extraction, and below the
+# flow's hold margin it runs one round of hold repair as the ECO does (flow/eco.tcl): repair times the nets that it
+# leaves alone on their extracted wires and estimates the nets that it changes from placement, its new cells are
+# legalised with every other cell locked, and their nets are routed again.
+proc read_corners {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+  read_sdc $::project/constraints/coho_acq.sdc
+}
+
+# Timing of the routed result is read in a session of its own (scripts/slack_by_unit.tcl, as the records read it):
+# in this session the nets that the stage changed keep the estimates from placement that they had in the global
+# router's incremental session, and a trial of this stage read -0.307 ns of setup here where the extracted wires
+# give +0.011 ns.
+proc time_reads {name} {
+  set database $::build/$name.odb
+  set spef $::build/$name.spef
+  set summary $::reports/${name}_slack.md
+  write_db $database
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -exit -threads [sta::thread_count] $::project/flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} factor [list $::rc_slow $::rc_fast] {
+    exec python3 $::project/flow/scale_spef.py $spef [file rootname $spef]_$corner.spef $factor >@ stdout
+  }
+  set ::env(SLACK_DB) $database
+  set ::env(SLACK_SPEF_SLOW) [file rootname $spef]_slow.spef
+  set ::env(SLACK_SPEF_FAST) [file rootname $spef]_fast.spef
+  set ::env(SLACK_OUT) $summary
+  exec openroad -no_init -exit -threads [sta::thread_count] $::project/scripts/slack_by_unit.tcl >@ stdout 2>@ stderr
+  file delete $database
+  set handle [open $summary]
+  set text [read $handle]
+  close $handle
+  if {![regexp {setup at slow: worst slack ([-0-9.]+) ns} $text match setup] ||
+      ![regexp {hold at fast: worst slack ([-0-9.]+) ns} $text match hold_fast] ||
+      ![regexp {hold at slow: worst slack ([-0-9.]+) ns} $text match hold_slow]} {
+    error "reads: unread timing summary $summary"
+  }
+  set hold [expr {min($hold_fast, $hold_slow)}]
+  puts [format "reads: %s, setup %.3f ns, hold %.3f ns (%s)" $name $setup $hold $summary]
+  return [list $spef $setup $hold]
+}
+
+lassign [time_reads reads_routed] spef setup hold
+if {$hold < $hold_margin} {
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  global_route -start_incremental -allow_congestion
+  estimate_parasitics -placement
+  read_corners $spef
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set added {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend added $inst
+    } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getOrient]]} {
+      error "reads: hold repair changed $name"
+    }
+  }
+  if {[dict size $before] + [llength $added] != [llength [$block getInsts]]} {
+    error "reads: hold repair removed cells"
+  }
+  legalize_only $added
+  set nets [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "reads: hold repair, [llength $added] cells added, [dict size $nets] nets routed again"
+  global_route -end_incremental -allow_congestion
+  file delete $reports/reads_drc.rpt
+  detailed_route -output_drc $reports/reads_drc.rpt -verbose 1
+  set antenna_round 0
+  while {[check_antennas -report_file $reports/reads_antennas.rpt] && $antenna_round < 3} {
+    incr antenna_round
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
+    check_placement -verbose
+    file delete $reports/reads_drc.rpt
+    detailed_route -output_drc $reports/reads_drc.rpt -verbose 1
+  }
+  puts "reads: hold repair, $antenna_round rounds of antenna repair,\
+    [dict size [violating_nets $reports/reads_drc.rpt]] nets with router violations left"
+  time_reads reads_repaired
+}
 
 filler_placement $fill_cells
 global_connect
