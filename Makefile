@@ -160,7 +160,8 @@ $(BUILD)/clock_eco.odb: $(BUILD)/clock_eco.stamp
 	  sed 's/^/clock_eco: over 150 ps after repair: /' $(FLOW_BUILD)/clock_eco_out.list; })
 
 # the speed grade's SRAM read nets: diodes that the legaliser put far from their loads move into the unit's
-# region, and the ECO's buffers at macro outputs go (flow/grade125_reads.tcl)
+# region, and the ECO's buffers at macro outputs go; a clock gate far from its tree's root goes beside it, and a
+# round of hold repair follows when the routed result is below the hold margin (flow/grade125_reads.tcl)
 $(BUILD)/reads.stamp: $(BUILD)/clock_eco.odb flow/grade125_reads.tcl $(FLOW_TCL) FORCE
 	$(stamp)
 

@@ -481,37 +481,37 @@ The speed grade has no north-edge revision. The ECO script (eco/coho_acq_eco.tcl
 the speed grade's routed database it would move the result record to the north edge at budgets of 4.2 ns, and that
 is left to a later release.
 
-The speed grade is not signed off. Its views in ``build/flow125/handoff`` were built by run G5 (a clean clone of
-db5b0d3, carried on with the stage reads of fa618ec; runs/eleventh_pass.rst) from its final database, which is the
-speed grade's best routed database so far. Its sign-off run ended SIGNOFF PASS and the timing-model check passed
-on its slow and fast models, but the project's own insertion-delay check fails, so the speed grade is not signed
-off. Its figures from G5, at 8.0 ns:
+The speed grade is not yet signed off. Its views in ``build/flow125/handoff`` were built by run G5R (G5's build,
+a clean clone of db5b0d3, carried on with the stage reads of 6fdd37c; runs/twelfth_pass.rst) from its final
+database. Its sign-off run with ``--release`` ended SIGNOFF PASS, every own check passed and the timing-model check
+passed on its slow and fast models, but G5R is not a clean-checkout run, and the clean-checkout run G6 has not
+finished. Its figures from G5R, at 8.0 ns:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - coho_acq_125 (run G5)
+     - coho_acq_125 (run G5R)
      - coho_acq (run F13)
    * - setup, slow corner (sign-off)
      - +0.011 ns
      - +0.300 ns
    * - hold, fast corner (sign-off)
-     - +0.051 ns
+     - +0.050 ns
      - +0.045 ns
    * - core insertion delay, slow / fast (scripts/insertion_delay.sh, own check)
-     - 3.257 / 1.280 ns, over the 3.0 ns limit at the slow corner (``u_peak_track.energy_0[7]``, on the magnitude
-       unit's gated clock)
+     - 2.868 / 1.192 ns (``u_peak_track.energy_0[7]``, on the magnitude unit's gated clock)
      - 2.782 / 1.101 ns
    * - port budgets, func
      - ``cmd_*`` and ``res_*`` 3.4 ns, samples 22 ns, register port 20 ns
      - the same times (40% of 8.47 ns is 3.39 ns)
 
-The slow-corner insertion delay misses the limit because the magnitude unit's gated clock (``gclk_mag``, from
-``u_cg_mag``) clocks both the unit's 324 registers, in its region south of ``u_wrk3``, and 537 registers of the
-peak tracker, which stand from y 242 to 794 um on both sides of the macro: the clock gate stands at the region's top
-edge and its tree's root above the macro, 660 um of wire away, which the gate's weak output drives in 0.55 ns. A chip that takes these views must
-allow for that latency, or wait for a layout that meets the limit.
+In run G5 the slow-corner insertion delay missed the limit at 3.257 ns: the magnitude unit's gated clock
+(``gclk_mag``, from ``u_cg_mag``) clocks both the unit's 324 registers, in its region south of ``u_wrk3``, and 537
+registers of the peak tracker, which stand from y 242 to 794 um on both sides of the macro, and its clock gate
+stood at the region's top edge, 660 um of wire from its tree's root above the macro. The speed grade's stage reads
+now puts the gate beside the root (specification, Magnitude unit region), and the registers on ``gclk_mag`` see
+their clock about 0.35 ns earlier than in G5.
 
 Not run
 -------

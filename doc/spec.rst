@@ -845,3 +845,14 @@ Liberty limits. A stage of the speed grade alone (flow/grade125_reads.tcl, after
 removes the buffers that a macro output drives alone, takes such diodes and registers into the region's first row
 above their pins, gives each SRAM input that the ECO buffered at its driver a buffer beside the pin, and routes
 those nets again (runs/eleventh_pass.rst, run G5).
+
+The magnitude unit's gated clock ``gclk_mag`` (``u_cg_mag``) clocks the unit's registers in the region and the
+peak tracker's on both sides of ``u_wrk3``. The global placer put its clock gate at the region's top edge, and the
+tree's builder put the tree's root at the centre of the gate's sinks, above the macro: the 660 um of wire between
+them, driven by the gate's ``sg13g2_slgcp_1``, raised the core insertion delay to 3.257 ns at the slow corner in
+run G5, over the 3.0 ns limit. The same stage therefore takes any clock gate farther than 50 um from the one buffer
+that its output drives to a site beside that buffer (only ``u_cg_mag``'s, at 175 um; every other gate stands within
+9 um of its root). The registers on ``gclk_mag`` then see their clock about 0.35 ns earlier, and the scan paths
+from the peak tracker to the sequencer, on the ungated clock, lose as much hold, so the stage times its routed
+result on an extraction and, below the flow's hold margin of 50 ps, runs one round of hold repair as the ECO does
+and routes the new cells' nets (runs/twelfth_pass.rst).

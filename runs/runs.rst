@@ -478,13 +478,13 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - scratch: G5's final database with the magnitude clock tree's root moved to the nearest free site in the
        clock gate's row; again with the gate moved beside the root
      - detailed routing of the two clock nets
-     - not timed
-     - not timed
+     - root moved: not timed; gate moved: +0.011 (read later, runs/twelfth_pass.rst)
+     - gate moved: +0.021 fast, in both modes
      -
      -
      - 0 router violations
      - insertion delay 3.083 ns slow (G5: 3.257 ns); with the clock gate moved beside the root instead, 2.897 ns
-       slow and 1.212 ns fast (timing not read)
+       slow and 1.212 ns fast
    * - B1
      - the base rebuilt from a clean clone of 49fe2c7, 10 threads, low priority
      - GDS, both revisions (no sign-off)
@@ -494,9 +494,47 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - as F13
      - route, ECO and final databases of both revisions F13's instance for instance; see runs/eleventh_pass.rst
      - 51.68%
+   * - CG1
+     - scratch, 6 threads: the stage reads on G5's clock-slew database, with the magnitude clock gate moved beside
+       its tree's root
+     - stage reads
+     - +0.011 / 0
+     - +0.003 fast (``u_sequencer`` scan inputs)
+     -
+     -
+     - 0 router violations
+     - insertion delay 2.868 ns slow, 1.192 ns fast
+   * - CG2
+     - as CG1, with a hold round timed in the stage's own session
+     - stage reads (stopped: Tcl error after the script file was edited during the trial)
+     - -0.307 read in the session (estimates on the changed nets)
+     - +0.003 before, 9 hold buffers
+     -
+     -
+     -
+     - not used
+   * - CG3
+     - as CG2, timed on an extraction in a session of its own (commit 6fdd37c)
+     - stage reads
+     - +0.011 / 0
+     - +0.003 before, +0.051 fast after 9 hold buffers
+     -
+     -
+     - 0 router violations
+     - insertion delay 2.868 ns slow, 1.192 ns fast
+   * - G5R
+     - G5's build at 6fdd37c with CG3's database as its stage reads, 6 threads, ``--release``
+     - GDS, views, own checks and sign-off
+     - +0.011 / 0 (sign-off)
+     - +0.050 fast (sign-off); shift +0.769 / +0.050
+     - 0 / 0 / 0 (G5's)
+     - -0.058 (G5's)
+     - clean (sign-off DRC, 0 violations)
+     - 52.00%; SIGNOFF PASS, every own check and the timing models passed; see runs/twelfth_pass.rst
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 
 Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
 second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F8A, and the ECO revision), seventh_pass.rst (the clean-checkout sign-off of both revisions, F9, with E7 and E7A), eighth_pass.rst (F10, and the detoured clock net with the sessions RR1 to RR3 and GR2 to GR4), ninth_pass.rst (F11, the clock-slew repair CE1 and F12), tenth_pass.rst (F13, the clean-checkout sign-off with the clock-slew repair), eleventh_pass.rst (the speed grade: F13's
-near-critical endpoints, P8 to P18, G1 to G5 with the stage reads and the base rebuild B1), bench.rst (testbench, coverage and mutants).
+near-critical endpoints, P8 to P18, G1 to G5 with the stage reads and the base rebuild B1), twelfth_pass.rst (the speed grade's
+clock gate at its tree's root: CG1 to CG3, G5R and G6), bench.rst (testbench, coverage and mutants).
