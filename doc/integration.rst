@@ -481,23 +481,22 @@ The speed grade has no north-edge revision. The ECO script (eco/coho_acq_eco.tcl
 the speed grade's routed database it would move the result record to the north edge at budgets of 4.2 ns, and that
 is left to a later release.
 
-The speed grade is not yet signed off. Its views in ``build/flow125/handoff`` were built by run G5R (G5's build,
-a clean clone of db5b0d3, carried on with the stage reads of 6fdd37c; runs/twelfth_pass.rst) from its final
-database. Its sign-off run with ``--release`` ended SIGNOFF PASS, every own check passed and the timing-model check
-passed on its slow and fast models, but G5R is not a clean-checkout run, and the clean-checkout run G6 has not
-finished. Its figures from G5R, at 8.0 ns:
+The speed grade is signed off in release 1.2. Its views in ``build/flow125/handoff`` are built by run G6 (a clean
+clone, built to the clock-slew repair at b48a795 and carried on at 423d447; runs/twelfth_pass.rst) from its final
+database. Its sign-off run with ``--release`` ended SIGNOFF PASS, every own check passed, and the timing-model
+check passed on its slow and fast models. Its figures from G6, at 8.0 ns:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - coho_acq_125 (run G5R)
+     - coho_acq_125 (run G6)
      - coho_acq (run F13)
    * - setup, slow corner (sign-off)
      - +0.011 ns
      - +0.300 ns
    * - hold, fast corner (sign-off)
-     - +0.050 ns
+     - +0.049 ns
      - +0.045 ns
    * - core insertion delay, slow / fast (scripts/insertion_delay.sh, own check)
      - 2.868 / 1.192 ns (``u_peak_track.energy_0[7]``, on the magnitude unit's gated clock)

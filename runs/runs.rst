@@ -531,6 +531,15 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - -0.058 (G5's)
      - clean (sign-off DRC, 0 violations)
      - 52.00%; SIGNOFF PASS, every own check and the timing models passed; see runs/twelfth_pass.rst
+   * - G6
+     - clean clone, 8 threads: b48a795 to the clock-slew repair, then 423d447 in the same clone, ``--release``
+     - GDS, views, own checks and sign-off
+     - -0.424 / -2.206 routed, as G5; +0.011 / 0 (sign-off)
+     - +0.049 fast (sign-off); shift +0.769 / +0.049
+     - 0 / 0 / 0
+     - -0.058
+     - clean (sign-off DRC, 0 violations)
+     - 52.00%; SIGNOFF PASS, every own check and the timing models passed (insertion delay 2.868 ns); release 1.2
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 

@@ -109,3 +109,56 @@ insertion delay (``clk_core`` 2.868 ns slow and 1.192 ns fast at most, limit 3.0
 outline 2,244.00 x 1,602.72 um), TopMetal2, idle power (14.2% of full load: 5.453 of 38.516 mW). The timing-model
 check passed on the slow model (331 arcs, largest difference -2.3 ps) and the fast one (216 arcs within 10 ps,
 largest -2.2 ps). The make ended with every step at status 0.
+
+Run G6: the clean-checkout run
+------------------------------
+
+G6 is a fresh clone with an empty build folder and an empty HOME, run in two invocations at 8 threads:
+
+1. at commit b48a795, ``make REVISION=125 BUILD=build/flow125 build/flow125/clock_eco.odb THREADS=8``, from
+   synthesis to the clock-slew repair (placement 361 s, tree 108 s, global routing 914 s, detailed routing 4,511 s,
+   ECO 8,922 s, clock-slew repair 174 s);
+2. in the same clone brought to commit 423d447, ``make signoff-125 THREADS=8 SIGNOFF_JOBS=12
+   SIGNOFF_ARGS=--release``.
+
+Between the two commits only flow/grade125_reads.tcl, a comment of the Makefile, and files under doc/ and runs/
+and the README changed, so the second invocation found every stamp to the clock-slew repair equal to its inputs
+and started at the stage reads; the run therefore stands for the flow of 423d447. Its placement, tree and global
+routing logged G5's figures, detailed routing read G5's -0.424 ns / -2.206 ns, and the ECO logged G5's three rounds
+line for line (572, 84 and 51 cells added; -0.257 ns after the third).
+
+The stage reads (2,410 s) did as in CG3: the clock gate 174.8 um from its root, 48.2 um after legalisation; 36
+cells moved or added, 7 buffers removed, 58 nets routed again, no router violation; routed setup +0.011 ns and hold
++0.003 ns; 9 hold buffers; then setup +0.011 ns, hold +0.050 ns at the fast corner and +0.058 ns at the slow one
+(``reports/reads_repaired_slack.md``).
+
+The sign-off ended (about 69 minutes for the second invocation, DRC 1,688 s)::
+
+    PASS  lock, design, size, structure, placement, grid, antenna, bench (17 of 17), crossings, equiv,
+          parasitics, electrical (19 of 19), slack (39 of 39), corners, coverage, constrained, clocks, exceptions,
+          sdc, gatesim, macros, power, mutants, routing, rtl, ir, lvs (14 of 14), drc (3 of 3), goals,
+          record (23 of 23)
+    SIGNOFF PASS coho_acq_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with ``--release``, so the release bars held and the figures lie within 2% of runs/signoff.csv (written by G5's
+sign-off run, not written again). Its figures: setup +0.011 ns at the slow corner, hold +0.049 ns at the fast
+corner and +0.058 ns at the slow one; shift mode setup +0.769 ns and hold +0.049 ns; clock-pin slew 83.2 ps at
+most; ``port_skew_ns`` 0.359 ns; IR drop 0.57 mV (0.048%); 0 DRC and 0 router violations; 39,782 logic cells,
+796,159 um2 of cells, 52.00% utilization; 3,336,116 um of wire; power 50.08 mW.
+
+The own checks passed: four-state (5,498 clock edges to 16,327 ns), scan shift (9,376 bits through 8 chains),
+insertion delay (``clk_core`` 2.868 ns slow and 1.192 ns fast at most), utilization (52.00%, outline 2,244.00 x
+1,602.72 um), TopMetal2, idle power (14.2%: 5.453 of 38.517 mW). The timing-model check passed on the slow model
+(331 arcs, largest difference -2.3 ps) and the fast one (216 arcs within 10 ps, largest -2.2 ps). Every step
+reported status 0 and make ended with status 0. runs/layout_125.png is G6's final database.
+
+Weaknesses left
+---------------
+
+- The clock gate moves after routing, onto a tree built for its old place: the tree's builder never balanced
+  ``gclk_mag`` against the rest of ``clk_core``, and its registers now run about 0.35 ns early. Placing the gate at
+  its sinks' centre before the tree is built would let the builder balance it; that reruns the speed grade from
+  placement and was not tried.
+- The hold margin of the scan paths from the peak tracker to the sequencer is held by 9 hold buffers at the flow's
+  50 ps margin; the sign-off's fast-corner hold is +0.049 ns.
+- The nine read registers 51 to 108 um from their pins (runs/eleventh_pass.rst) stand as in G5.

@@ -11,17 +11,21 @@ speed grade, `coho_acq_125`, closes the same RTL at 125 MHz with the magnitude u
 ![macros (green) and placed cells (grey) of run F13](runs/layout.png)
 
 The picture is run F13's final database, drawn by scripts/placement_picture.py; runs/layout_125.png is the speed
-grade's (run G5R), with the magnitude unit's region under `u_wrk3`.
+grade's (run G6), with the magnitude unit's region under `u_wrk3`.
 
 ## Status
 
-**The speed grade `coho_acq_125` passed its sign-off and every own check in run G5R, but G5R is not a
-clean-checkout run, so the speed grade is not yet signed off and release 1.2 has not been made.** G5R
-(runs/twelfth_pass.rst) is G5's build (runs/eleventh_pass.rst) carried on with the stage reads of commit 6fdd37c,
-whose database was made in a scratch folder at 6 threads and taken in by its stamp. `make signoff-125
-SIGNOFF_ARGS=--release` then ended SIGNOFF PASS (30 checks passed, the record within 2% of runs/signoff.csv, DRC
-and LVS clean), the own checks all passed, and the timing-model check passed on the slow and fast models. The
-clean-checkout run of that flow, G6, has not finished.
+**The speed grade `coho_acq_125` is signed off: in the clean-checkout run G6, `make signoff-125
+SIGNOFF_ARGS=--release` ended SIGNOFF PASS (30 checks passed, the release bars held, the record within 2% of
+runs/signoff.csv, DRC and LVS clean), every own check passed and the timing-model check passed on the slow and fast
+models.** G6 (runs/twelfth_pass.rst) is a fresh clone with an empty build folder and an empty HOME, built to the
+clock-slew repair at commit b48a795 and carried on in the same clone at commit 423d447, whose stamps showed every
+earlier stage's inputs unchanged; it stands for the design and flow of 423d447. Run G5R, G5's build carried on
+with the same stage reads, had given the same verdict first.
+
+Release 1.2 is the commit that records run G6 (the commit that adds G6's record to runs/twelfth_pass.rst), of the
+design and flow of commit 423d447: `coho_acq_125` signed off by G6, and `coho_acq` and `coho_acq_eco` as released
+in 1.1 (shown unchanged below, not signed off again).
 
 With the magnitude unit in its region, detailed routing read -0.424 ns before the ECO (F13: -2.034 ns at 8.47 ns),
 against -0.058 ns at global route, and the unit's worst paths have no net over 408 um (F13: 1,276 and 1,359 um round
@@ -30,8 +34,8 @@ pins had made long; the speed grade's own stage reads (flow/grade125_reads.tcl) 
 the diodes and resized read registers back near their pins. In G5 the core insertion delay then failed at 3.257 ns:
 the magnitude unit's clock gate stood at the region's top and its tree's root above `u_wrk3`, 660 um of wire away.
 The stage reads now takes a clock gate that far from its root to a site beside it, and repairs the hold that the
-earlier clock costs the scan paths from the peak tracker to the sequencer (9 hold buffers). G5R's final database
-reads setup +0.011 ns, hold +0.050 ns and an insertion delay of 2.868 ns slow and 1.192 ns fast.
+earlier clock costs the scan paths from the peak tracker to the sequencer (9 hold buffers). G6's final database
+reads setup +0.011 ns, hold +0.049 ns (sign-off) and an insertion delay of 2.868 ns slow and 1.192 ns fast.
 
 The speed grade changed files that the base is built from. A rebuild of the base from a clean clone (run B1,
 runs/eleventh_pass.rst) gave F13's databases instance for instance after detailed routing, after the ECO and at
@@ -61,13 +65,13 @@ revisions. Release 1.0 is commit 5165150, with run F9's figures, and was not sig
 ## Targets and results
 
 The base and ECO revisions' figures are from run F13 (commit dcd4549) unless the source says otherwise, and their
-slack figures are the sign-off's. The speed grade's are from run G5R (G5's build, commit db5b0d3 to the clock-slew repair, carried on with the
-stage reads of commit 6fdd37c), and its slack figures are the sign-off's too; its targets are the base's except the
+slack figures are the sign-off's. The speed grade's are from run G6 (a clean clone, commit b48a795 to the clock-slew repair and 423d447 after it,
+the flow of 423d447), and its slack figures are the sign-off's too; its targets are the base's except the
 core clock of 8.0 ns (doc/spec.rst, Speed grade coho_acq_125).
 
 | target | specification | base revision | ECO revision | speed grade `coho_acq_125` | source |
 |---|---|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.300 ns (`u_magnitude.sq_sum[13]`), hold +0.045 ns (fast corner); shift mode setup +2.427 ns, hold +0.045 ns | met: setup +0.299 ns, hold +0.046 ns | met at 8.0 ns: setup +0.011 ns (`u_magnitude.srf_wdata[59]`), hold +0.050 ns (fast corner); shift mode setup +0.769 ns, hold +0.050 ns; routed -0.424 ns before the ECO | `signoff` slack |
+| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.300 ns (`u_magnitude.sq_sum[13]`), hold +0.045 ns (fast corner); shift mode setup +2.427 ns, hold +0.045 ns | met: setup +0.299 ns, hold +0.046 ns | met at 8.0 ns: setup +0.011 ns (`u_magnitude.srf_wdata[59]`), hold +0.049 ns (fast corner); shift mode setup +0.769 ns, hold +0.049 ns; routed -0.424 ns before the ECO | `signoff` slack |
 | front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns and listed | as the base | met; the sign-off's slack, constrained and crossings checks passed | `signoff` slack, constrained and crossings |
 | port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.572 ns on the result outputs, +2.148 ns on `res_ready`, +2.343 ns on the command inputs (slow corner, eco/report.tcl) | met at the base's times: 3.4 ns binds over 40% of 8.0 ns (3.2 ns) | `signoff` sdc and slack; doc/spec.rst, Port budgets |
 | clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | met: port skew 0.217 ns on `clk_core` (slow corner; the report's `port_skew_ns`, 0.371 ns, is `clk_fe` in the shift mode against 1.2 ns), clock-pin slew 77.8 ps at most (F11: 155.45 ps at one pin, repaired by the stage clock_eco) | the base's tree, kept by the ECO: the same figures | met: clock-pin slew 83.2 ps at most, the report's `port_skew_ns` 0.359 ns; the clocks check passed 22 of 22 | `signoff` clocks |
@@ -76,7 +80,7 @@ core clock of 8.0 ns (doc/spec.rst, Speed grade coho_acq_125).
 | size | about 33,000 cells | 35,127 cells in the RTL's own count (scripts/count_cells.sh: Yosys with the typical library, no buffers); the sign-off's `synth_cells`, every cell of the flow's synthesized netlist with its buffers, 50,484; 39,782 logic cells in the final layout (`logic_cells`) | 299 cells added (port buffers and antenna diodes, nothing resized or moved, clock tree unchanged) of 1,500 (scripts/count_eco_cells.sh) | the base's synthesized netlist, cell for cell (synthesis at 8.0 ns, paths aside) | runs/synthesis.rst, `signoff` size |
 | outline | 1.4:1, 52% utilization, die at most 3,600,000 um2 | 2,244.00 x 1,602.72 um, 3,596,504 um2, 51.68% | the base's outline, 51.79% | 2,244.00 x 1,602.72 um, 52.00% | scripts/check_utilization.tcl, `signoff` goals |
 | core insertion delay | at most 3.0 ns | met: 2.782 ns slow at `u_reg_bridge.north_q[29]`, 1.101 ns fast, each corner on the sign-off's capacitance; F11 2.902 ns, F10 3.335 ns (missed) | 2.781 ns slow | met: 2.868 ns slow at `u_peak_track.energy_0[7]` (magnitude unit's gated clock), 1.192 ns fast, with the clock gate beside its tree's root; G5 3.257 ns (missed) | scripts/insertion_delay.sh |
-| idle standard-cell power | at most 15% of full load | 14.2% (5.039 of 35.426 mW, typical corner) | 14.2% (5.040 of 35.427 mW) | 14.2% (5.453 of 38.516 mW, at 8.0 ns) | scripts/idle_power.sh |
+| idle standard-cell power | at most 15% of full load | 14.2% (5.039 of 35.426 mW, typical corner) | 14.2% (5.040 of 35.427 mW) | 14.2% (5.453 of 38.517 mW, at 8.0 ns) | scripts/idle_power.sh |
 | static IR drop | 3% per rail | 0.46 mV, 0.04% | 0.46 mV, 0.04% | 0.57 mV, 0.05% | `signoff` ir |
 | signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | met | met: routing passed, nothing on TopMetal2 | `signoff` routing, scripts/check_topmetal2.py |
 | DRC and LVS | clean | clean | clean | clean | `signoff` drc and lvs |
