@@ -481,7 +481,7 @@ The speed grade has no north-edge revision. The ECO script (eco/coho_acq_eco.tcl
 the speed grade's routed database it would move the result record to the north edge at budgets of 4.2 ns, and that
 is left to a later release.
 
-The speed grade is signed off in release 1.2. Its views in ``build/flow125/handoff`` are built by run G6 (a clean
+The speed grade is signed off in release 1.2 (commit 03fb209, the design and flow of 423d447). Its views in ``build/flow125/handoff`` are built by run G6 (a clean
 clone, built to the clock-slew repair at b48a795 and carried on at 423d447; runs/twelfth_pass.rst) from its final
 database. Its sign-off run with ``--release`` ended SIGNOFF PASS, every own check passed, and the timing-model
 check passed on its slow and fast models. Its figures from G6, at 8.0 ns:

@@ -150,7 +150,8 @@ The own checks passed: four-state (5,498 clock edges to 16,327 ns), scan shift (
 insertion delay (``clk_core`` 2.868 ns slow and 1.192 ns fast at most), utilization (52.00%, outline 2,244.00 x
 1,602.72 um), TopMetal2, idle power (14.2%: 5.453 of 38.517 mW). The timing-model check passed on the slow model
 (331 arcs, largest difference -2.3 ps) and the fast one (216 arcs within 10 ps, largest -2.2 ps). Every step
-reported status 0 and make ended with status 0. runs/layout_125.png is G6's final database.
+reported status 0 and make ended with status 0, and ``release`` is true in its report.json. runs/layout_125.png is
+G6's final database. Release 1.2 is commit 03fb209, which records G6 of the design and flow of 423d447.
 
 Weaknesses left
 ---------------

@@ -23,8 +23,7 @@ clock-slew repair at commit b48a795 and carried on in the same clone at commit 4
 earlier stage's inputs unchanged; it stands for the design and flow of 423d447. Run G5R, G5's build carried on
 with the same stage reads, had given the same verdict first.
 
-Release 1.2 is the commit that records run G6 (the commit that adds G6's record to runs/twelfth_pass.rst), of the
-design and flow of commit 423d447: `coho_acq_125` signed off by G6, and `coho_acq` and `coho_acq_eco` as released
+Release 1.2 is commit 03fb209, which records run G6 of the design and flow of commit 423d447: `coho_acq_125` signed off by G6, and `coho_acq` and `coho_acq_eco` as released
 in 1.1 (shown unchanged below, not signed off again).
 
 With the magnitude unit in its region, detailed routing read -0.424 ns before the ECO (F13: -2.034 ns at 8.47 ns),
