@@ -31,8 +31,11 @@ module coho_sample_fifo (
     wire        pop;
 
     // foreign resets, synchronized at assertion and release
+    // Each flag reads "in reset" while its own side is in reset, so that a side released first waits for the
+    // other side's release to cross instead of seeing it free for two edges.
     coho_sync #(
-        .WIDTH(1)
+        .WIDTH(1),
+        .RESET_VALUE(1'b1)
     ) u_core_reset_sync (
         .clk(clk_fe),
         .rst_n(rst_fe_n),
@@ -41,7 +44,8 @@ module coho_sample_fifo (
     );
 
     coho_sync #(
-        .WIDTH(1)
+        .WIDTH(1),
+        .RESET_VALUE(1'b1)
     ) u_fe_reset_sync (
         .clk(clk_core),
         .rst_n(rst_core_n),

@@ -1,5 +1,6 @@
 module coho_sync #(
-    parameter WIDTH = 1
+    parameter WIDTH = 1,
+    parameter RESET_VALUE = 1'b0
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -12,8 +13,8 @@ module coho_sync #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage1_q <= {WIDTH{1'b0}};
-            stage2_q <= {WIDTH{1'b0}};
+            stage1_q <= {WIDTH{RESET_VALUE}};
+            stage2_q <= {WIDTH{RESET_VALUE}};
         end else begin
             stage1_q <= d;
             stage2_q <= stage1_q;

@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 
 module coho_sync #(
-    parameter WIDTH = 1
+    parameter WIDTH = 1,
+    parameter RESET_VALUE = 1'b0
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -37,8 +38,8 @@ module coho_sync #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage1_q <= {WIDTH{1'b0}};
-            stage2_q <= {WIDTH{1'b0}};
+            stage1_q <= {WIDTH{RESET_VALUE}};
+            stage2_q <= {WIDTH{RESET_VALUE}};
         end else begin
             for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin
                 if ($realtime - changed[bit_index] < APERTURE && ($urandom % 2)) begin
