@@ -42,7 +42,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan scan pdn place report check-constraints check-placement check-floorplan clean-flow FORCE
-.PHONY: test-check-placement-125 test-idle-power-period
+.PHONY: test-check-placement-125 test-idle-power-period check-reset-paths test-check-reset-paths
 .PHONY: power-sources check-power-sources
 FORCE:
 
@@ -223,6 +223,22 @@ test-idle-power-period: $(BUILD)/final.odb
 	fi; \
 	grep '^FAIL' $(BUILD)/cases/idle_power_wrong_period.log
 
+# no reset input may reach an SRAM's synchronous inputs between edges
+check-reset-paths:
+	scripts/check_reset_paths.sh rtl $(BUILD)/reset_paths
+
+# The reset-path check must refuse a request register with an asynchronous clear, and pass one cleared at an edge.
+test-check-reset-paths:
+	@mkdir -p $(BUILD)/cases
+	if scripts/check_reset_paths.sh tests/cases/check_reset_paths/cleared_by_reset $(BUILD)/cases/reset_paths_bad \
+	  > $(BUILD)/cases/reset_paths_bad.log 2>&1; then \
+	  echo "FAIL  cleared_by_reset: check_reset_paths.sh passed it"; exit 1; \
+	fi; \
+	grep '^FAIL' $(BUILD)/cases/reset_paths_bad.log
+	scripts/check_reset_paths.sh tests/cases/check_reset_paths/cleared_at_edge $(BUILD)/cases/reset_paths_good \
+	  > $(BUILD)/cases/reset_paths_good.log 2>&1 || { cat $(BUILD)/cases/reset_paths_good.log; exit 1; }
+	grep '^PASS' $(BUILD)/cases/reset_paths_good.log
+
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DB=$(FLOW_BUILD)/place.odb CHECK_SETTINGS=$(CHECK_SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -313,6 +329,8 @@ signoff-early: $(BUILD)/place.odb
 test:
 	python3 model/test_model.py
 	$(MAKE) signoff-ci
+	$(MAKE) check-reset-paths
+	$(MAKE) test-check-reset-paths
 	$(MAKE) place
 	$(MAKE) CHECK_MODE=func check-constraints
 	$(MAKE) CHECK_MODE=shift check-constraints

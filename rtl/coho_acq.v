@@ -36,6 +36,7 @@ module coho_acq #(
 
     // resets
     wire          rst_core_sync_n;
+    wire          core_clear;
     wire          rst_fe_sync_n;
     wire          rst_reg_sync_n;
 
@@ -43,27 +44,32 @@ module coho_acq #(
         .clk(clk_core),
         .rst_in_n(rst_core_n),
         .test_mode(test_mode),
-        .rst_out_n(rst_core_sync_n)
+        .rst_out_n(rst_core_sync_n),
+        .clear_out(core_clear)
     );
 
     coho_reset_sync u_rst_fe (
         .clk(clk_fe),
         .rst_in_n(rst_fe_n),
         .test_mode(test_mode),
-        .rst_out_n(rst_fe_sync_n)
+        .rst_out_n(rst_fe_sync_n),
+        .clear_out()
     );
 
     coho_reset_sync u_rst_reg (
         .clk(clk_reg),
         .rst_in_n(rst_reg_n),
         .test_mode(test_mode),
-        .rst_out_n(rst_reg_sync_n)
+        .rst_out_n(rst_reg_sync_n),
+        .clear_out()
     );
 
     // scan chains are stitched after synthesis
     assign scan_out = 8'd0;
 
     // clock gates
+    // The unit gates have no asynchronous reset, because an enable that fell between edges could cut short a
+    // pulse of a clock that drives SRAM requests. The synchronous clear opens them during a reset instead.
     wire [LANES-1:0] en_lane;
     wire          en_xform;
     wire          en_cap;
@@ -80,7 +86,8 @@ module coho_acq #(
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane_gate
             coho_clock_gate u_cg_lane (
                 .clk(clk_core),
-                .rst_n(rst_core_sync_n),
+                .rst_n(1'b1),
+                .clear(core_clear),
                 .enable(en_lane[lane]),
                 .scan_en(scan_en),
                 .gclk(gclk_lane[lane])
@@ -90,7 +97,8 @@ module coho_acq #(
 
     coho_clock_gate u_cg_xform (
         .clk(clk_core),
-        .rst_n(rst_core_sync_n),
+        .rst_n(1'b1),
+        .clear(core_clear),
         .enable(en_xform),
         .scan_en(scan_en),
         .gclk(gclk_xform)
@@ -98,7 +106,8 @@ module coho_acq #(
 
     coho_clock_gate u_cg_cap (
         .clk(clk_core),
-        .rst_n(rst_core_sync_n),
+        .rst_n(1'b1),
+        .clear(core_clear),
         .enable(en_cap),
         .scan_en(scan_en),
         .gclk(gclk_cap)
@@ -106,7 +115,8 @@ module coho_acq #(
 
     coho_clock_gate u_cg_mag (
         .clk(clk_core),
-        .rst_n(rst_core_sync_n),
+        .rst_n(1'b1),
+        .clear(core_clear),
         .enable(en_mag),
         .scan_en(scan_en),
         .gclk(gclk_mag)
@@ -114,7 +124,8 @@ module coho_acq #(
 
     coho_clock_gate u_cg_fit (
         .clk(clk_core),
-        .rst_n(rst_core_sync_n),
+        .rst_n(1'b1),
+        .clear(core_clear),
         .enable(en_fit),
         .scan_en(scan_en),
         .gclk(gclk_fit)
@@ -536,6 +547,7 @@ module coho_acq #(
     coho_capture u_capture (
         .clk(gclk_cap),
         .rst_n(rst_core_sync_n),
+        .clear(core_clear),
         .cap_start(cap_start),
         .cap_done(cap_done),
         .cap_fail(cap_fail),
@@ -565,6 +577,7 @@ module coho_acq #(
     ) u_fft_ctrl (
         .clk(gclk_xform),
         .rst_n(rst_core_sync_n),
+        .clear(core_clear),
         .xf_start(xf_start),
         .xf_fit(xf_fit),
         .xf_rate(xf_rate),
@@ -635,7 +648,7 @@ module coho_acq #(
         .LANES(LANES)
     ) u_bank_xbar (
         .clk(gclk_xform),
-        .rst_n(rst_core_sync_n),
+        .clear(core_clear),
         .src_lag(xb_src_lag),
         .rd_sel(xb_rd_sel),
         .wrk_rd_data(wrk_a_rdata),
@@ -669,6 +682,7 @@ module coho_acq #(
     coho_magnitude u_magnitude (
         .clk(gclk_mag),
         .rst_n(rst_core_sync_n),
+        .clear(core_clear),
         .xf_fit(xf_fit),
         .xf_first(xf_first),
         .xf_rate(xf_rate),
@@ -693,6 +707,7 @@ module coho_acq #(
     coho_peak_track u_peak_track (
         .clk(gclk_mag),
         .rst_n(rst_core_sync_n),
+        .clear(core_clear),
         .pk_start(pk_start),
         .pk_done(pk_done),
         .pk_valid(pk_valid),
@@ -712,6 +727,7 @@ module coho_acq #(
     coho_wipe u_wipe (
         .clk(gclk_fit),
         .rst_n(rst_core_sync_n),
+        .clear(core_clear),
         .fit_start(fit_start),
         .fit_second(fit_second),
         .fit_offset(fit_offset),
@@ -847,6 +863,7 @@ module coho_acq #(
     ) u_reg_bridge (
         .clk(clk_core),
         .rst_n(rst_core_sync_n),
+        .clear(core_clear),
         .scan_en(scan_en),
         .xreq(xreq),
         .xwe(xwe),

@@ -2,7 +2,7 @@ module coho_bank_xbar #(
     parameter LANES = 2
 ) (
     input  wire                clk,
-    input  wire                rst_n,
+    input  wire                clear,
     input  wire                src_lag,
     input  wire [7:0]          rd_sel,
     input  wire [127:0]        wrk_rd_data,
@@ -38,8 +38,8 @@ module coho_bank_xbar #(
 
     integer b;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk) begin
+        if (clear) begin
             wrk_wr_data <= 128'd0;
         end else begin
             for (b = 0; b < 4; b = b + 1) begin

@@ -1,6 +1,7 @@
 module coho_capture (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        clear,
     input  wire        cap_start,
     output wire        cap_done,
     output wire        cap_fail,
@@ -123,8 +124,8 @@ module coho_capture (
 
     // bank write request
     // sample s of the record goes to bank s[9], word {s[10], s[8:1]}
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk) begin
+        if (clear) begin
             men_q <= 2'b00;
             addr_q <= 9'd0;
             wdata_q <= 32'd0;

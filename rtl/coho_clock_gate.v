@@ -1,6 +1,7 @@
 module coho_clock_gate (
     input  wire clk,
     input  wire rst_n,
+    input  wire clear,
     input  wire enable,
     input  wire scan_en,
     output wire gclk
@@ -9,11 +10,12 @@ module coho_clock_gate (
     reg enable_q;
 
     // last enable stage, placed beside the gate on the ungated clock
+    // The synchronous clear opens the gate, so that the registers behind it can be cleared at an edge.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable_q <= 1'b0;
         end else begin
-            enable_q <= enable;
+            enable_q <= enable | clear;
         end
     end
 

@@ -41,6 +41,7 @@ module coho_fe_rx (
     coho_clock_gate u_fe_gate (
         .clk(clk_fe),
         .rst_n(rst_n),
+        .clear(1'b0),
         .enable(arm_sync),
         .scan_en(scan_en),
         .gclk(gclk_fe)

@@ -3,6 +3,7 @@ module coho_fft_ctrl #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                clear,
     input  wire                xf_start,
     input  wire                xf_fit,
     input  wire [7:0]          xf_rate,
@@ -443,8 +444,8 @@ module coho_fft_ctrl #(
     wire [39:0] rd_points = slot_points(cfg_kind, cfg_span, in_beta);
     wire [43:0] rd_route = bank_route(rd_points, slot_mask & {4{in_op && !cfg_sample}});
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk) begin
+        if (clear) begin
             wrk_rd_men <= 4'd0;
             wrk_rd_addr <= 32'd0;
         end else begin
@@ -459,19 +460,14 @@ module coho_fft_ctrl #(
     reg  smp_valid_d1;
     reg  smp_prime_d1;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk) begin
+        if (clear) begin
             smp0_men <= 1'b0;
             smp0_ren <= 1'b0;
             smp0_addr <= 9'd0;
             smp1_men <= 1'b0;
             smp1_ren <= 1'b0;
             smp1_addr <= 9'd0;
-            smp_prime <= 1'b0;
-            smp_valid_d1 <= 1'b0;
-            smp_prime_d1 <= 1'b0;
-            lag_shift <= 1'b0;
-            lag_prime <= 1'b0;
         end else begin
             smp0_men <= smp_read;
             smp0_ren <= smp_read;
@@ -487,6 +483,17 @@ module coho_fft_ctrl #(
                 smp0_addr <= {1'b1, new_beta[8:1]};
                 smp1_addr <= {1'b1, new_beta[8:1]};
             end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            smp_prime <= 1'b0;
+            smp_valid_d1 <= 1'b0;
+            smp_prime_d1 <= 1'b0;
+            lag_shift <= 1'b0;
+            lag_prime <= 1'b0;
+        end else begin
             smp_prime <= smp_read && priming;
             smp_valid_d1 <= smp0_men;
             smp_prime_d1 <= smp_prime;
@@ -525,8 +532,8 @@ module coho_fft_ctrl #(
     wire       twd_read = in_op && (cfg_table == TABLE_TWD);
     wire       csp_read = (in_op || in_prime) && (cfg_table == TABLE_CSP);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk) begin
+        if (clear) begin
             twd_men <= 1'b0;
             twd_ren <= 1'b0;
             twd_addr <= 8'd0;
@@ -617,11 +624,17 @@ module coho_fft_ctrl #(
         if (!rst_n) begin
             xb_wr_en <= 4'd0;
             xb_wr_sel <= 8'd0;
-            wrk_wr_men <= 4'd0;
-            wrk_wr_addr <= 32'd0;
         end else begin
             xb_wr_en <= wr_sel_route[35:32];
             xb_wr_sel <= wr_sel_route[43:36];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (clear) begin
+            wrk_wr_men <= 4'd0;
+            wrk_wr_addr <= 32'd0;
+        end else begin
             wrk_wr_men <= wr_route[35:32];
             wrk_wr_addr <= wr_route[31:0];
         end

@@ -1,6 +1,7 @@
 module coho_magnitude (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        clear,
     input  wire        xf_fit,
     input  wire        xf_first,
     input  wire [7:0]  xf_rate,
@@ -234,8 +235,9 @@ module coho_magnitude (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // surface request, cleared at an edge because it drives the SRAM pins
+    always @(posedge clk) begin
+        if (clear) begin
             srf_men <= 1'b0;
             srf_wen <= 1'b0;
             srf_ren <= 1'b0;

@@ -1,6 +1,7 @@
 module coho_peak_track (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         clear,
 
     input  wire         pk_start,
     output reg          pk_done,
@@ -73,16 +74,10 @@ module coho_peak_track (
             scanning <= 1'b0;
             half <= 1'b0;
             index <= 10'd0;
-            srf_men <= 1'b0;
-            srf_ren <= 1'b0;
-            srf_addr <= 9'd0;
             tag_half <= 1'b0;
             tag_edge <= 1'b0;
             tag_last <= 1'b0;
         end else begin
-            srf_men <= scanning;
-            srf_ren <= scanning;
-            srf_addr <= scanning ? (index[8:0] - 9'd1) : 9'd0;
             tag_half <= half;
             tag_edge <= (index == 10'd0) || (index == 10'd513);
             tag_last <= half && (index == 10'd513);
@@ -99,6 +94,19 @@ module coho_peak_track (
                     index <= index + 10'd1;
                 end
             end
+        end
+    end
+
+    // surface read, cleared at an edge because it drives the SRAM pins
+    always @(posedge clk) begin
+        if (clear) begin
+            srf_men <= 1'b0;
+            srf_ren <= 1'b0;
+            srf_addr <= 9'd0;
+        end else begin
+            srf_men <= scanning;
+            srf_ren <= scanning;
+            srf_addr <= scanning ? (index[8:0] - 9'd1) : 9'd0;
         end
     end
 

@@ -3,6 +3,7 @@ module coho_reg_bridge #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         clear,
     input  wire         scan_en,
 
     input  wire         xreq,
@@ -142,7 +143,8 @@ module coho_reg_bridge #(
 
     coho_clock_gate u_tab_gate (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(1'b1),
+        .clear(clear),
         .enable(en_tab),
         .scan_en(scan_en),
         .gclk(gclk_tab)
@@ -284,8 +286,9 @@ module coho_reg_bridge #(
     end
 
     // table path, loaded for one cycle and zero otherwise
-    always @(posedge gclk_tab or negedge rst_n) begin
-        if (!rst_n) begin
+    // It drives the SRAM pins through gates alone, so it is cleared at an edge and never by the reset itself.
+    always @(posedge gclk_tab) begin
+        if (clear) begin
             tab_select <= 10'd0;
             tab_write <= 1'b0;
             tab_half <= 1'b0;

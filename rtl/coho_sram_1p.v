@@ -56,6 +56,7 @@ module coho_sram_1p #(
     coho_clock_gate u_read_gate (
         .clk(clk),
         .rst_n(rst_n),
+        .clear(1'b0),
         .enable(men & ren),
         .scan_en(scan_en),
         .gclk(gclk_read)

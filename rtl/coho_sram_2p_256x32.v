@@ -29,6 +29,7 @@ module coho_sram_2p_256x32 (
     coho_clock_gate u_read_gate (
         .clk(clk),
         .rst_n(rst_n),
+        .clear(1'b0),
         .enable(a_men),
         .scan_en(scan_en),
         .gclk(gclk_read)

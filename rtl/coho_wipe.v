@@ -1,6 +1,7 @@
 module coho_wipe (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         clear,
     input  wire         fit_start,
     input  wire         fit_second,
     input  wire [11:0]  fit_offset,
@@ -253,8 +254,6 @@ module coho_wipe (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_byte_q <= 9'd0;
-            chp_men_q <= 1'b0;
-            chp_addr_q <= 6'd0;
             fetch_sel_q <= 3'd0;
             fetch_d1_q <= 1'b0;
             fetch_sel_d1_q <= 3'd0;
@@ -266,13 +265,22 @@ module coho_wipe (
             end else if (fetch) begin
                 fetch_byte_q <= fetch_byte_q + 9'd1;
             end
-            chp_men_q <= fetch;
-            chp_addr_q <= fetch ? fetch_byte_q[8:3] : 6'd0;
             fetch_sel_q <= fetch_byte_q[2:0];
             fetch_d1_q <= chp_men_q;
             fetch_sel_d1_q <= fetch_sel_q;
             fetch_d2_q <= fetch_d1_q;
             fetch_sel_d2_q <= fetch_sel_d1_q;
+        end
+    end
+
+    // chip request, cleared at an edge because it drives the SRAM pins
+    always @(posedge clk) begin
+        if (clear) begin
+            chp_men_q <= 1'b0;
+            chp_addr_q <= 6'd0;
+        end else begin
+            chp_men_q <= fetch;
+            chp_addr_q <= fetch ? fetch_byte_q[8:3] : 6'd0;
         end
     end
 
@@ -295,18 +303,24 @@ module coho_wipe (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_d_q <= 1'b0;
+            valid_q <= 9'd0;
+        end else begin
+            issue_d_q <= issue;
+            valid_q <= {valid_q[7:0], issue};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (clear) begin
             smp_men_q <= 2'b00;
             smp_addr_q <= 9'd0;
             twd_men_q <= 1'b0;
             twd_addr_q <= 8'd0;
-            valid_q <= 9'd0;
         end else begin
-            issue_d_q <= issue;
             smp_men_q <= issue ? {pair_q[8], ~pair_q[8]} : 2'b00;
             smp_addr_q <= issue ? {pair_q[9], pair_q[7:0]} : 9'd0;
             twd_men_q <= issue_d_q;
             twd_addr_q <= issue_d_q ? phi_high_q[14:7] : 8'd0;
-            valid_q <= {valid_q[7:0], issue};
         end
     end
 
@@ -489,9 +503,6 @@ module coho_wipe (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             point_q <= 10'd0;
-            wrk_men_q <= 4'd0;
-            wrk_addr_q <= 8'd0;
-            bank_word_q <= 32'd0;
             done_q <= 1'b0;
             seg_first_q <= 1'b1;
             seg_first_d_q <= 1'b0;
@@ -504,12 +515,22 @@ module coho_wipe (
                 point_q <= point_q + 10'd1;
                 seg_first_q <= (point_q[6:0] == 7'd127);
             end
-            wrk_men_q <= write ? (4'd1 << bank) : 4'd0;
-            wrk_addr_q <= write ? point_q[9:2] : 8'd0;
-            bank_word_q <= write ? {pt_im_q, pt_re_q} : 32'd0;
             done_q <= write & (point_q == 10'd1023);
             seg_first_d_q <= seg_first_q;
             seg_last_q <= valid_q[7] & fit_second & (point_q[6:0] == 7'd127);
+        end
+    end
+
+    // work-bank write request, cleared at an edge because it drives the SRAM pins
+    always @(posedge clk) begin
+        if (clear) begin
+            wrk_men_q <= 4'd0;
+            wrk_addr_q <= 8'd0;
+            bank_word_q <= 32'd0;
+        end else begin
+            wrk_men_q <= write ? (4'd1 << bank) : 4'd0;
+            wrk_addr_q <= write ? point_q[9:2] : 8'd0;
+            bank_word_q <= write ? {pt_im_q, pt_re_q} : 32'd0;
         end
     end
 

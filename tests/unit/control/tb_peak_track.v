@@ -46,6 +46,7 @@ module tb_peak_track;
     coho_peak_track u_dut (
         .clk(clk),
         .rst_n(rst_n),
+        .clear(~rst_n),
         .pk_start(pk_start),
         .pk_done(pk_done),
         .pk_valid(pk_valid),

@@ -70,8 +70,12 @@ module tb_register;
         forever #20.0037 clk_reg = !clk_reg;
     end
 
-    coho_reset_sync u_core_reset (.clk(clk_core), .rst_in_n(rst_core_pin_n), .test_mode(1'b0), .rst_out_n(rst_core_n));
-    coho_reset_sync u_reg_reset (.clk(clk_reg), .rst_in_n(rst_reg_pin_n), .test_mode(1'b0), .rst_out_n(rst_reg_n));
+    wire core_clear;
+
+    coho_reset_sync u_core_reset (.clk(clk_core), .rst_in_n(rst_core_pin_n), .test_mode(1'b0), .rst_out_n(rst_core_n),
+                                .clear_out(core_clear));
+    coho_reset_sync u_reg_reset (.clk(clk_reg), .rst_in_n(rst_reg_pin_n), .test_mode(1'b0), .rst_out_n(rst_reg_n),
+                               .clear_out());
 
     coho_reg_if u_reg_if (
         .clk(clk_reg), .rst_n(rst_reg_n),
@@ -81,7 +85,7 @@ module tb_register;
     );
 
     coho_reg_bridge #(.LANES(LANES)) u_bridge (
-        .clk(clk_core), .rst_n(rst_core_n), .scan_en(1'b0),
+        .clk(clk_core), .rst_n(rst_core_n), .clear(core_clear), .scan_en(1'b0),
         .xreq(xreq), .xwe(xwe), .xaddr(xaddr), .xwdata(xwdata), .xack(xack), .xrdata(xrdata), .xerr(xerr),
         .tab_req(tab_req), .tab_grant(tab_grant), .tab_busy(tab_busy), .busy(busy), .buf_full(buf_full),
         .cap_armed(1'b0), .lag(lag),

@@ -28,9 +28,10 @@ module tb_fifo;
     wire rst_fe_n;
     wire rst_core_n;
 
-    coho_reset_sync u_fe_reset (.clk(clk_fe), .rst_in_n(rst_fe_pin_n), .test_mode(1'b0), .rst_out_n(rst_fe_n));
+    coho_reset_sync u_fe_reset (.clk(clk_fe), .rst_in_n(rst_fe_pin_n), .test_mode(1'b0), .rst_out_n(rst_fe_n),
+                                .clear_out());
     coho_reset_sync u_core_reset (.clk(clk_core), .rst_in_n(rst_core_pin_n), .test_mode(1'b0),
-                                  .rst_out_n(rst_core_n));
+                                  .rst_out_n(rst_core_n), .clear_out());
 
     // the FIFO alone, written and read by the bench
     reg         fifo_wr = 1'b0;

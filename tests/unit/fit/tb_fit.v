@@ -29,7 +29,7 @@ module tb_fit;
     wire [15:0] ang, fit_slope, fit_theta0;
 
     coho_wipe u_wipe (
-        .clk(clk), .rst_n(rst_n), .fit_start(fit_start), .fit_second(fit_second), .fit_offset(fit_offset),
+        .clk(clk), .rst_n(rst_n), .clear(~rst_n), .fit_start(fit_start), .fit_second(fit_second), .fit_offset(fit_offset),
         .fit_rate(fit_rate), .dop_bin(dop_bin),
         .smp0_men(smp0_men), .smp0_wen(smp0_wen), .smp0_ren(smp0_ren), .smp0_addr(smp0_addr),
         .smp0_wdata(smp0_wdata), .smp0_bm(smp0_bm), .smp0_rdata(smp0_rdata),

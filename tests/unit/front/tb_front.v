@@ -26,10 +26,12 @@ module tb_front;
     // domain resets as the top builds them
     wire rst_fe_n;
     wire rst_core_n;
+    wire core_clear;
 
-    coho_reset_sync u_fe_reset (.clk(clk_fe), .rst_in_n(rst_fe_pin_n), .test_mode(1'b0), .rst_out_n(rst_fe_n));
+    coho_reset_sync u_fe_reset (.clk(clk_fe), .rst_in_n(rst_fe_pin_n), .test_mode(1'b0), .rst_out_n(rst_fe_n),
+                                .clear_out());
     coho_reset_sync u_core_reset (.clk(clk_core), .rst_in_n(rst_core_pin_n), .test_mode(1'b0),
-                                  .rst_out_n(rst_core_n));
+                                  .rst_out_n(rst_core_n), .clear_out(core_clear));
 
     // units
     reg  [15:0] tdata = 16'd0;
@@ -67,11 +69,11 @@ module tb_front;
         .fifo_pop(fifo_pop), .fifo_valid(fifo_valid), .fifo_data(fifo_data), .fe_reset_core(fe_reset_core)
     );
 
-    coho_clock_gate u_cap_gate (.clk(clk_core), .rst_n(rst_core_n), .enable(en_cap), .scan_en(1'b0),
+    coho_clock_gate u_cap_gate (.clk(clk_core), .rst_n(1'b1), .clear(core_clear), .enable(en_cap), .scan_en(1'b0),
                                 .gclk(gclk_cap));
 
     coho_capture u_cap (
-        .clk(gclk_cap), .rst_n(rst_core_n), .cap_start(cap_start), .cap_done(cap_done), .cap_fail(cap_fail),
+        .clk(gclk_cap), .rst_n(rst_core_n), .clear(core_clear), .cap_start(cap_start), .cap_done(cap_done), .cap_fail(cap_fail),
         .cap_armed(cap_armed), .arm(arm), .fe_reset_core(fe_reset_core), .fifo_valid(fifo_valid),
         .fifo_data(fifo_data), .fifo_pop(fifo_pop),
         .smp0_men(smp0_men), .smp0_wen(smp0_wen), .smp0_ren(smp0_ren), .smp0_addr(smp0_addr),

@@ -19,10 +19,10 @@ module tb_transform;
     wire gclk_mag;
     wire [1:0] gclk_lane;
 
-    coho_clock_gate u_gate_xform (.clk(clk), .rst_n(rst_n), .enable(en_xform), .scan_en(1'b0), .gclk(gclk_xform));
-    coho_clock_gate u_gate_mag (.clk(clk), .rst_n(rst_n), .enable(en_mag), .scan_en(1'b0), .gclk(gclk_mag));
-    coho_clock_gate u_gate_lane0 (.clk(clk), .rst_n(rst_n), .enable(en_lane[0]), .scan_en(1'b0), .gclk(gclk_lane[0]));
-    coho_clock_gate u_gate_lane1 (.clk(clk), .rst_n(rst_n), .enable(en_lane[1]), .scan_en(1'b0), .gclk(gclk_lane[1]));
+    coho_clock_gate u_gate_xform (.clk(clk), .rst_n(1'b1), .clear(~rst_n), .enable(en_xform), .scan_en(1'b0), .gclk(gclk_xform));
+    coho_clock_gate u_gate_mag (.clk(clk), .rst_n(1'b1), .clear(~rst_n), .enable(en_mag), .scan_en(1'b0), .gclk(gclk_mag));
+    coho_clock_gate u_gate_lane0 (.clk(clk), .rst_n(1'b1), .clear(~rst_n), .enable(en_lane[0]), .scan_en(1'b0), .gclk(gclk_lane[0]));
+    coho_clock_gate u_gate_lane1 (.clk(clk), .rst_n(1'b1), .clear(~rst_n), .enable(en_lane[1]), .scan_en(1'b0), .gclk(gclk_lane[1]));
 
     // bench-side memory requests, ORed with the units' as in the top
     reg        tb_smp_men [0:1];
@@ -114,7 +114,7 @@ module tb_transform;
 
     // transform engine
     coho_fft_ctrl #(.LANES(LANES)) u_fft_ctrl (
-        .clk(gclk_xform), .rst_n(rst_n), .xf_start(xf_start), .xf_fit(xf_fit), .xf_rate(xf_rate), .xf_done(xf_done),
+        .clk(gclk_xform), .rst_n(rst_n), .clear(~rst_n), .xf_start(xf_start), .xf_fit(xf_fit), .xf_rate(xf_rate), .xf_done(xf_done),
         .wrk_rd_men(wrk_rd_men), .wrk_rd_addr(wrk_rd_addr), .wrk_wr_men(wrk_wr_men), .wrk_wr_addr(wrk_wr_addr),
         .smp0_men(smp0_men), .smp0_wen(smp0_wen), .smp0_ren(smp0_ren), .smp0_addr(smp0_addr),
         .smp0_wdata(smp0_wdata), .smp0_bm(smp0_bm),
@@ -136,7 +136,7 @@ module tb_transform;
         .prime(lag_prime), .lag_y(lag_y));
 
     coho_bank_xbar #(.LANES(LANES)) u_bank_xbar (
-        .clk(gclk_xform), .rst_n(rst_n), .src_lag(xb_src_lag), .rd_sel(xb_rd_sel), .wrk_rd_data(wrk_rd_data),
+        .clk(gclk_xform), .clear(~rst_n), .src_lag(xb_src_lag), .rd_sel(xb_rd_sel), .wrk_rd_data(wrk_rd_data),
         .lag_y(lag_y), .lane_in(lane_in), .lane_out(lane_out), .wr_en(xb_wr_en), .wr_sel(xb_wr_sel),
         .wrk_wr_data(wrk_wr_data));
 
@@ -151,7 +151,7 @@ module tb_transform;
     endgenerate
 
     coho_magnitude u_magnitude (
-        .clk(gclk_mag), .rst_n(rst_n), .xf_fit(xf_fit), .xf_first(xf_first), .xf_rate(xf_rate),
+        .clk(gclk_mag), .rst_n(rst_n), .clear(~rst_n), .xf_fit(xf_fit), .xf_first(xf_first), .xf_rate(xf_rate),
         .mag_valid(mag_valid), .mag_first(mag_first), .mag_last(mag_last), .mag_index(mag_index),
         .mag_i(lane_out[31:0]), .mag_j(lane_out[63:32]),
         .srf_men(srf_men), .srf_wen(srf_wen), .srf_ren(srf_ren), .srf_addr(srf_addr), .srf_wdata(srf_wdata),

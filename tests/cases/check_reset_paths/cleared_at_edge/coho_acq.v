@@ -1,0 +1,34 @@
+module coho_acq (
+    input  wire        clk_core,
+    input  wire        rst_core_n,
+    input  wire        rst_fe_n,
+    input  wire        rst_reg_n,
+    input  wire        test_mode,
+    input  wire        scan_en,
+    input  wire        write,
+    input  wire [5:0]  address,
+    input  wire [63:0] data,
+    output wire [63:0] rdata
+);
+
+    reg        men_q;
+    reg  [5:0] addr_q;
+
+    // request register cleared at an edge
+    always @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            men_q <= 1'b0;
+            addr_q <= 6'd0;
+        end else begin
+            men_q <= write;
+            addr_q <= address;
+        end
+    end
+
+    RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+        .A_CLK(clk_core), .A_MEN(men_q), .A_WEN(men_q), .A_REN(1'b0), .A_ADDR(addr_q), .A_DIN(data), .A_DLY(1'b1),
+        .A_DOUT(rdata), .A_BM({64{1'b1}}), .A_BIST_CLK(1'b0), .A_BIST_EN(1'b0), .A_BIST_MEN(1'b0),
+        .A_BIST_WEN(1'b0), .A_BIST_REN(1'b0), .A_BIST_ADDR(6'd0), .A_BIST_DIN(64'd0), .A_BIST_BM(64'd0)
+    );
+
+endmodule
