@@ -17,6 +17,12 @@ top = "coho_acq_schedule_tb"
 files = ["tb/coho_acq_tb.sv", "tests/unit/schedule/coho_acq_schedule_tb.sv"]
 plusargs = ["+test=fit"]
 
+# release order of the core and front-end resets, and core resets at the SRAM inputs
+[[extra_bench]]
+top = "coho_acq_reset_tb"
+files = ["tests/unit/reset/coho_acq_reset_tb.sv"]
+plusargs = ["+test=release_order", "+test=memory_pins", "+test=engine_pins"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/coho_acq.sdc"]

@@ -1,0 +1,786 @@
+`timescale 1ns / 1ps
+
+// synchronous SRAM inputs, checked against the clock of their port
+module coho_sram_pin_check #(
+    parameter int WIDTH = 1
+) (
+    input logic             clock,
+    input logic             enable,
+    input logic             write,
+    input logic [WIDTH-1:0] pins,
+    input logic             reset_n,
+    input logic             report
+);
+
+    realtime edge_time = -1.0;
+    realtime pending_time = -1.0;
+    bit armed = 1'b0;
+    bit accessing = 1'b0;
+    bit writing = 1'b0;
+    int changes = 0;
+    int between_edges = 0;
+    int writes = 0;
+    int write_hits = 0;
+    string name;
+
+    initial begin
+        name = $sformatf("%m");
+    end
+
+    // A change is judged once its time step has passed, because the clock edge can come later in the same step
+    // (clock buffers of a netlist).
+    function automatic void judge();
+        if (pending_time >= 0.0 && pending_time != $realtime) begin
+            between_edges++;
+            coho_acq_reset_tb.pin_faults++;
+            if (between_edges <= 3) begin
+                $display("BENCH FAIL at %0.3f ns: %s inputs changed between clock edges", pending_time, name);
+            end
+            pending_time = -1.0;
+        end
+    endfunction
+
+    always @(posedge clock) begin
+        judge();
+        if (writing) begin
+            writes++;
+        end
+        edge_time = $realtime;
+        armed = 1'b1;
+        if (pending_time == $realtime) begin
+            pending_time = -1.0;
+        end
+        accessing = enable;
+        writing = enable && write;
+    end
+
+    // the access presented for the next edge is the one set up in an edge's own time step
+    always @(pins or enable or write) begin
+        if (armed) begin
+            judge();
+            changes++;
+            if ($realtime == edge_time) begin
+                accessing = enable;
+                writing = enable && write;
+            end else begin
+                pending_time = $realtime;
+            end
+        end
+    end
+
+    always @(negedge reset_n) begin
+        if (armed && $realtime != edge_time) begin
+            if (accessing) begin
+                coho_acq_reset_tb.access_hits++;
+            end
+            if (writing) begin
+                write_hits++;
+                coho_acq_reset_tb.write_hits++;
+            end
+        end
+    end
+
+    always @(posedge report) begin
+        judge();
+        $display("pin check %s: %0d changes, %0d writes, %0d resets inside a write, %0d changes between edges",
+                 name, changes, writes, write_hits, between_edges);
+    end
+
+endmodule
+
+module coho_acq_reset_tb;
+
+    localparam real FE_PERIOD = 48.876;
+    localparam real REG_PERIOD = 40.0;
+    localparam real RESET_MIN = 200.0;
+
+    // The interface gives no bound for a ready to rise after a release, which crosses two synchronizers, so
+    // s_axis_tready is allowed six clk_fe edges and cmd_ready eight clk_core edges.
+    localparam int READY_EDGES = 6;
+    localparam int COMMAND_EDGES = 8;
+    localparam int REGISTER_LIMIT = 100;
+    localparam int PRINT_LIMIT = 20;
+
+    localparam logic [13:0] ADDR_ID = 14'h0000;
+    localparam logic [13:0] ADDR_LAG = 14'h0001;
+    localparam logic [13:0] ADDR_STATUS = 14'h0002;
+    localparam logic [13:0] BASE_SMP0 = 14'h0400;
+    localparam logic [13:0] BASE_SMP1 = 14'h0600;
+    localparam logic [13:0] BASE_WRK = 14'h0800;
+    localparam logic [13:0] BASE_CSP = 14'h1000;
+    localparam logic [13:0] BASE_SRF = 14'h1400;
+    localparam logic [13:0] BASE_CHP = 14'h1800;
+    localparam logic [13:0] BASE_TWD = 14'h1C00;
+
+    // run configuration
+    real core_period = 8.47;
+    string test_name = "release_order";
+    int seed = 1;
+
+    // ports, every reset asserted from power-up
+    logic clk_core = 1'b0;
+    logic clk_fe = 1'b0;
+    logic clk_reg = 1'b0;
+    logic rst_core_n = 1'b0;
+    logic rst_fe_n = 1'b0;
+    logic rst_reg_n = 1'b0;
+    logic [15:0] s_axis_tdata = 16'd0;
+    logic s_axis_tvalid = 1'b1;
+    wire s_axis_tready;
+    logic [47:0] cmd_data = 48'd0;
+    logic cmd_valid = 1'b0;
+    wire cmd_ready;
+    wire [63:0] res_data;
+    wire res_valid;
+    logic res_ready = 1'b1;
+    logic reg_req = 1'b0;
+    logic reg_we = 1'b0;
+    logic [13:0] reg_addr = 14'd0;
+    logic [31:0] reg_wdata = 32'd0;
+    wire [31:0] reg_rdata;
+    wire reg_ack;
+    wire reg_err;
+    logic scan_en = 1'b0;
+    logic test_mode = 1'b0;
+    logic [7:0] scan_in = 8'd0;
+    wire [7:0] scan_out;
+
+    coho_acq dut (
+        .clk_core(clk_core),
+        .clk_fe(clk_fe),
+        .clk_reg(clk_reg),
+        .rst_core_n(rst_core_n),
+        .rst_fe_n(rst_fe_n),
+        .rst_reg_n(rst_reg_n),
+        .s_axis_tdata(s_axis_tdata),
+        .s_axis_tvalid(s_axis_tvalid),
+        .s_axis_tready(s_axis_tready),
+        .cmd_data(cmd_data),
+        .cmd_valid(cmd_valid),
+        .cmd_ready(cmd_ready),
+        .res_data(res_data),
+        .res_valid(res_valid),
+        .res_ready(res_ready),
+        .reg_req(reg_req),
+        .reg_we(reg_we),
+        .reg_addr(reg_addr),
+        .reg_wdata(reg_wdata),
+        .reg_rdata(reg_rdata),
+        .reg_ack(reg_ack),
+        .reg_err(reg_err),
+        .scan_en(scan_en),
+        .test_mode(test_mode),
+        .scan_in(scan_in),
+        .scan_out(scan_out)
+    );
+
+    // failures and progress
+    int error_count = 0;
+    int printed_count = 0;
+    int pin_faults = 0;
+    int write_hits = 0;
+    int access_hits = 0;
+    logic report = 1'b0;
+    string step_name = "power-up";
+    real deadline = 5000.0;
+
+    function automatic void fail(input string message);
+        error_count++;
+        printed_count++;
+        if (printed_count <= PRINT_LIMIT) begin
+            $display("BENCH FAIL at %0.3f ns [%s] %s", $realtime, step_name, message);
+        end
+    endfunction
+
+    function automatic void note(input string message);
+        $display("%0.1f ns [%s] %s", $realtime, step_name, message);
+    endfunction
+
+    task automatic finish_bench();
+        report = 1'b1;
+        #1.0;
+        if (printed_count > PRINT_LIMIT) begin
+            $display("%0d more failures not printed", printed_count - PRINT_LIMIT);
+        end
+        if (error_count + pin_faults == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d failures and %0d SRAM input changes between edges in %s", error_count,
+                     pin_faults, test_name);
+        end
+        $finish;
+    endtask
+
+    task automatic step(input string name, input real budget_us);
+        step_name = name;
+        deadline = $realtime + budget_us * 1000.0;
+    endtask
+
+    initial begin : watchdog
+        forever begin
+            #1000.0;
+            if ($realtime > deadline) begin
+                fail("watchdog: step did not finish in its budget");
+                finish_bench();
+            end
+        end
+    end
+
+    // clocks, the slow ones started at a phase that follows the seed
+    function automatic real start_phase(input int salt, input real period);
+        int value;
+        if (!$value$plusargs("seed=%d", value)) begin
+            value = 1;
+        end
+        return ((value * 7919 + salt * 104729) % 997) * period / 997.0;
+    endfunction
+
+    initial begin : core_clock
+        if (!$value$plusargs("period_ns=%f", core_period)) begin
+            core_period = 8.47;
+        end
+        forever begin
+            #(core_period / 2.0);
+            clk_core = ~clk_core;
+        end
+    end
+
+    initial begin : fe_clock
+        #(start_phase(1, FE_PERIOD));
+        forever begin
+            #(FE_PERIOD / 2.0);
+            clk_fe = ~clk_fe;
+        end
+    end
+
+    initial begin : reg_clock
+        #(start_phase(2, REG_PERIOD));
+        forever begin
+            #(REG_PERIOD / 2.0);
+            clk_reg = ~clk_reg;
+        end
+    end
+
+    // sample source, never paused
+    always @(negedge clk_fe) begin
+        s_axis_tdata = 16'($urandom);
+    end
+
+    // s_axis_tready against both resets, sampled between clk_fe edges
+    int fe_edges_free = 0;
+    int fe_edges_core_low = 0;
+    int fe_edges_fe_free = 0;
+    bit core_reset_seen = 1'b1;
+    bit ready_up = 1'b0;
+    int ready_rises = 0;
+    int ready_first = 1000;
+    int ready_last = 0;
+    int early_ready = 0;
+
+    // a reset counts from the time step after its fall, which the design needs to act on it
+    real core_fall_time = 0.0;
+    real fe_fall_time = 0.0;
+
+    always @(negedge rst_core_n) begin
+        core_fall_time = $realtime;
+        fe_edges_core_low = 0;
+        core_reset_seen = !rst_fe_n;
+        ready_up = 1'b0;
+    end
+
+    always @(negedge rst_fe_n) begin
+        fe_fall_time = $realtime;
+        ready_up = 1'b0;
+        if (!rst_core_n) begin
+            core_reset_seen = 1'b1;
+        end
+    end
+
+    always @(posedge clk_fe) begin
+        fe_edges_free = (rst_core_n && rst_fe_n) ? fe_edges_free + 1 : 0;
+        fe_edges_fe_free = rst_fe_n ? fe_edges_fe_free + 1 : 0;
+        fe_edges_core_low++;
+        if (!rst_core_n && fe_edges_core_low > READY_EDGES) begin
+            core_reset_seen = 1'b1;
+        end
+    end
+
+    // A core reset asserted alone reaches the front end through its synchronizer, so s_axis_tready may stay
+    // high for READY_EDGES edges after it. Once the front end has been in reset too, it may not.
+    always @(negedge clk_fe) begin
+        if (s_axis_tready) begin
+            if (!rst_fe_n && $realtime > fe_fall_time) begin
+                fail("s_axis_tready high while rst_fe_n is low");
+            end else if (!rst_core_n && core_reset_seen) begin
+                early_ready++;
+                fail($sformatf("s_axis_tready high after clk_fe edge %0d from the front-end release, rst_core_n low",
+                               fe_edges_fe_free));
+            end else if (rst_core_n && !ready_up) begin
+                ready_up = 1'b1;
+                ready_rises++;
+                ready_first = (fe_edges_free < ready_first) ? fe_edges_free : ready_first;
+                ready_last = (fe_edges_free > ready_last) ? fe_edges_free : ready_last;
+            end
+        end else if (rst_core_n && rst_fe_n && fe_edges_free > READY_EDGES) begin
+            fail($sformatf("s_axis_tready low %0d clk_fe edges after both resets ended", fe_edges_free));
+        end
+    end
+
+    // command and result ports against the core reset
+    int core_edges_free = 0;
+    int command_rises = 0;
+    int command_last = 0;
+    bit command_up = 1'b0;
+
+    always @(negedge rst_core_n) begin
+        command_up = 1'b0;
+    end
+
+    always @(posedge clk_core) begin
+        core_edges_free = rst_core_n ? core_edges_free + 1 : 0;
+    end
+
+    always @(negedge clk_core) begin
+        if (!rst_core_n && $realtime > core_fall_time && (cmd_ready || res_valid)) begin
+            fail($sformatf("cmd_ready %0d res_valid %0d while rst_core_n is low", cmd_ready, res_valid));
+        end
+        if (rst_core_n && res_valid) begin
+            fail($sformatf("result record %h from a command that a core reset ended", res_data));
+        end
+        if (rst_core_n && cmd_ready && !command_up) begin
+            command_up = 1'b1;
+            command_rises++;
+            command_last = (core_edges_free > command_last) ? core_edges_free : command_last;
+        end
+        if (rst_core_n && !cmd_valid && !command_up && core_edges_free == COMMAND_EDGES) begin
+            fail($sformatf("cmd_ready low %0d clk_core edges after the core reset ended", COMMAND_EDGES));
+        end
+    end
+
+    // register host, one access at a time
+    real request_time = 0.0;
+    real ack_time = 0.0;
+
+    always @(posedge reg_ack) begin
+        ack_time = $realtime;
+    end
+
+    task automatic reg_access(input bit write, input logic [13:0] address, input logic [31:0] data,
+                              output logic [31:0] rdata, output bit err);
+        int waited;
+        @(negedge clk_reg);
+        reg_we = write;
+        reg_addr = address;
+        reg_wdata = data;
+        reg_req = 1'b1;
+        request_time = $realtime;
+        waited = 0;
+        while (!reg_ack && waited < REGISTER_LIMIT) begin
+            @(negedge clk_reg);
+            waited++;
+        end
+        if (!reg_ack) begin
+            fail($sformatf("no reg_ack for address %h within %0d clk_reg cycles", address, REGISTER_LIMIT));
+        end
+        rdata = reg_rdata;
+        err = reg_err;
+        reg_req = 1'b0;
+        waited = 0;
+        while (reg_ack && waited < REGISTER_LIMIT) begin
+            @(negedge clk_reg);
+            waited++;
+        end
+        if (reg_ack) begin
+            fail("reg_ack did not fall after reg_req fell");
+        end
+    endtask
+
+    task automatic reg_write(input logic [13:0] address, input logic [31:0] data);
+        logic [31:0] rdata;
+        bit err;
+        reg_access(1'b1, address, data, rdata, err);
+        if (err) begin
+            fail($sformatf("write of %h refused", address));
+        end
+    endtask
+
+    task automatic reg_read(input logic [13:0] address, output logic [31:0] data);
+        bit err;
+        reg_access(1'b0, address, 32'd0, data, err);
+        if (err) begin
+            fail($sformatf("read of %h refused", address));
+        end
+    endtask
+
+    task automatic check_word(input logic [13:0] address, input logic [31:0] expected, input string label);
+        logic [31:0] data;
+        reg_read(address, data);
+        if (data != expected) begin
+            fail($sformatf("%s word %h reads %h, expected %h", label, address, data, expected));
+        end
+    endtask
+
+    task automatic send_command(input logic [47:0] command);
+        int waited;
+        @(negedge clk_core);
+        cmd_data = command;
+        cmd_valid = 1'b1;
+        waited = 0;
+        while (!cmd_ready && waited < 1000) begin
+            @(negedge clk_core);
+            waited++;
+        end
+        if (!cmd_ready) begin
+            fail("command not taken");
+        end
+        @(negedge clk_core);
+        cmd_valid = 1'b0;
+        cmd_data = 48'd0;
+    endtask
+
+    task automatic wait_fe(input int edges);
+        repeat (edges) @(posedge clk_fe);
+    endtask
+
+    task automatic wait_core(input int edges);
+        repeat (edges) @(posedge clk_core);
+    endtask
+
+    task automatic wait_idle_ports();
+        wait_fe(READY_EDGES + 2);
+        if (!s_axis_tready) begin
+            fail("s_axis_tready low after the resets ended");
+        end
+        if (!cmd_ready) begin
+            fail("cmd_ready low after the resets ended");
+        end
+    endtask
+
+    // every reset from power-up, released together after the minimum length
+    task automatic power_up();
+        #(RESET_MIN + 20.0 + $urandom_range(300) / 10.0);
+        rst_reg_n = 1'b1;
+        rst_fe_n = 1'b1;
+        rst_core_n = 1'b1;
+        wait_idle_ports();
+    endtask
+
+    // release order
+    task automatic release_trial(input bit front_first, input real first, input real gap);
+        rst_core_n = 1'b0;
+        rst_fe_n = 1'b0;
+        #(first);
+        if (front_first) begin
+            rst_fe_n = 1'b1;
+        end else begin
+            rst_core_n = 1'b1;
+        end
+        #(gap);
+        rst_core_n = 1'b1;
+        rst_fe_n = 1'b1;
+        wait_idle_ports();
+    endtask
+
+    task automatic test_release_order();
+        real first;
+        real gap;
+        step("power-up, front end first", 5.0);
+        #(RESET_MIN);
+        rst_reg_n = 1'b1;
+        rst_fe_n = 1'b1;
+        #(700.0);
+        rst_core_n = 1'b1;
+        wait_idle_ports();
+
+        for (int trial = 0; trial < 10; trial++) begin
+            step($sformatf("front end first, trial %0d", trial), 5.0);
+            #(100.0 + $urandom_range(4000) / 10.0);
+            first = RESET_MIN + $urandom_range(1500) / 10.0;
+            gap = (trial % 2 == 0) ? $urandom_range(1000) / 10.0 : 100.0 + $urandom_range(7000) / 10.0;
+            release_trial(1'b1, first, gap);
+        end
+
+        for (int trial = 0; trial < 6; trial++) begin
+            step($sformatf("core first, trial %0d", trial), 5.0);
+            #(100.0 + $urandom_range(4000) / 10.0);
+            first = RESET_MIN + $urandom_range(1500) / 10.0;
+            gap = (trial % 2 == 0) ? $urandom_range(1000) / 10.0 : 100.0 + $urandom_range(7000) / 10.0;
+            release_trial(1'b0, first, gap);
+        end
+
+        step("summary", 1.0);
+        note($sformatf("s_axis_tready rose %0d times, %0d to %0d clk_fe edges after the later release",
+                       ready_rises, ready_first, ready_last));
+        note($sformatf("cmd_ready rose %0d times, at most %0d clk_core edges after the core release",
+                       command_rises, command_last));
+    endtask
+
+    // register writes with a core reset swept across their lifetime
+    task automatic core_reset_after_request(input real offset);
+        @(posedge reg_req);
+        #(offset);
+        rst_core_n = 1'b0;
+        #(RESET_MIN + $urandom_range(300) / 10.0);
+        rst_core_n = 1'b1;
+    endtask
+
+    task automatic sweep_writes(input string label, input logic [13:0] address);
+        logic [13:0] neighbour;
+        logic [31:0] kept;
+        logic [31:0] value;
+        real lifetime;
+        int trials;
+        int hits_before;
+        step({"sweep ", label}, 200.0);
+        neighbour = address ^ 14'd1;
+        kept = $urandom;
+        reg_write(neighbour, kept);
+        reg_write(address, $urandom);
+        lifetime = ack_time - request_time;
+        trials = 0;
+        hits_before = write_hits;
+        // steps of 0.37 core periods put two or three resets into every core cycle
+        for (real offset = 0.0; offset <= lifetime; offset += core_period * 0.37) begin
+            value = $urandom;
+            fork
+                reg_write(address, value);
+                core_reset_after_request(offset);
+            join
+            check_word(address, value, label);
+            check_word(neighbour, kept, label);
+            trials++;
+        end
+        note($sformatf("%0d resets over %0.1f ns from the request to reg_ack, %0d inside the write at the macro",
+                       trials, lifetime, write_hits - hits_before));
+        if (write_hits == hits_before) begin
+            fail("no core reset fell inside the write's cycle at the macro");
+        end
+    endtask
+
+    task automatic test_memory_pins();
+        step("power-up", 5.0);
+        power_up();
+        sweep_writes("SMP0", BASE_SMP0 + 14'($urandom_range(1, 511)));
+        sweep_writes("SMP1", BASE_SMP1 + 14'($urandom_range(1, 511)));
+        for (int bank = 0; bank < 4; bank++) begin
+            sweep_writes($sformatf("WRK%0d", bank), BASE_WRK + 14'(256 * bank) + 14'($urandom_range(1, 255)));
+        end
+        sweep_writes("CSP", BASE_CSP + 14'($urandom_range(2, 1023)));
+        sweep_writes("SRF", BASE_SRF + 14'($urandom_range(2, 1023)));
+        sweep_writes("CHP", BASE_CHP + 14'($urandom_range(2, 127)));
+        sweep_writes("TWD", BASE_TWD + 14'($urandom_range(2, 511)));
+    endtask
+
+    // core resets inside running commands
+    logic [13:0] guard_address [6];
+    logic [31:0] guard_value [6];
+
+    task automatic write_guards();
+        guard_address[0] = BASE_CSP + 14'(2 * $urandom_range(511));
+        guard_address[2] = BASE_CHP + 14'(2 * $urandom_range(63));
+        guard_address[4] = BASE_TWD + 14'(2 * $urandom_range(255));
+        for (int i = 0; i < 6; i += 2) begin
+            guard_address[i + 1] = guard_address[i] + 14'd1;
+        end
+        foreach (guard_address[i]) begin
+            guard_value[i] = $urandom;
+            reg_write(guard_address[i], guard_value[i]);
+        end
+        reg_write(ADDR_LAG, 32'd3);
+    endtask
+
+    task automatic check_after_reset();
+        logic [31:0] data;
+        wait_idle_ports();
+        reg_read(ADDR_STATUS, data);
+        if (data[2:0] != 3'd0) begin
+            fail($sformatf("STATUS reads %h after a core reset", data));
+        end
+        reg_read(ADDR_LAG, data);
+        if (data[4:0] != 5'd1) begin
+            fail($sformatf("LAG reads %0d after a core reset, not 1", data[4:0]));
+        end
+        foreach (guard_address[i]) begin
+            check_word(guard_address[i], guard_value[i], "table");
+        end
+        reg_write(ADDR_LAG, 32'd3);
+    endtask
+
+    task automatic pulse_core_reset(input real offset);
+        #(offset);
+        rst_core_n = 1'b0;
+        #(RESET_MIN + $urandom_range(300) / 10.0);
+        rst_core_n = 1'b1;
+    endtask
+
+    task automatic wait_capture_end();
+        logic [31:0] status;
+        wait_fe(2040);
+        do begin
+            reg_read(ADDR_STATUS, status);
+        end while (status[2]);
+    endtask
+
+    function automatic logic [47:0] search_command(input int count);
+        return {4'd1, 4'($urandom), 24'd0, 8'(count), 8'($urandom)};
+    endfunction
+
+    function automatic logic [47:0] fit_command();
+        return {4'd2, 4'($urandom), 4'd0, 24'($urandom_range(2000)), 12'($urandom)};
+    endfunction
+
+    // One try starts a command and resets the core a number of cycles after the command or the capture end,
+    // moved by a random cycle, because the surface is written only in every second cycle.
+    task automatic engine_reset(input string label, input bit search, input int cycles, input bit need_write);
+        int writes_before;
+        int accesses_before;
+        bit hit;
+        int tries;
+        string kind;
+        kind = "access";
+        if (need_write) begin
+            kind = "write";
+        end
+        step(label, 3000.0);
+        hit = 1'b0;
+        tries = 0;
+        while (tries < 12 && !hit) begin
+            writes_before = write_hits;
+            accesses_before = access_hits;
+            send_command(search ? search_command(1) : fit_command());
+            if (search) begin
+                wait_capture_end();
+            end
+            wait_core(cycles + $urandom_range(1));
+            pulse_core_reset(0.5 + $urandom_range(700) / 100.0);
+            hit = need_write ? write_hits != writes_before : access_hits != accesses_before;
+            check_after_reset();
+            tries++;
+        end
+        note($sformatf("%0d resets, the last inside an SRAM %s", tries, kind));
+        if (!hit) begin
+            fail($sformatf("no core reset of %0d fell inside an SRAM %s", tries, kind));
+        end
+    endtask
+
+    // The capture writes one word every second clk_fe cycle, in one core cycle, so searches are started and
+    // reset at a random core cycle until a reset falls inside such a write.
+    task automatic capture_reset(input string label, input int first_edge, input int spread);
+        int tries;
+        int hits_before;
+        step(label, 3000.0);
+        hits_before = write_hits;
+        tries = 0;
+        while (write_hits == hits_before && tries < 80) begin
+            send_command(search_command(1));
+            wait_fe(first_edge + $urandom_range(spread));
+            wait_core(1 + $urandom_range(11));
+            pulse_core_reset(0.5 + $urandom_range(700) / 100.0);
+            check_after_reset();
+            tries++;
+        end
+        note($sformatf("%0d searches reset in their capture", tries));
+        if (write_hits == hits_before) begin
+            fail("no core reset fell inside a capture write");
+        end
+    endtask
+
+    task automatic test_engine_pins();
+        logic [31:0] id;
+        int lanes;
+        int bin_cycles;
+        int fit_cycles;
+        step("power-up", 10.0);
+        power_up();
+        reg_read(ADDR_ID, id);
+        lanes = (id[7:0] == 8'd2) ? 2 : 1;
+        bin_cycles = (lanes == 2) ? 6064 : 10928;
+        fit_cycles = (lanes == 2) ? 3400 : 5700;
+        write_guards();
+
+        // capture into each sample bank
+        capture_reset("capture into SMP0", 16, 40);
+        capture_reset("capture into SMP1", 540, 400);
+
+        engine_reset("transform", 1'b1, $urandom_range(200, bin_cycles - 2000), 1'b0);
+
+        // The surface update fills about the first 560 cycles of pass 19, which ends the rate bin.
+        engine_reset("surface update", 1'b1, bin_cycles - 780, 1'b1);
+
+        engine_reset("fit, first reread", 1'b0, fit_cycles / 14, 1'b1);
+        engine_reset("fit, transform", 1'b0, fit_cycles / 2, 1'b0);
+        engine_reset("fit, second reread", 1'b0, fit_cycles - 600, 1'b0);
+    endtask
+
+    initial begin : main
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "release_order";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        void'($urandom(seed));
+        case (test_name)
+            "release_order": test_release_order();
+            "memory_pins": test_memory_pins();
+            "engine_pins": test_engine_pins();
+            default: fail({"unknown test ", test_name});
+        endcase
+        finish_bench();
+    end
+
+endmodule
+
+bind RM_IHPSG13_1P_512x32_c2_bm_bist coho_sram_pin_check #(.WIDTH(3 + 9 + 32 + 32)) u_pin_check (
+    .clock(A_CLK),
+    .enable(A_MEN),
+    .write(A_WEN),
+    .pins({A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM}),
+    .reset_n(coho_acq_reset_tb.rst_core_n),
+    .report(coho_acq_reset_tb.report)
+);
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist coho_sram_pin_check #(.WIDTH(3 + 9 + 64 + 64)) u_pin_check (
+    .clock(A_CLK),
+    .enable(A_MEN),
+    .write(A_WEN),
+    .pins({A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM}),
+    .reset_n(coho_acq_reset_tb.rst_core_n),
+    .report(coho_acq_reset_tb.report)
+);
+
+bind RM_IHPSG13_1P_256x64_c2_bm_bist coho_sram_pin_check #(.WIDTH(3 + 8 + 64 + 64)) u_pin_check (
+    .clock(A_CLK),
+    .enable(A_MEN),
+    .write(A_WEN),
+    .pins({A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM}),
+    .reset_n(coho_acq_reset_tb.rst_core_n),
+    .report(coho_acq_reset_tb.report)
+);
+
+bind RM_IHPSG13_1P_64x64_c2_bm_bist coho_sram_pin_check #(.WIDTH(3 + 6 + 64 + 64)) u_pin_check (
+    .clock(A_CLK),
+    .enable(A_MEN),
+    .write(A_WEN),
+    .pins({A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM}),
+    .reset_n(coho_acq_reset_tb.rst_core_n),
+    .report(coho_acq_reset_tb.report)
+);
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist coho_sram_pin_check #(.WIDTH(3 + 8 + 32 + 32)) u_pin_check_a (
+    .clock(A_CLK),
+    .enable(A_MEN),
+    .write(A_WEN),
+    .pins({A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM}),
+    .reset_n(coho_acq_reset_tb.rst_core_n),
+    .report(coho_acq_reset_tb.report)
+);
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist coho_sram_pin_check #(.WIDTH(3 + 8 + 32 + 32)) u_pin_check_b (
+    .clock(B_CLK),
+    .enable(B_MEN),
+    .write(B_WEN),
+    .pins({B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BM}),
+    .reset_n(coho_acq_reset_tb.rst_core_n),
+    .report(coho_acq_reset_tb.report)
+);
