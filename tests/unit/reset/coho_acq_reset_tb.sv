@@ -235,14 +235,28 @@ module coho_acq_reset_tb;
         return ((value * 7919 + salt * 104729) % 997) * period / 997.0;
     endfunction
 
+    // clk_core can be held low and then stepped one edge at a time
+    bit core_held = 1'b0;
+    int core_steps = 0;
+    int core_cycle = 0;
+
     initial begin : core_clock
         if (!$value$plusargs("period_ns=%f", core_period)) begin
             core_period = 8.47;
         end
         forever begin
             #(core_period / 2.0);
-            clk_core = ~clk_core;
+            if (!core_held || clk_core) begin
+                clk_core = ~clk_core;
+            end else if (core_steps > 0) begin
+                core_steps--;
+                clk_core = 1'b1;
+            end
         end
+    end
+
+    always @(posedge clk_core) begin
+        core_cycle++;
     end
 
     initial begin : fe_clock
@@ -261,9 +275,24 @@ module coho_acq_reset_tb;
         end
     end
 
-    // sample source, never paused
+    // sample source, random and never paused unless a test records the transfers
+    bit stream_recorded = 1'b0;
+    int accepted_count = 0;
+    logic [15:0] accepted [64];
+
     always @(negedge clk_fe) begin
-        s_axis_tdata = 16'($urandom);
+        if (!stream_recorded) begin
+            s_axis_tdata = 16'($urandom);
+        end
+    end
+
+    always @(posedge clk_fe) begin
+        if (stream_recorded && s_axis_tvalid && s_axis_tready) begin
+            if (accepted_count < 64) begin
+                accepted[accepted_count] = s_axis_tdata;
+            end
+            accepted_count++;
+        end
     end
 
     // s_axis_tready against both resets, sampled between clk_fe edges
@@ -276,6 +305,7 @@ module coho_acq_reset_tb;
     int ready_first = 1000;
     int ready_last = 0;
     int early_ready = 0;
+    bit fifo_held = 1'b0;
 
     // a reset counts from the time step after its fall, which the design needs to act on it
     real core_fall_time = 0.0;
@@ -321,7 +351,7 @@ module coho_acq_reset_tb;
                 ready_first = (fe_edges_free < ready_first) ? fe_edges_free : ready_first;
                 ready_last = (fe_edges_free > ready_last) ? fe_edges_free : ready_last;
             end
-        end else if (rst_core_n && rst_fe_n && fe_edges_free > READY_EDGES) begin
+        end else if (rst_core_n && rst_fe_n && fe_edges_free > READY_EDGES && !fifo_held) begin
             fail($sformatf("s_axis_tready low %0d clk_fe edges after both resets ended", fe_edges_free));
         end
     end
@@ -331,6 +361,7 @@ module coho_acq_reset_tb;
     int command_rises = 0;
     int command_last = 0;
     bit command_up = 1'b0;
+    bit records_allowed = 1'b0;
 
     always @(negedge rst_core_n) begin
         command_up = 1'b0;
@@ -344,7 +375,7 @@ module coho_acq_reset_tb;
         if (!rst_core_n && $realtime > core_fall_time && (cmd_ready || res_valid)) begin
             fail($sformatf("cmd_ready %0d res_valid %0d while rst_core_n is low", cmd_ready, res_valid));
         end
-        if (rst_core_n && res_valid) begin
+        if (rst_core_n && res_valid && !records_allowed) begin
             fail($sformatf("result record %h from a command that a core reset ended", res_data));
         end
         if (rst_core_n && cmd_ready && !command_up) begin
@@ -420,7 +451,7 @@ module coho_acq_reset_tb;
         end
     endtask
 
-    task automatic send_command(input logic [47:0] command);
+    task automatic offer_command(input logic [47:0] command, output int taken_cycle);
         int waited;
         @(negedge clk_core);
         cmd_data = command;
@@ -433,9 +464,15 @@ module coho_acq_reset_tb;
         if (!cmd_ready) begin
             fail("command not taken");
         end
+        taken_cycle = core_cycle + 1;
         @(negedge clk_core);
         cmd_valid = 1'b0;
         cmd_data = 48'd0;
+    endtask
+
+    task automatic send_command(input logic [47:0] command);
+        int taken_cycle;
+        offer_command(command, taken_cycle);
     endtask
 
     task automatic wait_fe(input int edges);
@@ -712,6 +749,197 @@ module coho_acq_reset_tb;
         engine_reset("fit, second reread", 1'b0, fit_cycles - 600, 1'b0);
     endtask
 
+    // no component of -128, which the front end stores as -127
+    function automatic logic [15:0] sample_word(input int index);
+        logic [7:0] in_phase;
+        logic [7:0] quadrature;
+        in_phase = 8'(index * 5 + 1);
+        quadrature = 8'(index * 11 + 7);
+        if (in_phase == 8'h80) begin
+            in_phase = 8'h7F;
+        end
+        if (quadrature == 8'h80) begin
+            quadrature = 8'h7F;
+        end
+        return {quadrature, in_phase};
+    endfunction
+
+    task automatic offer_samples(input bit valid, input int edges);
+        repeat (edges) begin
+            @(negedge clk_fe);
+            s_axis_tdata = sample_word(accepted_count);
+            s_axis_tvalid = valid;
+        end
+    endtask
+
+    // With clk_core held, nothing leaves the sample FIFO except at the single edges that the test applies. Once
+    // s_axis_tready has fallen on the refilled FIFO, it must stay low whatever s_axis_tvalid does.
+    task automatic test_fifo_full();
+        int low_edges;
+        int waited;
+        int filled;
+        int stepped;
+        int taken_before;
+        int rises;
+        step("power-up", 10.0);
+        power_up();
+
+        // a pause of 20 clk_fe edges after the search, so the first sample sent is A[0]
+        step("capture open", 20.0);
+        @(negedge clk_fe);
+        s_axis_tvalid = 1'b0;
+        stream_recorded = 1'b1;
+        accepted_count = 0;
+        send_command(search_command(1));
+        offer_samples(1'b0, 20);
+
+        step("fill, clk_core held", 20.0);
+        fifo_held = 1'b1;
+        @(negedge clk_core);
+        core_held = 1'b1;
+        low_edges = 0;
+        waited = 0;
+        while (low_edges < 8 && waited < 60) begin
+            offer_samples(1'b1, 1);
+            low_edges = s_axis_tready ? 0 : low_edges + 1;
+            waited++;
+        end
+        filled = accepted_count;
+        if (low_edges < 8) begin
+            fail("s_axis_tready did not stay low with clk_core held");
+        end
+
+        step("single clk_core edges", 20.0);
+        for (int edge_index = 0; edge_index < 8; edge_index++) begin
+            core_steps = 1;
+            offer_samples(1'b1, 8);
+        end
+        stepped = accepted_count - filled;
+        offer_samples(1'b1, 10);
+        if (s_axis_tready) begin
+            fail("s_axis_tready high 10 clk_fe edges after the last clk_core edge");
+        end
+
+        // with nothing drained, a pause in the stream may not open the port again
+        step("stream paused, clk_core held", 20.0);
+        taken_before = accepted_count;
+        rises = 0;
+        for (int edge_index = 0; edge_index < 16; edge_index++) begin
+            offer_samples(edge_index >= 3, 1);
+            if (s_axis_tready) begin
+                rises++;
+            end
+        end
+        if (rises != 0 || accepted_count != taken_before) begin
+            fail($sformatf("s_axis_tready high in %0d clk_fe cycles and %0d samples taken after it fell on a full FIFO",
+                           rises, accepted_count - taken_before));
+        end
+
+        step("drain", 20.0);
+        core_held = 1'b0;
+        waited = 0;
+        while (!s_axis_tready && waited < 20) begin
+            offer_samples(1'b1, 1);
+            waited++;
+        end
+        fifo_held = 1'b0;
+        while (accepted_count < 64) begin
+            offer_samples(1'b1, 1);
+        end
+        offer_samples(1'b0, 20);
+
+        // the search is ended by a core reset, which keeps the sample banks
+        step("stored samples", 50.0);
+        pulse_core_reset($urandom_range(700) / 100.0);
+        wait_idle_ports();
+        for (int word = 0; word < 32; word++) begin
+            check_word(BASE_SMP0 + 14'(word), {accepted[2 * word + 1], accepted[2 * word]}, "SMP0");
+        end
+        note($sformatf("%0d samples filled the FIFO with clk_core held and %0d followed 8 single edges", filled,
+                       stepped));
+    endtask
+
+    task automatic take_error_record(input logic [47:0] command, input int taken_cycle, output int latency);
+        int waited;
+        waited = 0;
+        while (!res_valid && waited < 200) begin
+            @(negedge clk_core);
+            waited++;
+        end
+        latency = core_cycle - taken_cycle;
+        if (!res_valid) begin
+            fail("no error record");
+        end else if (res_data != {4'd15, command[43:40], 4'd1, 52'd0}) begin
+            fail($sformatf("record %h for command %h", res_data, command));
+        end
+        @(negedge clk_core);
+    endtask
+
+    // An access that is granted stays open for its memory cycle, so a command taken after the decision must wait
+    // for it. Error commands return their record a fixed number of cycles after they start.
+    task automatic test_held_command();
+        logic [13:0] address;
+        logic [31:0] value;
+        logic [31:0] data;
+        logic [47:0] command;
+        bit refused;
+        int taken_cycle;
+        int latency;
+        int idle_latency;
+        int refusals;
+        int first_granted;
+        step("power-up", 10.0);
+        power_up();
+        records_allowed = 1'b1;
+        address = BASE_SMP0 + 14'($urandom_range(511));
+        value = $urandom;
+        reg_write(address, value);
+
+        step("command alone", 5.0);
+        command = {4'd3, 4'($urandom), 40'd0};
+        offer_command(command, taken_cycle);
+        take_error_record(command, taken_cycle, idle_latency);
+
+        // one core cycle later in each try, until a try after a refused one is granted
+        refusals = 0;
+        first_granted = -1;
+        for (int offset = 0; offset < 60 && first_granted < 0; offset++) begin
+            step($sformatf("command %0d clk_core cycles after reg_req", offset), 5.0);
+            command = {4'd3, 4'($urandom), 40'd0};
+            fork
+                reg_access(1'b0, address, 32'd0, data, refused);
+                begin
+                    @(posedge reg_req);
+                    wait_core(offset);
+                    offer_command(command, taken_cycle);
+                    take_error_record(command, taken_cycle, latency);
+                end
+            join
+            if (refused) begin
+                refusals++;
+                if (data != 32'd0) begin
+                    fail($sformatf("refused read returned %h", data));
+                end
+            end else begin
+                if (data != value) begin
+                    fail($sformatf("SMP0 word %h reads %h, expected %h", address, data, value));
+                end
+                if (refusals > 0) begin
+                    first_granted = offset;
+                    if (latency <= idle_latency) begin
+                        fail($sformatf("record %0d cycles after a command taken behind a granted access, %0d when idle",
+                                       latency, idle_latency));
+                    end
+                end
+            end
+        end
+        if (first_granted < 0) begin
+            fail("no try met the cycle in which the access is decided");
+        end
+        note($sformatf("%0d refused, granted at offset %0d, record %0d cycles after the command, %0d when idle",
+                       refusals, first_granted, latency, idle_latency));
+    endtask
+
     initial begin : main
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "release_order";
@@ -724,6 +952,8 @@ module coho_acq_reset_tb;
             "release_order": test_release_order();
             "memory_pins": test_memory_pins();
             "engine_pins": test_engine_pins();
+            "fifo_full": test_fifo_full();
+            "held_command": test_held_command();
             default: fail({"unknown test ", test_name});
         endcase
         finish_bench();

@@ -27,7 +27,7 @@ status=0
 if [ $# -gt 0 ]; then
     set -- "$*"
 else
-    set -- "+test=release_order" "+test=memory_pins" "+test=engine_pins"
+    set -- "+test=release_order" "+test=memory_pins" "+test=engine_pins" "+test=fifo_full" "+test=held_command"
 fi
 for run in "$@"; do
     name=$(echo "$run" | tr -d '+' | tr ' =' ',_')
