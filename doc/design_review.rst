@@ -147,6 +147,25 @@ fix, and says so where that run has not been made yet. Every bench run named bel
      - minor
      - Both are decided at one point in the sequencer; the command wins and the access is refused.
      - bench run ``test=tables``
+   * - C7
+     - Both resets are low and ``rst_fe_n`` is released first. The FIFO's core-reset flag in ``clk_fe`` is cleared
+       by the front-end reset to "core running", so ``s_axis_tready`` rises for two ``clk_fe`` edges while the core
+       is still in reset and two samples are taken.
+     - serious
+     - Both reset-flag synchronizers of the sample FIFO reset to "the other side is in reset".
+     - reset bench run ``test=release_order`` (tests/unit/reset), which fails on the earlier RTL with
+       ``s_axis_tready`` high at the 3rd and 4th ``clk_fe`` edge after the front-end release
+   * - C8
+     - A core reset asserted between two edges while a register write is presented to a memory clears the table
+       path's address, mask, data and enable registers between edges, inside the macro's setup window, so the
+       macro can write another word. The units' own request registers were built the same way.
+     - serious
+     - Every register that drives an SRAM's enable, write enable, address, mask or data pins is cleared at a
+       ``clk_core`` edge from a synchronous copy of the core reset, and the unit clock gates open during a reset
+       instead of closing. A write presented at the edge after the reset's assertion is completed as presented.
+     - reset bench runs ``test=memory_pins`` and ``test=engine_pins``, whose monitor at every SRAM port fails on
+       the earlier RTL with 29 input changes between edges; scripts/check_reset_paths.sh, which found 916 paths
+       from ``rst_core_n`` to SRAM inputs in the earlier RTL and finds none now
 
 Speed grade coho_acq_125
 ------------------------

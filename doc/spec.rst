@@ -398,6 +398,10 @@ Each memory has one user at a time, and the sequencer's phases keep them apart. 
 whenever it is not accessing, and the requests of all users are ORed at the macro. Read data is registered by
 flip-flops at the macro's output pins, so read data is used two cycles after its address. ``A_DLY`` and ``B_DLY``
 are tied high and the BIST inputs are tied off. The macros have no reset, and their contents survive every reset.
+The registers that drive a macro's enable, write enable, address, mask and data pins have no asynchronous reset.
+They are cleared at a ``clk_core`` edge by the core's synchronous clear (Resets), so a macro input changes only at
+its clock edge, whenever a reset begins. A request presented at the edge after the reset's assertion is carried out
+as presented.
 
 Every SRAM clock pin takes an ungated early tap of the core clock tree, and each access is selected by the memory
 enable. A table that the register port loads while the engine is idle is therefore written whichever clock gates are
@@ -588,7 +592,9 @@ The sequencer, the register handshakes, the synchronizers and the gate-enable fl
 path gate also clocks the register bridge's read gather registers, which load only during a table access. The
 sequencer raises a group's enable at least two cycles before the group's start pulse and keeps it at least two
 cycles past the group's done pulse. The last enable flip-flop of each gate sits beside the gate on the ungated
-trunk, so the late leaf clock of the sequencer does not eat into the gating check.
+trunk, so the late leaf clock of the sequencer does not eat into the gating check. The core unit gates' enable
+flip-flops have no asynchronous reset, because an enable cleared between edges could cut a clock pulse short. The
+core's synchronous clear holds them open during a reset.
 
 Each SRAM wrapper has a clock gate of its own for its read registers, placed beside its macro. Its enable is the
 read request that the macro samples (``men`` and ``ren``, or ``a_men`` for a work bank), so the registers take a
@@ -643,8 +649,15 @@ Resets
 Each domain has its own reset, asserted asynchronously and released through a two-stage reset synchronizer in that
 domain. A reset of one domain enters another domain only through a synchronizer of that domain, at assertion as well
 as at release, so a running domain never sees an asynchronous change. The sample FIFO is reset as a unit: each side is
-cleared by its own reset and by the other side's reset, synchronized. What each reset alone does and the minimum
-reset length (200 ns with all clocks running) are given in the interface specification.
+cleared by its own reset and by the other side's reset, synchronized. Each side's copy of the other side's reset
+reads "in reset" while its own side is in reset, so a side released first waits until the other side's release has
+crossed. What each reset alone does and the minimum reset length (200 ns with all clocks running) are given in the
+interface specification.
+
+The core's reset synchronizer also gives a synchronous clear, which is high from the second ``clk_core`` edge after
+the reset's assertion and falls at the edge that releases the synchronized reset. It clears the SRAM request
+registers and opens the core's unit clock gates, so that the registers behind them see the edge. No path leads from a
+reset input to an SRAM's synchronous input (scripts/check_reset_paths.sh).
 
 Modes and scan
 --------------
