@@ -151,8 +151,10 @@ armed, samples are accepted and dropped.
 When an idle engine accepts a search, its capture opens by the 16th rising edge of ``clk_fe`` after the command
 transfer, and every sample transferred from then on is stored, from A[0], until 2,048 are held. A sample transferred
 earlier is stored only if the arm has already crossed to the front end. A host that needs a known first sample
-therefore pauses the stream for 16 ``clk_fe`` cycles after the transfer. The arm rises 32 core cycles after the
-capture starts, so that the front end always sees it fall between two captures.
+therefore pauses the stream for 16 ``clk_fe`` cycles after the transfer. For a search that waits in the buffer
+behind a command or a granted access, the 16 edges count from its start, which ``cmd_ready`` shows (Commands), so the
+host pauses the stream from before that start or sends the search to an idle engine. The arm rises 32 core cycles
+after the capture starts, so that the front end always sees it fall between two captures.
 
 Commands
 --------
@@ -163,6 +165,11 @@ full and during a core reset. While the buffer is empty but a command in it coul
 command is running or a granted register access is open, ``cmd_ready`` is high in every second cycle, so an offered
 command is taken within two cycles. Commands execute one at a time in the order received, and every result record of
 a command is delivered before the first record of the next.
+
+A command transferred to an idle engine starts at the next rising edge of ``clk_core``. A command in the buffer
+starts at the second rising edge after the transfer of the running command's last record, or at the first rising
+edge after a granted register access completes in the core, which is before that access's ``reg_ack`` rises.
+``cmd_ready`` rises at the edge at which a buffered command starts.
 
 .. list-table:: Search command (opcode 1)
    :header-rows: 1
@@ -267,11 +274,15 @@ Register port
 The register port is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. ``reg_rdata`` and ``reg_err`` are
 valid while ``reg_ack`` is high. The host then lowers ``reg_req``, the engine lowers ``reg_ack``, and the host may
-raise the next request once ``reg_ack`` is low. Every access is carried out in the core domain.
+raise the next request once ``reg_ack`` is low. Every access is carried out in the core domain. Outside a reset,
+``reg_ack`` rises four ``clk_reg`` cycles after the first rising edge of ``clk_reg`` at which ``reg_req`` is high, and
+five cycles after it for a granted access to a memory window.
 
 An access is refused, with ``reg_err`` high and no effect, when it writes a read-only register, addresses no
 register, writes LAG with a value outside 1 to 16, or reaches LAG or a memory window while a command is running or
-starting. A read that is refused returns zero.
+starting. The LAG value is the whole 32-bit write data, so 0x21 and 0x80000001 are refused. A command runs until its
+last record has been transferred, an error record included, so while ``res_ready`` holds back an error record, LAG
+and memory accesses are refused and STATUS bit 0 is set. A read that is refused returns zero.
 
 A command and a register access are arbitrated in one place in the core domain. When a command would start in the
 same cycle in which a register access to LAG or a memory window is decided, the command starts and the access is
@@ -291,7 +302,7 @@ refused. A granted access completes before the next command starts.
    * - 0x0001
      - LAG
      - read, write while idle
-     - bits 4:0 lag ``L``, 1 to 16, reset value 1
+     - bits 4:0 lag ``L``, 1 to 16, reset value 1, bits 31:5 read as zero
    * - 0x0002
      - STATUS
      - read
@@ -388,10 +399,18 @@ the running domain on a clock edge, at assertion as well as at release.
      - the sequencer, every core unit, LAG (to 1), the command buffer and the result register are cleared, and a
        running command ends with no record. ``cmd_ready`` and ``res_valid`` are low. The sample FIFO is cleared and
        ``s_axis_tready`` is low. A register request that is open or arrives during the reset waits, is carried out
-       after the reset ends, and is then acknowledged. Memory contents are kept.
+       after the reset ends, and is then acknowledged. A request that the core carried out before the reset may be
+       acknowledged during it, with that result, and if its ``reg_req`` is still high two ``clk_reg`` cycles before
+       the reset ends, it may be carried out again. Memory contents are kept. ``cmd_ready`` rises at the third
+       rising edge of ``clk_core`` after ``rst_core_n`` rises, and ``s_axis_tready`` at the third or fourth rising
+       edge of ``clk_fe``.
    * - ``rst_fe_n``
-     - the front end and the sample FIFO are cleared and ``s_axis_tready`` is low. A capture in progress ends its
-       search with error record 3. Commands that do not capture are not affected.
+     - the front end and the sample FIFO are cleared and ``s_axis_tready`` is low. A search waits out a front-end
+       reset that is in progress when it starts, or that begins before the second rising edge of ``clk_core`` after
+       its start, and then captures. A front-end reset that begins later, until the capture has stored its last
+       sample, ends the search with error record 3. Commands that do not capture are not affected.
+       ``s_axis_tready`` rises at the fifth rising edge of ``clk_fe`` after ``rst_fe_n`` rises. After a core reset
+       as well, it rises at the later of the two edges.
    * - ``rst_reg_n``
      - the register port is cleared and ``reg_ack`` and ``reg_err`` are low. An access already passed to the core
        completes there, and its acknowledge is not returned. The port accepts a new request once the core has

@@ -63,13 +63,19 @@ A fit command gives a code offset and a rate term. It uses the blocks stored by 
 #. First reread: blocks A and B are read as 1,024 sample pairs. Each pair is code-wiped with the chip table, summed,
    and rate-wiped with the phase accumulator. The 1,024 points are written to the work array in natural order.
 #. The points are transformed by a forward FFT with no spectrum multiply, and the Doppler bin ``d`` with the largest
-   energy is found.
+   energy is found. Stage 9 is written back, so after the fit the work array holds the Doppler transform, bin
+   ``bitrev10(p)`` at point ``p``.
 #. Second reread: the pairs are wiped again, with ``d`` added to the phase accumulator as a linear term, and summed
    in eight segments of 128 points.
 #. The CORDIC takes the phase of each segment sum, and a least-squares fit of the eight phases gives the residual
    phase slope.
 
 A fit returns one result record.
+
+The fit holds while the signal's frequency does not cross half the sample rate within the two blocks. The pairs are
+summed before the rate wipe, so a pair sum loses gain as the frequency nears half the sample rate and changes sign
+across it. The later segment phases then jump by half a turn and the slope is wrong. Rate bin ``r`` at lag ``L``
+moves the frequency by ``2 r / L`` cycles a sample over the 2,048 samples, so at ``L = 2`` rate bin -2 already fails.
 
 Arithmetic
 ----------
@@ -207,9 +213,9 @@ energy.
 Fit arithmetic
 ~~~~~~~~~~~~~~
 
-Record sample ``s`` (0 to 2,047) is ``A[s]`` below 1,024 and ``B[s - 1024]`` from there on. Chip ``c[m]``
-(m = 0 to 4,095) is bit ``m mod 64`` of chip-table word ``m / 64``; a 0 bit is +1 and a 1 bit is -1. With the
-command's code offset ``o``, pair ``p`` (0 to 1,023) gives
+The fit uses the sample words as stored. Record sample ``s`` (0 to 2,047) is ``A[s]`` below 1,024 and
+``B[s - 1024]`` from there on. Chip ``c[m]`` (m = 0 to 4,095) is bit ``m mod 64`` of chip-table word ``m / 64``; a 0
+bit is +1 and a 1 bit is -1. With the command's code offset ``o``, pair ``p`` (0 to 1,023) gives
 
 * ``z[p] = c[(o + 2p) mod 4096] x[2p] + c[(o + 2p + 1) mod 4096] x[2p + 1]``
 
@@ -217,17 +223,17 @@ The phase accumulator starts each reread at ``phi = 0`` and ``omega = omega0``, 
 ``phi <- phi + omega``, ``omega <- omega + alpha``, both modulo 2^32, after the pair has used ``phi``.
 ``alpha`` is the command's rate term ``a`` sign-extended and shifted left by 8. ``omega0`` is 0 in the first reread
 and ``d 2^22`` in the second. The fit needs no frequency term, because the Doppler transform covers every frequency.
-A rate bin ``r`` at lag ``L`` is a phase acceleration of ``r 2^24 / L`` units a pair squared, so ``a`` covers more
-than the full range of ``r`` with a step of ``L / 256`` of a rate bin.
+A rate bin ``r`` at lag ``L`` is a phase acceleration of ``r 2^24 / L`` units a pair squared, so one step of ``a`` is
+``L / 65,536`` of a rate bin. ``a`` spans +-128 ``L`` rate bins, which at ``L = 1`` is exactly the range of ``r``.
 
 The rotation of pair ``p`` takes ``q = phi[31:22]``. It is ``T = W^q`` for ``q`` below 512 and ``T = -W^(q-512)``
-from there on, and the point is ``pt[p] = R9(z[p] T)``. Its components are at most 22,989 in magnitude.
+from there on, and the point is ``pt[p] = R9(z[p] T)``. With the twiddle table scaled by 32,767, its components are
+at most 22,989 in magnitude for captured samples. A word that the host has written may hold -128, which a capture
+never stores, and the bound is then 23,170.
 
 The forward transform of the first reread is the search's forward transform with ``pt`` in place of ``y``: stage 0
-applies the pass-0 formulas to ``pt``, and stage 9 takes no spectrum. After it, position ``p`` holds bin
-``bitrev10(p)``. The Doppler bin ``d`` is
-the first bin of greatest energy ``E`` in the order 0, 512, 1, 513, ..., 511, 1023. The fit record reports
-``E >>> 17`` of that bin.
+applies the pass-0 formulas to ``pt``, and stage 9 takes no spectrum. The Doppler bin ``d`` is the first bin of
+greatest energy ``E`` in the order 0, 512, 1, 513, ..., 511, 1023. The fit record reports ``E >>> 17`` of that bin.
 
 The second reread forms the segment sums ``G[g] = sum of pt[p]`` for ``p = 128 g`` to ``128 g + 127``
 (g = 0 to 7), exact in 23 bits.
@@ -479,8 +485,9 @@ this does not touch the in-place schedule.
 
 The throughput bound is ``bin_cycles x lanes`` at most 13,200, where ``bin_cycles`` is the mean number of core
 cycles from the start of one rate bin to the start of the next in a search of at least four bins. A fit takes two
-rereads of about 1,040 and 1,070 cycles and one forward transform, whose stage 9 issues one butterfly every second
-cycle so that one energy unit serves the Doppler search: about 5,700 cycles with one lane and 3,400 with two.
+rereads of about 1,040 and 1,075 cycles and one forward transform, whose stage 9 issues one butterfly every second
+cycle so that one energy unit serves the Doppler search. From the transfer of its command to the transfer of its
+record, with ``res_ready`` high, a fit takes 7,846 core cycles with one lane and 5,542 with two.
 
 Lanes
 ~~~~~
