@@ -276,6 +276,9 @@ signoff: signoff-base signoff-125
 # it ends. Each step runs even when an earlier one fails, and make fails afterwards.
 SIGNOFF_JOBS ?= $(THREADS)
 
+# SIGNOFF_ARGS passes further options to every level's sign-off run, for example --record.
+SIGNOFF_ARGS ?=
+
 signoff-base: $(BUILD)/final.gds
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) check-power-sources; power=$$?; \
@@ -283,7 +286,7 @@ signoff-base: $(BUILD)/final.gds
 	eco_pid=$$!; \
 	$(MAKE) handoff-base; handoff=$$?; \
 	scripts/own_checks.sh $(BUILD); own=$$?; \
-	signoff run signoff/coho_acq.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/coho_acq; status=$$?; \
+	signoff run signoff/coho_acq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/coho_acq; status=$$?; \
 	wait $$eco_pid; eco=$$?; \
 	echo "== ECO revision branch, log $(SIGNOFF_OUT)/eco_branch.log"; cat $(SIGNOFF_OUT)/eco_branch.log; \
 	$(MAKE) check-timing-model; model=$$?; \
@@ -293,15 +296,12 @@ signoff-base: $(BUILD)/final.gds
 	  test $$model -eq 0
 
 # the speed grade coho_acq_125, in its own build folder
+# The own checks run beside its sign-off, and their output is printed after it ends.
 GRADE = $(MAKE) REVISION=125 BUILD=$(GRADE_BUILD)
 
 .PHONY: grade signoff-base signoff-125 signoff-early-125
 grade:
 	$(GRADE) $(GRADE_BUILD)/final.gds
-
-# The own checks run beside the sign-off, and their output is printed after it ends. SIGNOFF_ARGS passes further
-# options to the sign-off run, for example --record.
-SIGNOFF_ARGS ?=
 
 signoff-125: grade
 	@mkdir -p $(SIGNOFF_OUT)

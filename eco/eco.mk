@@ -64,6 +64,6 @@ test-eco-cells: $(ECO_BASE)/final.odb
 signoff-eco: $(ECO_BUILD)/final.gds
 	scripts/count_eco_cells.sh $(ECO_BASE)/final.odb $(ECO_BUILD)/final.odb; count=$$?; \
 	scripts/own_checks.sh $(ECO_BUILD) $(ECO_BUILD)/checks eco_; own=$$?; \
-	signoff run signoff/coho_acq_eco.toml -j $(SIGNOFF_JOBS) -D base_build=$(ECO_BASE) -D eco_build=$(ECO_BUILD) \
+	signoff run signoff/coho_acq_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -D base_build=$(ECO_BASE) -D eco_build=$(ECO_BUILD) \
 	  --out $(SIGNOFF_OUT)/coho_acq_eco; status=$$?; \
 	test $$count -eq 0 && test $$own -eq 0 && test $$status -eq 0
