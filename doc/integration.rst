@@ -8,8 +8,13 @@ abstract, Liberty timing models at the slow, typical and fast corners, the final
 SDC of each mode and the pin order. All of them are built by ``make`` from this repository.
 
 The figures below come from run F13, a ``make signoff`` from a clean clone, and its ECO revision
-(runs/tenth_pass.rst); they are the figures of release 1.1. Both revisions end SIGNOFF PASS in that run, and in the
-sign-off's release run on its build. Release 1.0 carried run F9's figures, and was not signed off: one register clock pin had 159 ps of clock slew at the typical corner, against a limit of 150 ps.
+(runs/tenth_pass.rst); they are the figures of releases 1.1 and 1.2. Both revisions end SIGNOFF PASS in that run, and
+in the sign-off's release run on its build. Release 1.0 carried run F9's figures, and was not signed off: one register
+clock pin had 159 ps of clock slew at the typical corner, against a limit of 150 ps.
+
+These figures are of the RTL of commit 4e53d87. The RTL of commit ba30247, which clears the SRAM request registers at
+a clock edge and changes the sample FIFO's reset flags, is not yet signed off at any level, and views built from the
+current checkout are of that RTL (runs/thirteenth_pass.rst). Its ports, pin order and constraints are unchanged.
 
 Views
 -----
