@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made with the flow in this repository on 8 threads, at the slow corner (1.08 V, 125 C) with 5%
-OCV and the specification's uncertainties, with ideal clocks up to placement and the built tree from run C2 on (runs C3 to E2 and F4 on 10 threads, F3 on 12 up to routing).
+OCV and the specification's uncertainties, with ideal clocks up to placement and the built tree from run C2 on (runs C3 to E2 and F4 on 10 threads, F3 on 12 up to routing, G7 on 6).
 Slack at placement is from the placement report, and "GR" from global routing. Hold is timed from the clock-tree
 runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off extracts its own corners.
 
@@ -540,10 +540,30 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - -0.058
      - clean (sign-off DRC, 0 violations)
      - 52.00%; SIGNOFF PASS, every own check and the timing models passed (insertion delay 2.868 ns); release 1.2
+   * - F14
+     - clean clone of ba30247 (SRAM request registers cleared at an edge, FIFO reset flags), 8 threads; the ECO
+       stage stopped once and started again from the routed database
+     - GDS, own checks (sign-off not finished)
+     - -1.252 / -17.3 at routing; -0.355 / -0.641 final (own extraction, slow)
+     - -0.022 at routing, +0.022 final
+     - 1 gcell
+     - 0.000 after repair
+     - 0 router violations
+     - 51.80%; setup missed at ``u_magnitude.sq_sum[14]`` (a 0.40 pF net round ``u_wrk3``); insertion delay 2.962
+       ns; see runs/thirteenth_pass.rst
+   * - G7
+     - speed grade, clean clone of ba30247, 6 threads
+     - routing (stopped there)
+     - -0.435 / -4.81 at routing
+     - -0.170 at routing
+     - 0 / 0 / 0
+     - -0.062
+     - 0 router violations
+     - see runs/thirteenth_pass.rst
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 
 Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
 second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F8A, and the ECO revision), seventh_pass.rst (the clean-checkout sign-off of both revisions, F9, with E7 and E7A), eighth_pass.rst (F10, and the detoured clock net with the sessions RR1 to RR3 and GR2 to GR4), ninth_pass.rst (F11, the clock-slew repair CE1 and F12), tenth_pass.rst (F13, the clean-checkout sign-off with the clock-slew repair), eleventh_pass.rst (the speed grade: F13's
 near-critical endpoints, P8 to P18, G1 to G5 with the stage reads and the base rebuild B1), twelfth_pass.rst (the speed grade's
-clock gate at its tree's root: CG1 to CG3, G5R and G6), bench.rst (testbench, coverage and mutants).
+clock gate at its tree's root: CG1 to CG3, G5R and G6), thirteenth_pass.rst (the resets at the SRAM inputs and the sample FIFO: F14 and G7), bench.rst (testbench, coverage and mutants).

@@ -15,54 +15,33 @@ grade's (run G6), with the magnitude unit's region under `u_wrk3`.
 
 ## Status
 
-**The speed grade `coho_acq_125` is signed off: in the clean-checkout run G6, `make signoff-125
-SIGNOFF_ARGS=--release` ended SIGNOFF PASS (30 checks passed, the release bars held, the record within 2% of
-runs/signoff.csv, DRC and LVS clean), every own check passed and the timing-model check passed on the slow and fast
-models.** G6 (runs/twelfth_pass.rst) is a fresh clone with an empty build folder and an empty HOME, built to the
-clock-slew repair at commit b48a795 and carried on in the same clone at commit 423d447, whose stamps showed every
-earlier stage's inputs unchanged; it stands for the design and flow of 423d447. Run G5R, G5's build carried on
-with the same stage reads, had given the same verdict first.
+**No level is signed off at the current RTL yet.** The RTL changed at commit ba30247 (with d7f6932 for the sample
+FIFO): every register that drives an SRAM's enable, write enable, address, mask or data pins is now cleared at a
+`clk_core` edge by a synchronous copy of the core reset, so a core reset can no longer reach a macro between edges
+and write another word, and each side of the sample FIFO stays in reset until the other side's release has crossed,
+so `s_axis_tready` no longer rises while the core is in reset. The reset bench (tests/unit/reset, an extra bench of
+every sign-off configuration) and scripts/check_reset_paths.sh fail on the earlier RTL and pass now; the locked
+bench, every unit bench and CI pass (runs/thirteenth_pass.rst).
 
-Release 1.2 is commit 03fb209, which records run G6 of the design and flow of commit 423d447: `coho_acq_125` signed off by G6, and `coho_acq` and `coho_acq_eco` as released
-in 1.1 (shown unchanged below, not signed off again).
+The changed RTL's base run F14 (a fresh clone, 8 threads) reached GDS but misses setup by 0.355 ns at
+`u_magnitude.sq_sum[14]`: the last stage of the magnitude unit's sum was placed below `u_wrk3` and its driver above
+it, and one NAND2 drives the 0.40 pF net round the macro (F13 met these paths by 0.300 ns). signoff/pending lists
+the miss. F14's own checks passed, among them the four-state and scan-shift simulations, idle power 14.2% and the
+core insertion delay at 2.962 ns. Its sign-off run had not finished at the time of this commit, the ECO revision of
+the changed RTL has not been built, and the speed grade's run G7 was stopped after detailed routing (-0.435 ns).
 
-With the magnitude unit in its region, detailed routing read -0.424 ns before the ECO (F13: -2.034 ns at 8.47 ns),
-against -0.058 ns at global route, and the unit's worst paths have no net over 408 um (F13: 1,276 and 1,359 um round
-`u_wrk3`). The ECO's three rounds repaired the unit but buffered the SRAM read nets that the full strip at `u_srf`'s
-pins had made long; the speed grade's own stage reads (flow/grade125_reads.tcl) takes those buffers out and brings
-the diodes and resized read registers back near their pins. In G5 the core insertion delay then failed at 3.257 ns:
-the magnitude unit's clock gate stood at the region's top and its tree's root above `u_wrk3`, 660 um of wire away.
-The stage reads now takes a clock gate that far from its root to a site beside it, and repairs the hold that the
-earlier clock costs the scan paths from the peak tracker to the sequencer (9 hold buffers). G6's final database
-reads setup +0.011 ns, hold +0.049 ns (sign-off) and an insertion delay of 2.868 ns slow and 1.192 ns fast.
+The flow stages flow/clock_eco.tcl and flow/grade125_reads.tcl act only where they find their case: in F14 the
+clock-slew repair found no clock pin over 140 ps and saved the database unchanged.
 
-The speed grade changed files that the base is built from. A rebuild of the base from a clean clone (run B1,
-runs/eleventh_pass.rst) gave F13's databases instance for instance after detailed routing, after the ECO and at
-the final stage, where its netlist is F13's byte for byte and its DEF and SPEF differ only in dates and the clone's
-path inside some net names. Its ECO revision equals F13's in the same way, result-pin order included. No file
-that the two revisions are built from has changed since, except the speed grade's own flow/grade125.tcl and
-flow/grade125_reads.tcl, and the Makefile, whose base stages run the same commands on the same stamped inputs, so
-both still rebuild to release 1.1's layout (their sign-off was not run again).
-
-**The base revision is signed off: `signoff run signoff/coho_acq.toml` ended SIGNOFF PASS in run F13.**
-**The ECO revision is signed off too: `signoff run signoff/coho_acq_eco.toml` ended SIGNOFF PASS in the same run.**
-Run F13 (runs/tenth_pass.rst) is one `make signoff THREADS=10 SIGNOFF_JOBS=5` in a fresh clone of commit dcd4549,
-with an empty build folder and an empty HOME, from synthesis through both revisions, their views, the own checks,
-both sign-off runs and the timing-model check. Every step reported status 0 and make reported no error: every own
-check and the timing-model check passed, and the pending list was empty. runs/signoff.csv was then recorded from F13's build.
-
-F13's figures: setup +0.300 ns slow, hold +0.045 ns fast, shift mode +2.427 / +0.045 ns; clock-pin slew 77.8 ps at
-most; port skew on `clk_core` 0.217 ns; IR drop 0.464 mV; DRC and LVS clean; coverage 99.80% and 99.47%; mutants 28
-of 30 and 18 of 20. Every own check passed, among them the core insertion delay at 2.782 ns slow (limit 3.0 ns).
-Its layout is, instance for instance, that of run F12, which had reached the same result from F11's ECO database
-(runs/ninth_pass.rst).
-
-Release 1.1 is commit 36ec3a9, which records run F13 of the design and flow of commit dcd4549
-(doc/integration.rst): `signoff run signoff/NAME.toml --release` on F13's build ended SIGNOFF PASS for both
-revisions. Release 1.0 is commit 5165150, with run F9's figures, and was not signed off.
+Release 1.2 (commit 03fb209) is the last signed-off release, of the earlier RTL (commit 4e53d87): the base and the
+ECO revision were signed off by the clean-checkout run F13 (`make signoff`, commit dcd4549, runs/tenth_pass.rst) and
+the speed grade by the clean-checkout run G6 (commit 423d447, runs/twelfth_pass.rst), each with SIGNOFF PASS, every
+own check and the timing-model check passing. Release 1.1 is commit 36ec3a9 (run F13) and release 1.0 commit 5165150
+(run F9, not signed off).
 
 ## Targets and results
 
+The figures below are release 1.2's, of the earlier RTL; those of the current RTL are in runs/thirteenth_pass.rst.
 The base and ECO revisions' figures are from run F13 (commit dcd4549) unless the source says otherwise, and their
 slack figures are the sign-off's. The speed grade's are from run G6 (a clean clone, commit b48a795 to the clock-slew repair and 423d447 after it,
 the flow of 423d447), and its slack figures are the sign-off's too; its targets are the base's except the
@@ -90,12 +69,11 @@ The `signoff` command does not measure every target. The project's own checks (s
 (scripts/scan_shift.sh), a four-state reset simulation in Icarus (scripts/four_state.sh), core insertion delay at
 both corners on each corner's parasitics (scripts/insertion_delay.sh), utilization and outline
 (scripts/check_utilization.tcl), no shape on TopMetal2 (scripts/check_topmetal2.py) and the idle power ratio
-(scripts/idle_power.sh). For the ECO revision, scripts/count_eco_cells.sh counts the cells that the ECO added,
+(scripts/idle_power.sh). scripts/check_reset_paths.sh, run by `make test`, finds no path from a reset input to an SRAM's synchronous inputs in the RTL. For the ECO revision, scripts/count_eco_cells.sh counts the cells that the ECO added,
 resized or moved and fails above 1,500 or on any change to the clock tree. The SDC sets no slew limit on clock paths,
 so no own clock-slew check is needed. The block has no hardened partition, so flat timing is the sign-off's own.
 
-The RTL is frozen at commit 4e53d87, which gated the SRAM read registers and the register bridge's read gather after
-run F1 measured the idle power at 28.7%.
+The RTL is frozen at commit ba30247 (doc/spec.rst). Release 1.2's RTL is that of commit 4e53d87.
 
 ## Layout of the repository
 
@@ -120,14 +98,15 @@ with NumPy, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` comman
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: the model's self-checks, the lock, design, bench, coverage and mutant checks of `signoff`, the flow through placement, the constraint, placement and floorplan checks, and `signoff --early` on the placed database, for the base and for the speed grade (its lock, design and bench checks, placement, region case and early sign-off) |
+| `make test` | the test command: the model's self-checks, the lock, design, bench, coverage and mutant checks of `signoff`, the reset-path check and its refusal case, the flow through placement, the constraint, placement and floorplan checks, and `signoff --early` on the placed database, for the base and for the speed grade (its lock, design and bench checks, placement, region case and early sign-off) |
 | `make model` | regenerates tests/cases/ from the reference model |
 | `make place` | synthesis, floorplan, scan, power grid and placement into build/flow/ |
 | `make eco-revision` | the ECO revision from the base's routed database into build/eco/ |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC and pin order of every level |
 | `make grade` | the speed grade `coho_acq_125` to GDS in build/flow125/ (`REVISION=125`) |
 | `make signoff-base` | every stage of both revisions to GDS, the hand-off views, the own checks and the full sign-off of both |
-| `make signoff-125` | the same for the speed grade, its stage reads included; `SIGNOFF_ARGS=--record` passes options to its sign-off run, and its own checks run beside it |
+| `make signoff-125` | the same for the speed grade, its stage reads included, its own checks beside its sign-off |
+| `SIGNOFF_ARGS=--record` | passes options to every sign-off run of the two targets above, here to record a changed design's figures in runs/signoff.csv |
 | `make signoff` | both of the above |
 
 build/ may be a link to a folder outside the checkout. Every result is rebuilt from the committed files.
