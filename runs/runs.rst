@@ -543,7 +543,7 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
    * - F14
      - clean clone of ba30247 (SRAM request registers cleared at an edge, FIFO reset flags), 8 threads; the ECO
        stage stopped once and started again from the routed database
-     - GDS, own checks (sign-off not finished)
+     - GDS, both revisions, own checks and sign-off (SIGNOFF FAIL on slack alone)
      - -1.252 / -17.3 at routing; -0.355 / -0.641 final (own extraction, slow)
      - -0.022 at routing, +0.022 final
      - 1 gcell

@@ -130,7 +130,10 @@ signoff-base THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record``, and repeated the 
 The own checks on F14's final database passed: four-state (5,273 clock edges, no unknown control output), scan
 shift (9,392 bits through 8 chains), utilization 51.80%, nothing on TopMetal2, and the core insertion delay at 2.962
 ns slow and 1.209 ns fast (limit 3.0 ns; F13: 2.782 ns), and idle power 14.2% (5.077 of 35.646 mW). The sign-off
-run was still running when this record was written (see below), and the ECO revision had not been built.
+run ended ``SIGNOFF FAIL coho_acq (not signed off): 28 passed; failed: slack`` (slack 38 of 39 items; crossings,
+equiv, gatesim 24 of 24, electrical, clocks, DRC and LVS passed). The ECO revision, built on F14's database with 301
+cells added, ended ``SIGNOFF FAIL coho_acq_eco (not signed off): 29 passed; failed: slack``. The timing-model check
+passed on both revisions.
 
 The setup miss
 --------------
@@ -161,8 +164,7 @@ after repair (G6: -0.058 ns). Routing: WNS -0.435 ns, TNS -4.81 ns, hold -0.170 
 Open
 ----
 
-* Neither revision nor the speed grade is signed off at this RTL. signoff/pending lists F14's setup miss.
-* The ECO revision of the changed RTL was not built.
+* Neither revision nor the speed grade is signed off at this RTL. signoff/pending lists F14's setup miss for both revisions.
 * Two runs were started from one shell without their own process groups, so a stop meant for one stopped both.
   Runs are now started with ``setsid``.
 * Mutants 22, 28 and 90 survive, as above.

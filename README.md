@@ -27,8 +27,10 @@ The changed RTL's base run F14 (a fresh clone, 8 threads) reached GDS but misses
 `u_magnitude.sq_sum[14]`: the last stage of the magnitude unit's sum was placed below `u_wrk3` and its driver above
 it, and one NAND2 drives the 0.40 pF net round the macro (F13 met these paths by 0.300 ns). signoff/pending lists
 the miss. F14's own checks passed, among them the four-state and scan-shift simulations, idle power 14.2% and the
-core insertion delay at 2.962 ns. Its sign-off run had not finished at the time of this commit, the ECO revision of
-the changed RTL has not been built, and the speed grade's run G7 was stopped after detailed routing (-0.435 ns).
+core insertion delay at 2.962 ns. Its sign-off ended SIGNOFF FAIL with slack as the only failed check (28 passed, DRC and LVS
+clean, gatesim 24 of 24 with the reset bench on the netlists); the ECO revision built on it (301 cells added) also
+failed on slack alone (29 passed), and the timing-model check passed. The speed grade's run G7 was stopped after
+detailed routing (-0.435 ns).
 
 The flow stages flow/clock_eco.tcl and flow/grade125_reads.tcl act only where they find their case: in F14 the
 clock-slew repair found no clock pin over 140 ps and saved the database unchanged.
