@@ -46,11 +46,12 @@ endef
 .PHONY: power-sources check-power-sources
 FORCE:
 
-.PHONY: cts grt route eco clock_eco final signoff
+.PHONY: cts grt route eco drivers clock_eco final signoff
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+drivers: $(BUILD)/drivers.odb
 clock_eco: $(BUILD)/clock_eco.odb
 final: $(BUILD)/final.gds
 
@@ -135,7 +136,14 @@ $(BUILD)/eco.stamp: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(FLOW_TCL)
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
-# clock-pin slew repair on the ECO's database
+# buffers at the weak drivers of long routed nets on failing setup paths (flow/driver_eco.tcl)
+$(BUILD)/drivers.stamp: $(BUILD)/eco.odb flow/driver_eco.tcl flow/extract.tcl $(FLOW_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/drivers.odb: $(BUILD)/drivers.stamp
+	$(call run_stage,drivers,$(OPENROAD) flow/driver_eco.tcl)
+
+# clock-pin slew repair on the driver stage's database
 # flow/clock_slew.tcl lists the clock pins above the target at the typical corner, on a fresh extraction;
 # flow/clock_eco.tcl gives each one's driver the next buffer size and routes its nets again; the result is
 # extracted and scanned again at the specification's 150 ps, and its list is printed.
@@ -145,13 +153,13 @@ CLOCK_SLEW_TARGET = 0.140
 CLOCK_SLEW = $(OPENROAD) flow/clock_slew.tcl
 EXTRACT = $(OPENROAD) flow/extract.tcl
 
-$(BUILD)/clock_eco.stamp: $(BUILD)/eco.odb flow/clock_slew.tcl flow/clock_eco.tcl flow/extract.tcl $(FLOW_TCL) FORCE
+$(BUILD)/clock_eco.stamp: $(BUILD)/drivers.odb flow/clock_slew.tcl flow/clock_eco.tcl flow/extract.tcl $(FLOW_TCL) FORCE
 	$(stamp)
 
 $(BUILD)/clock_eco.odb: $(BUILD)/clock_eco.stamp
 	$(call run_stage,clock_eco,{ \
-	  EXTRACT_DB=$(FLOW_BUILD)/eco.odb EXTRACT_SPEF=$(FLOW_BUILD)/clock_eco_in.spef $(EXTRACT) && \
-	  CLOCK_SLEW_DB=$(FLOW_BUILD)/eco.odb CLOCK_SLEW_SPEF=$(FLOW_BUILD)/clock_eco_in.spef \
+	  EXTRACT_DB=$(FLOW_BUILD)/drivers.odb EXTRACT_SPEF=$(FLOW_BUILD)/clock_eco_in.spef $(EXTRACT) && \
+	  CLOCK_SLEW_DB=$(FLOW_BUILD)/drivers.odb CLOCK_SLEW_SPEF=$(FLOW_BUILD)/clock_eco_in.spef \
 	    CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) CLOCK_SLEW_OUT=$(FLOW_BUILD)/clock_eco_in.list $(CLOCK_SLEW) && \
 	  CLOCK_SLEW_LIST=$(FLOW_BUILD)/clock_eco_in.list $(OPENROAD) flow/clock_eco.tcl && \
 	  EXTRACT_DB=$(FLOW_BUILD)/clock_eco.odb EXTRACT_SPEF=$(FLOW_BUILD)/clock_eco.spef $(EXTRACT) && \

@@ -1,15 +1,15 @@
-# clock-pin slew repair on the routed database, after the timing ECO
+# clock-pin slew repair on the routed database, after the timing ECO and the driver stage
 # The ECO rounds keep the clock tree. A clock net that the router takes round a macro row can leave a register's
 # clock pin above the specification's typical-corner slew limit (run F11: clknet_5_5__leaf_u_reg_bridge.gclk_tab,
 # 1,473 um round the west end of u_wrk2, 155.45 ps at u_reg_bridge.tab_select[1]). flow/clock_slew.tcl lists the
-# clock pins above the stage's target on the ECO's database, in a session with the typical libraries
+# clock pins above the stage's target on the driver stage's database, in a session with the typical libraries
 # (CLOCK_SLEW_LIST). Here each driver of such a pin gets the next size of its buffer: the same footprint family,
 # a lower output resistance, and the same tree. The legaliser moves only the resized cells, their nets lose their
 # wires and the router joins them again, as in an ECO round. With an empty list the database is saved unchanged.
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-open_stage eco flow
+open_stage drivers flow
 
 set block [ord::get_db_block]
 set reports $build/reports
