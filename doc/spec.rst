@@ -572,6 +572,19 @@ and the fast corner times 0.88, with the resistance unchanged, and the typical c
 how the sign-off forms its corners: its extraction of run F4 agreed with the flow's net for net, and its run on F6
 stated the factors (runs/sixth_pass.rst, Extraction).
 
+Repair on the routed wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After detailed routing, up to three ECO rounds repair setup, hold, slew and load on the extracted wires
+(flow/eco.tcl). The repair estimates every net that it changes from placement, so a net that the router took round a
+macro looks short to it, and its driver can stay weak while its pins meet the Liberty limits. A stage after the rounds
+(flow/driver_eco.tcl) walks every path that ends below the 50 ps setup margin on a fresh extraction, and gives each
+standard-cell driver on such a path whose output slew at the slow corner is above the flow's 0.5 ns an
+``sg13g2_buf_8`` beside it, which then drives the routed wire. Only the new buffers move, and only their nets are
+routed again. In run F15 the stage found one such driver, an ``sg13g2_nand2_2`` above ``u_wrk3`` that drove 0.40 pF
+round the macro to the last stage of the magnitude unit's sum below it, with a slew of 1.97 ns; with the buffer the
+worst setup slack on the flow's extraction went from -0.355 to +0.208 ns (runs/fourteenth_pass.rst).
+
 Clock gating
 ~~~~~~~~~~~~
 
