@@ -7,14 +7,14 @@ closes the same RTL at 125 MHz (Speed grade coho_acq_125, below). Each revision 
 abstract, Liberty timing models at the slow, typical and fast corners, the final netlist, SPEF at each corner, the
 SDC of each mode and the pin order. All of them are built by ``make`` from this repository.
 
-The figures below come from run F13, a ``make signoff`` from a clean clone, and its ECO revision
-(runs/tenth_pass.rst); they are the figures of releases 1.1 and 1.2. Both revisions end SIGNOFF PASS in that run, and
-in the sign-off's release run on its build. Release 1.0 carried run F9's figures, and was not signed off: one register
-clock pin had 159 ps of clock slew at the typical corner, against a limit of 150 ps.
-
-These figures are of the RTL of commit 4e53d87. The RTL of commit ba30247, which clears the SRAM request registers at
-a clock edge and changes the sample FIFO's reset flags, is not yet signed off at any level, and views built from the
-current checkout are of that RTL (runs/thirteenth_pass.rst). Its ports, pin order and constraints are unchanged.
+The figures below are those of run F15 and its ECO revision, built from the RTL of commit ba30247, which is the RTL
+of the current checkout (runs/fourteenth_pass.rst). Run F15 takes the ECO database of run F14 through the driver
+stage (flow/driver_eco.tcl), the clock-slew repair and the final stage to GDS, the views and sign-off.
+Both revisions end SIGNOFF PASS in F15's sign-off runs. No release has been cut from
+them: release 1.2 (commit 03fb209) stays the last release, with run F13's figures, of the RTL of commit 4e53d87. The
+ports and constraints are those of release 1.2; the order of the result pins along the north edge follows the
+result registers' places in each layout, so F15's order differs from release 1.2's (Result pins of the ECO revision,
+below).
 
 Views
 -----
@@ -124,7 +124,7 @@ Result pins of the ECO revision
 In ``coho_acq_eco`` the 66 pins of the result record leave the east edge for the north edge, east of ``u_twd``,
 where the base floorplan keeps 550 um free. Every other pin stays where the base puts it. The order follows the
 x of each pin's result register (for ``res_ready``, its first load), west to east, so that the wires that leave the
-registers northwards do not cross. The table is written by eco/coho_acq_eco.tcl from run F13's database and gives
+registers northwards do not cross. The table is written by eco/coho_acq_eco.tcl from run F15's database and gives
 the die edge as y; the pin order file of the revision's views gives the same x and the pin's centre
 (y 1,602.36 um).
 
@@ -134,72 +134,72 @@ from west to east.
 .. csv-table:: Result pins of the ECO revision on the north edge
    :header: "Port", "x (um)", "y (um)", "Register or load"
 
-   "res_data[51]", 1954.08, 1602.72, "u_sequencer.res_data[51]$_DFFE_PN0P_"
-   "res_data[47]", 1957.92, 1602.72, "u_sequencer.res_data[47]$_DFFE_PN0P_"
+   "res_valid", 1954.08, 1602.72, "u_sequencer.res_valid$_DFF_PN0_"
+   "res_data[7]", 1957.92, 1602.72, "u_sequencer.res_data[7]$_DFFE_PN0P_"
    "res_data[23]", 1961.76, 1602.72, "u_sequencer.res_data[23]$_DFFE_PN0P_"
-   "res_data[22]", 1965.60, 1602.72, "u_sequencer.res_data[22]$_DFFE_PN0P_"
-   "res_data[1]", 1969.44, 1602.72, "u_sequencer.res_data[1]$_DFFE_PN0P_"
-   "res_data[6]", 1973.28, 1602.72, "u_sequencer.res_data[6]$_DFFE_PN0P_"
-   "res_data[41]", 1977.12, 1602.72, "u_sequencer.res_data[41]$_DFFE_PN0P_"
-   "res_data[13]", 1980.96, 1602.72, "u_sequencer.res_data[13]$_DFFE_PN0P_"
-   "res_valid", 1984.80, 1602.72, "u_sequencer.res_valid$_DFF_PN0_"
-   "res_data[55]", 1988.64, 1602.72, "u_sequencer.res_data[55]$_DFFE_PN0P_"
-   "res_data[2]", 1992.48, 1602.72, "u_sequencer.res_data[2]$_DFFE_PN0P_"
-   "res_data[4]", 1996.32, 1602.72, "u_sequencer.res_data[4]$_DFFE_PN0P_"
-   "res_data[11]", 2000.16, 1602.72, "u_sequencer.res_data[11]$_DFFE_PN0P_"
-   "res_data[7]", 2004.00, 1602.72, "u_sequencer.res_data[7]$_DFFE_PN0P_"
-   "res_data[0]", 2007.84, 1602.72, "u_sequencer.res_data[0]$_DFFE_PN0P_"
-   "res_data[14]", 2011.68, 1602.72, "u_sequencer.res_data[14]$_DFFE_PN0P_"
-   "res_data[53]", 2015.52, 1602.72, "u_sequencer.res_data[53]$_DFFE_PN0P_"
-   "res_data[46]", 2019.36, 1602.72, "u_sequencer.res_data[46]$_DFFE_PN0P_"
-   "res_data[10]", 2023.20, 1602.72, "u_sequencer.res_data[10]$_DFFE_PN0P_"
-   "res_data[54]", 2027.04, 1602.72, "u_sequencer.res_data[54]$_DFFE_PN0P_"
-   "res_data[50]", 2030.88, 1602.72, "u_sequencer.res_data[50]$_DFFE_PN0P_"
+   "res_data[55]", 1965.60, 1602.72, "u_sequencer.res_data[55]$_DFFE_PN0P_"
+   "res_data[0]", 1969.44, 1602.72, "u_sequencer.res_data[0]$_DFFE_PN0P_"
+   "res_data[8]", 1973.28, 1602.72, "u_sequencer.res_data[8]$_DFFE_PN0P_"
+   "res_data[20]", 1977.12, 1602.72, "u_sequencer.res_data[20]$_DFFE_PN0P_"
+   "res_data[3]", 1980.96, 1602.72, "u_sequencer.res_data[3]$_DFFE_PN0P_"
+   "res_data[2]", 1984.80, 1602.72, "u_sequencer.res_data[2]$_DFFE_PN0P_"
+   "res_data[62]", 1988.64, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
+   "res_data[63]", 1992.48, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
+   "res_data[48]", 1996.32, 1602.72, "u_sequencer.res_data[48]$_DFFE_PN0P_"
+   "res_data[10]", 2000.16, 1602.72, "u_sequencer.res_data[10]$_DFFE_PN0P_"
+   "res_data[51]", 2004.00, 1602.72, "u_sequencer.res_data[51]$_DFFE_PN0P_"
+   "res_data[4]", 2007.84, 1602.72, "u_sequencer.res_data[4]$_DFFE_PN0P_"
+   "res_data[5]", 2011.68, 1602.72, "u_sequencer.res_data[5]$_DFFE_PN0P_"
+   "res_data[22]", 2015.52, 1602.72, "u_sequencer.res_data[22]$_DFFE_PN0P_"
+   "res_data[16]", 2019.36, 1602.72, "u_sequencer.res_data[16]$_DFFE_PN0P_"
+   "res_data[39]", 2023.20, 1602.72, "u_sequencer.res_data[39]$_DFFE_PN0P_"
+   "res_data[36]", 2027.04, 1602.72, "u_sequencer.res_data[36]$_DFFE_PN0P_"
+   "res_data[19]", 2030.88, 1602.72, "u_sequencer.res_data[19]$_DFFE_PN0P_"
    "res_data[34]", 2034.72, 1602.72, "u_sequencer.res_data[34]$_DFFE_PN0P_"
-   "res_data[8]", 2038.56, 1602.72, "u_sequencer.res_data[8]$_DFFE_PN0P_"
-   "res_data[62]", 2042.40, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
-   "res_data[63]", 2046.24, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
-   "res_data[48]", 2050.08, 1602.72, "u_sequencer.res_data[48]$_DFFE_PN0P_"
-   "res_data[9]", 2053.92, 1602.72, "u_sequencer.res_data[9]$_DFFE_PN0P_"
-   "res_data[18]", 2057.76, 1602.72, "u_sequencer.res_data[18]$_DFFE_PN0P_"
-   "res_data[19]", 2061.60, 1602.72, "u_sequencer.res_data[19]$_DFFE_PN0P_"
-   "res_data[21]", 2065.44, 1602.72, "u_sequencer.res_data[21]$_DFFE_PN0P_"
-   "res_data[61]", 2069.28, 1602.72, "u_sequencer.res_data[61]$_DFFE_PN0P_"
-   "res_data[20]", 2073.12, 1602.72, "u_sequencer.res_data[20]$_DFFE_PN0P_"
-   "res_data[17]", 2076.96, 1602.72, "u_sequencer.res_data[17]$_DFFE_PN0P_"
-   "res_data[26]", 2080.80, 1602.72, "u_sequencer.res_data[26]$_DFFE_PN0P_"
-   "res_data[27]", 2084.64, 1602.72, "u_sequencer.res_data[27]$_DFFE_PN0P_"
-   "res_data[36]", 2088.48, 1602.72, "u_sequencer.res_data[36]$_DFFE_PN0P_"
-   "res_data[35]", 2092.32, 1602.72, "u_sequencer.res_data[35]$_DFFE_PN0P_"
-   "res_data[52]", 2096.16, 1602.72, "u_sequencer.res_data[52]$_DFFE_PN0P_"
-   "res_data[3]", 2100.00, 1602.72, "u_sequencer.res_data[3]$_DFFE_PN0P_"
-   "res_data[5]", 2103.84, 1602.72, "u_sequencer.res_data[5]$_DFFE_PN0P_"
-   "res_data[39]", 2107.68, 1602.72, "u_sequencer.res_data[39]$_DFFE_PN0P_"
-   "res_data[32]", 2111.52, 1602.72, "u_sequencer.res_data[32]$_DFFE_PN0P_"
-   "res_data[56]", 2115.36, 1602.72, "u_sequencer.res_data[56]$_DFFE_PN0P_"
-   "res_data[42]", 2119.20, 1602.72, "u_sequencer.res_data[42]$_DFFE_PN0P_"
-   "res_data[49]", 2123.04, 1602.72, "u_sequencer.res_data[49]$_DFFE_PN0P_"
-   "res_data[30]", 2126.88, 1602.72, "u_sequencer.res_data[30]$_DFFE_PN0P_"
-   "res_data[40]", 2130.72, 1602.72, "u_sequencer.res_data[40]$_DFFE_PN0P_"
-   "res_data[31]", 2134.56, 1602.72, "u_sequencer.res_data[31]$_DFFE_PN0P_"
-   "res_data[25]", 2138.40, 1602.72, "u_sequencer.res_data[25]$_DFFE_PN0P_"
-   "res_data[45]", 2142.24, 1602.72, "u_sequencer.res_data[45]$_DFFE_PN0P_"
-   "res_data[28]", 2146.08, 1602.72, "u_sequencer.res_data[28]$_DFFE_PN0P_"
-   "res_data[24]", 2149.92, 1602.72, "u_sequencer.res_data[24]$_DFFE_PN0P_"
-   "res_data[60]", 2153.76, 1602.72, "u_sequencer.res_data[60]$_DFFE_PN0P_"
-   "res_data[38]", 2157.60, 1602.72, "u_sequencer.res_data[38]$_DFFE_PN0P_"
-   "res_data[15]", 2161.44, 1602.72, "u_sequencer.res_data[15]$_DFFE_PN0P_"
-   "res_data[44]", 2165.28, 1602.72, "u_sequencer.res_data[44]$_DFFE_PN0P_"
-   "res_data[43]", 2169.12, 1602.72, "u_sequencer.res_data[43]$_DFFE_PN0P_"
-   "res_data[29]", 2172.96, 1602.72, "u_sequencer.res_data[29]$_DFFE_PN0P_"
-   "res_data[37]", 2176.80, 1602.72, "u_sequencer.res_data[37]$_DFFE_PN0P_"
+   "res_data[17]", 2038.56, 1602.72, "u_sequencer.res_data[17]$_DFFE_PN0P_"
+   "res_data[52]", 2042.40, 1602.72, "u_sequencer.res_data[52]$_DFFE_PN0P_"
+   "res_data[6]", 2046.24, 1602.72, "u_sequencer.res_data[6]$_DFFE_PN0P_"
+   "res_data[44]", 2050.08, 1602.72, "u_sequencer.res_data[44]$_DFFE_PN0P_"
+   "res_data[13]", 2053.92, 1602.72, "u_sequencer.res_data[13]$_DFFE_PN0P_"
+   "res_data[50]", 2057.76, 1602.72, "u_sequencer.res_data[50]$_DFFE_PN0P_"
+   "res_data[14]", 2061.60, 1602.72, "u_sequencer.res_data[14]$_DFFE_PN0P_"
+   "res_data[12]", 2065.44, 1602.72, "u_sequencer.res_data[12]$_DFFE_PN0P_"
+   "res_data[60]", 2069.28, 1602.72, "u_sequencer.res_data[60]$_DFFE_PN0P_"
+   "res_data[49]", 2073.12, 1602.72, "u_sequencer.res_data[49]$_DFFE_PN0P_"
+   "res_data[45]", 2076.96, 1602.72, "u_sequencer.res_data[45]$_DFFE_PN0P_"
+   "res_data[41]", 2080.80, 1602.72, "u_sequencer.res_data[41]$_DFFE_PN0P_"
+   "res_data[1]", 2084.64, 1602.72, "u_sequencer.res_data[1]$_DFFE_PN0P_"
+   "res_data[47]", 2088.48, 1602.72, "u_sequencer.res_data[47]$_DFFE_PN0P_"
+   "res_data[46]", 2092.32, 1602.72, "u_sequencer.res_data[46]$_DFFE_PN0P_"
+   "res_data[54]", 2096.16, 1602.72, "u_sequencer.res_data[54]$_DFFE_PN0P_"
+   "res_data[9]", 2100.00, 1602.72, "u_sequencer.res_data[9]$_DFFE_PN0P_"
+   "res_data[21]", 2103.84, 1602.72, "u_sequencer.res_data[21]$_DFFE_PN0P_"
+   "res_data[61]", 2107.68, 1602.72, "u_sequencer.res_data[61]$_DFFE_PN0P_"
+   "res_data[53]", 2111.52, 1602.72, "u_sequencer.res_data[53]$_DFFE_PN0P_"
+   "res_data[37]", 2115.36, 1602.72, "u_sequencer.res_data[37]$_DFFE_PN0P_"
+   "res_data[31]", 2119.20, 1602.72, "u_sequencer.res_data[31]$_DFFE_PN0P_"
+   "res_data[15]", 2123.04, 1602.72, "u_sequencer.res_data[15]$_DFFE_PN0P_"
+   "res_data[27]", 2126.88, 1602.72, "u_sequencer.res_data[27]$_DFFE_PN0P_"
+   "res_data[35]", 2130.72, 1602.72, "u_sequencer.res_data[35]$_DFFE_PN0P_"
+   "res_data[43]", 2134.56, 1602.72, "u_sequencer.res_data[43]$_DFFE_PN0P_"
+   "res_data[38]", 2138.40, 1602.72, "u_sequencer.res_data[38]$_DFFE_PN0P_"
+   "res_data[42]", 2142.24, 1602.72, "u_sequencer.res_data[42]$_DFFE_PN0P_"
+   "res_data[11]", 2146.08, 1602.72, "u_sequencer.res_data[11]$_DFFE_PN0P_"
+   "res_data[32]", 2149.92, 1602.72, "u_sequencer.res_data[32]$_DFFE_PN0P_"
+   "res_data[24]", 2153.76, 1602.72, "u_sequencer.res_data[24]$_DFFE_PN0P_"
+   "res_data[26]", 2157.60, 1602.72, "u_sequencer.res_data[26]$_DFFE_PN0P_"
+   "res_data[18]", 2161.44, 1602.72, "u_sequencer.res_data[18]$_DFFE_PN0P_"
+   "res_data[28]", 2165.28, 1602.72, "u_sequencer.res_data[28]$_DFFE_PN0P_"
+   "res_data[56]", 2169.12, 1602.72, "u_sequencer.res_data[56]$_DFFE_PN0P_"
+   "res_data[40]", 2172.96, 1602.72, "u_sequencer.res_data[40]$_DFFE_PN0P_"
+   "res_data[30]", 2176.80, 1602.72, "u_sequencer.res_data[30]$_DFFE_PN0P_"
    "res_data[33]", 2180.64, 1602.72, "u_sequencer.res_data[33]$_DFFE_PN0P_"
-   "res_data[16]", 2184.48, 1602.72, "u_sequencer.res_data[16]$_DFFE_PN0P_"
+   "res_data[59]", 2184.48, 1602.72, "u_sequencer.res_data[59]$_DFFE_PN0P_"
    "res_data[57]", 2188.32, 1602.72, "u_sequencer.res_data[57]$_DFFE_PN0P_"
-   "res_data[12]", 2192.16, 1602.72, "u_sequencer.res_data[12]$_DFFE_PN0P_"
-   "res_data[59]", 2196.00, 1602.72, "u_sequencer.res_data[59]$_DFFE_PN0P_"
-   "res_data[58]", 2199.84, 1602.72, "u_sequencer.res_data[58]$_DFFE_PN0P_"
-   "res_ready", 2203.68, 1602.72, "input5154"
+   "res_data[58]", 2192.16, 1602.72, "u_sequencer.res_data[58]$_DFFE_PN0P_"
+   "res_data[29]", 2196.00, 1602.72, "u_sequencer.res_data[29]$_DFFE_PN0P_"
+   "res_data[25]", 2199.84, 1602.72, "u_sequencer.res_data[25]$_DFFE_PN0P_"
+   "res_ready", 2203.68, 1602.72, "input5644"
 
 Clocks and insertion delay
 --------------------------
@@ -212,22 +212,22 @@ such by the chip's constraints. In the shift mode all three run at 25 MHz in pha
 
    * - clock
      - period
-     - pin capacitance (slow, typical, fast)
+     - pin capacitance, run F15 (slow, typical, fast)
    * - ``clk_core``
      - 8.47 ns
-     - 166, 152, 139 fF
+     - 158, 145, 133 fF
    * - ``clk_fe``
      - 48.876 ns
-     - 16, 15, 15 fF
+     - 18, 18, 17 fF
    * - ``clk_reg``
      - 40 ns
-     - 46, 42, 39 fF
+     - 46, 43, 39 fF
 
-``clk_core`` presents 166 fF at the slow corner, most of it the net from the pin to the first buffers of the tree,
+``clk_core`` presents 158 fF at the slow corner, most of it the net from the pin to the first buffers of the tree,
 and the chip's driver must be sized for it.
 
 Each model gives every clock pin its insertion delay as a minimum and maximum clock tree path, from the pin to the
-earliest and latest register or SRAM clock pin on the rising edge, with no driver at the pin and no derate (run F13,
+earliest and latest register or SRAM clock pin on the rising edge, with no driver at the pin and no derate (run F15,
 base revision; the ECO revision's models differ by 2 ps or less).
 
 .. list-table::
@@ -238,20 +238,20 @@ base revision; the ECO revision's models differ by 2 ps or less).
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 0.620 to 2.141
-     - 0.404 to 1.350
-     - 0.279 to 0.894
+     - 0.870 to 2.305
+     - 0.552 to 1.463
+     - 0.367 to 0.995
    * - ``clk_fe``
-     - 1.364 to 1.877
-     - 0.865 to 1.162
-     - 0.587 to 0.773
+     - 1.354 to 1.776
+     - 0.864 to 1.111
+     - 0.591 to 0.754
    * - ``clk_reg``
-     - 0.489 to 0.548
-     - 0.308 to 0.345
-     - 0.210 to 0.233
+     - 0.445 to 0.468
+     - 0.281 to 0.297
+     - 0.187 to 0.199
 
 The block's own insertion-delay check counts the late arrival at every register and SRAM clock pin with the
-sign-off driver (sg13g2_buf_2) at the clock pin and 5% derate, each corner on its own parasitics. On run F13's
+sign-off driver (sg13g2_buf_2) at the clock pin and 5% derate, each corner on its own parasitics. On run F15's
 base database it read:
 
 .. list-table::
@@ -263,23 +263,24 @@ base database it read:
      - fast, registers (ns)
      - fast, SRAMs (ns)
    * - ``clk_core``
-     - 1.760 to 2.782, mean 2.392
-     - 1.186 to 2.371
-     - 0.681 to 1.101, mean 0.945
-     - 0.450 to 0.894
+     - 2.002 to 2.961, mean 2.401
+     - 1.430 to 2.380
+     - 0.770 to 1.209, mean 0.944
+     - 0.541 to 0.898
    * - ``clk_fe``
-     - 1.510 to 2.048
+     - 1.510 to 1.954
      -
-     - 0.643 to 0.838
+     - 0.650 to 0.820
      -
    * - ``clk_reg``
-     - 0.706 to 0.767
+     - 0.664 to 0.688
      -
-     - 0.278 to 0.303
+     - 0.257 to 0.270
      -
 
-The core insertion delay is within its 3.0 ns target by 218 ps at the slow corner (``u_reg_bridge.north_q[29]``);
-the ECO revision reads 2.781 ns. The latest ``clk_fe`` pin is the gate of scan chain 0's lock-up latch.
+The core insertion delay is within its 3.0 ns target by 39 ps at the slow corner
+(``u_csp.u_read_gate.enable_q``), and run F15's ECO revision reads 2.960 ns. The latest ``clk_fe`` pins are those of
+the front-end reset synchronizer (``u_rst_fe``).
 
 Timing budgets
 --------------
@@ -382,40 +383,38 @@ other corner, and passes only when every copy is refused on its changed arc alon
    * - fast model
      - ``res_valid`` clock-to-output arc left out
 
-The check and its bad copies were run on run F13's views of both revisions.
+The check was run on run F15's views of both revisions. The bad copies were run on run F13's views, where all six
+were refused in each revision, each on its changed arc alone.
 
 .. list-table::
    :header-rows: 1
 
-   * - run F13's views
+   * - run F15's views
      - base revision
      - ECO revision
    * - slow arcs compared
      - 331, of which 8 (the four ignored command bits) have no path in either
      - 331, and the same 8 without a path
    * - slow, largest difference
-     - 2.6 ps (``reg_rdata[21]``, an output arc)
-     - 2.6 ps (``reg_rdata[21]``)
+     - 2.5 ps (``reg_rdata[15]``, an output arc)
+     - 2.5 ps (``reg_rdata[15]``)
    * - slow, largest requirements
-     - setup -0.041 ns at ``reg_addr[10]`` (``clk_reg``), hold 1.326 ns at ``cmd_data[15]``, clock-to-output
-       3.026 ns at ``res_data[49]``
-     - setup -0.039 ns at ``reg_addr[10]``, hold 1.326 ns at ``cmd_data[15]``, clock-to-output 4.041 ns at
-       ``res_data[6]`` on the north edge
+     - setup 0.810 ns at ``s_axis_tvalid`` (``clk_fe``), hold 1.316 ns at ``cmd_data[11]``, clock-to-output
+       3.028 ns at ``res_data[52]``
+     - setup 0.810 ns at ``s_axis_tvalid``, hold 1.316 ns at ``cmd_data[11]``, clock-to-output 4.040 ns at
+       ``res_data[19]`` on the north edge
    * - fast arcs compared
      - 216 (115 hold, 101 clock-to-output), of which the 4 hold arcs of the ignored command bits have no path in
        either
      - 216, and the same 4 without a path
    * - fast, largest difference
-     - 2.2 ps (``reg_rdata[7]``, an output arc); every hold arc within 0.1 ps
-     - 2.2 ps (``reg_rdata[7]``); every hold arc within 0.1 ps
+     - 2.7 ps (``reg_rdata[13]``, an output arc); every hold arc within 0.1 ps
+     - 2.7 ps (``reg_rdata[13]``); every hold arc within 0.1 ps
    * - fast requirements
-     - hold up to 0.559 ns at ``cmd_data[15]``, earliest clock-to-output 0.451 ns (``reg_rdata[23]``) to 1.256 ns
-       (``res_data[49]``)
-     - hold up to 0.559 ns at ``cmd_data[15]``, earliest clock-to-output 0.450 ns (``reg_rdata[23]``) to 1.582 ns
-       (``res_data[6]``)
-   * - bad models
-     - all six refused, each on its changed arc alone
-     - all six refused, each on its changed arc alone
+     - hold up to 0.556 ns at ``cmd_data[11]``, earliest clock-to-output 0.439 ns (``reg_rdata[4]``) to 1.256 ns
+       (``res_data[52]``)
+     - hold up to 0.556 ns at ``cmd_data[11]``, earliest clock-to-output 0.439 ns (``reg_rdata[4]``) to 1.581 ns
+       (``res_data[19]``)
 
 Resets and scan
 ---------------
@@ -453,19 +452,19 @@ the chip, because their drops add.
    :header-rows: 1
 
    * - rail
-     - worst drop, run F13
+     - worst drop, run F15
      - share of the 36 mV limit
    * - ``VDD``
-     - 0.45 mV (0.04%)
-     - 1.2%
+     - 0.51 mV (0.04%)
+     - 1.4%
    * - ``VSS``
-     - 0.46 mV (0.04%)
-     - 1.3%
+     - 0.41 mV (0.03%)
+     - 1.1%
 
-The drop is an estimate. It was computed at 46.4 mW, the typical-corner power of the testbench's workload, and each
-SRAM is an abstract that draws its current at its Metal4 supply pins, so the drop inside the macros is left out. The
-chip may use the remaining 35.5 mV of each rail provided that its TopMetal2 straps meet the block's straps at least
-as often as assumed.
+The drop is an estimate. Run F15's drop was computed at 46.6 mW, the typical-corner power of the testbench's
+workload, and each SRAM is an abstract that draws its current at its Metal4 supply pins, so the drop inside the
+macros is left out. The chip may use the remaining 35.5 mV of each rail provided that its TopMetal2 straps meet the
+block's straps at least as often as assumed.
 
 Speed grade coho_acq_125
 ------------------------
@@ -496,16 +495,16 @@ check passed on its slow and fast models. Its figures from G6, at 8.0 ns:
 
    * - figure
      - coho_acq_125 (run G6)
-     - coho_acq (run F13)
+     - coho_acq (run F15)
    * - setup, slow corner (sign-off)
      - +0.011 ns
-     - +0.300 ns
+     - +0.208 ns
    * - hold, fast corner (sign-off)
      - +0.049 ns
-     - +0.045 ns
+     - +0.051 ns
    * - core insertion delay, slow / fast (scripts/insertion_delay.sh, own check)
      - 2.868 / 1.192 ns (``u_peak_track.energy_0[7]``, on the magnitude unit's gated clock)
-     - 2.782 / 1.101 ns
+     - 2.961 / 1.209 ns
    * - port budgets, func
      - ``cmd_*`` and ``res_*`` 3.4 ns, samples 22 ns, register port 20 ns
      - the same times (40% of 8.47 ns is 3.39 ns)

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made with the flow in this repository on 8 threads, at the slow corner (1.08 V, 125 C) with 5%
-OCV and the specification's uncertainties, with ideal clocks up to placement and the built tree from run C2 on (runs C3 to E2 and F4 on 10 threads, F3 on 12 up to routing, G7 on 6).
+OCV and the specification's uncertainties, with ideal clocks up to placement and the built tree from run C2 on (runs C3 to E2 and F4 on 10 threads, F3 on 12 up to routing, G7 on 6, and G8 on 6 to routing and 7 after it).
 Slack at placement is from the placement report, and "GR" from global routing. Hold is timed from the clock-tree
 runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off extracts its own corners.
 
@@ -560,10 +560,21 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - -0.062
      - 0 router violations
      - see runs/thirteenth_pass.rst
+   * - F15
+     - F14's clone and build at c2fa545, 8 threads: F14's ECO database through the driver stage
+       (flow/driver_eco.tcl)
+     - GDS, both revisions, own checks and sign-off
+     - -0.355 after F14's ECO; +0.208 / 0 after the stage (own extraction) and at sign-off
+     - +0.051 fast (sign-off); shift +2.735 / +0.051
+     - F14's
+     - F14's
+     - clean (sign-off DRC)
+     - 51.80%; one ``sg13g2_buf_8`` added at a NAND2 on 0.40 pF round ``u_wrk3``; SIGNOFF PASS for both revisions
+       (30 and 31 passed) after the pending rows were removed; see runs/fourteenth_pass.rst
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 
 Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
 second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F8A, and the ECO revision), seventh_pass.rst (the clean-checkout sign-off of both revisions, F9, with E7 and E7A), eighth_pass.rst (F10, and the detoured clock net with the sessions RR1 to RR3 and GR2 to GR4), ninth_pass.rst (F11, the clock-slew repair CE1 and F12), tenth_pass.rst (F13, the clean-checkout sign-off with the clock-slew repair), eleventh_pass.rst (the speed grade: F13's
 near-critical endpoints, P8 to P18, G1 to G5 with the stage reads and the base rebuild B1), twelfth_pass.rst (the speed grade's
-clock gate at its tree's root: CG1 to CG3, G5R and G6), thirteenth_pass.rst (the resets at the SRAM inputs and the sample FIFO: F14 and G7), bench.rst (testbench, coverage and mutants).
+clock gate at its tree's root: CG1 to CG3, G5R and G6), thirteenth_pass.rst (the resets at the SRAM inputs and the sample FIFO: F14 and G7), fourteenth_pass.rst (the driver stage: F15 and G8), bench.rst (testbench, coverage and mutants).

@@ -8,63 +8,61 @@ phase slope with a CORDIC. The block is one flat level, `coho_acq`, in IHP SG13G
 118 MHz. A second revision, `coho_acq_eco`, moves the result port to the north edge by an ECO on the routed base. A
 speed grade, `coho_acq_125`, closes the same RTL at 125 MHz with the magnitude unit in a placement region.
 
-![macros (green) and placed cells (grey) of run F13](runs/layout.png)
+![macros (green) and placed cells (grey) of run F15](runs/layout.png)
 
-The picture is run F13's final database, drawn by scripts/placement_picture.py; runs/layout_125.png is the speed
-grade's (run G6), with the magnitude unit's region under `u_wrk3`.
+The picture is run F15's final database, drawn by scripts/placement_picture.py; runs/layout_125.png is the speed
+grade's (run G6, the earlier RTL), with the magnitude unit's region under `u_wrk3`.
 
 ## Status
 
-**No level is signed off at the current RTL yet.** The RTL changed at commit ba30247 (with d7f6932 for the sample
-FIFO): every register that drives an SRAM's enable, write enable, address, mask or data pins is now cleared at a
-`clk_core` edge by a synchronous copy of the core reset, so a core reset can no longer reach a macro between edges
-and write another word, and each side of the sample FIFO stays in reset until the other side's release has crossed,
-so `s_axis_tready` no longer rises while the core is in reset. The reset bench (tests/unit/reset, an extra bench of
-every sign-off configuration) and scripts/check_reset_paths.sh fail on the earlier RTL and pass now; the locked
-bench, every unit bench and CI pass (runs/thirteenth_pass.rst).
+The RTL is that of commit ba30247 (with d7f6932 for the sample FIFO): every register that drives an SRAM's enable,
+write enable, address, mask or data pins is cleared at a `clk_core` edge by a synchronous copy of the core reset, so
+a core reset can no longer reach a macro between edges and write another word, and each side of the sample FIFO
+stays in reset until the other side's release has crossed, so `s_axis_tready` no longer rises while the core is in
+reset. The reset bench (tests/unit/reset, an extra bench of every sign-off configuration) and
+scripts/check_reset_paths.sh fail on the earlier RTL and pass now (runs/thirteenth_pass.rst).
 
-The changed RTL's base run F14 (a fresh clone, 8 threads) reached GDS but misses setup by 0.355 ns at
-`u_magnitude.sq_sum[14]`: the last stage of the magnitude unit's sum was placed below `u_wrk3` and its driver above
-it, and one NAND2 drives the 0.40 pF net round the macro (F13 met these paths by 0.300 ns). signoff/pending lists
-the miss. F14's own checks passed, among them the four-state and scan-shift simulations, idle power 14.2% and the
-core insertion delay at 2.962 ns. Its sign-off ended SIGNOFF FAIL with slack as the only failed check (28 passed, DRC and LVS
-clean, gatesim 24 of 24 with the reset bench on the netlists); the ECO revision built on it (301 cells added) also
-failed on slack alone (29 passed), and the timing-model check passed. The speed grade's run G7 was stopped after
-detailed routing (-0.435 ns).
+**The base and the ECO revision are signed off at this RTL** by run F15 (runs/fourteenth_pass.rst): run F14's
+database taken through the new driver stage (flow/driver_eco.tcl, commit c2fa545), which put one `sg13g2_buf_8`
+at a NAND2 that drove 0.40 pF round `u_wrk3` and took the base from -0.355 ns to +0.208 ns. Both revisions end
+SIGNOFF PASS (30 and 31 passed; setup +0.208 ns, hold +0.051 ns), every own check and the timing-model check pass,
+and their figures are recorded in runs/signoff.csv. signoff/pending is empty. F15 is a continuation in F14's clone
+and build folder at 8 threads, not a clean-checkout run, and no `--release` run was made on it.
 
-The flow stages flow/clock_eco.tcl and flow/grade125_reads.tcl act only where they find their case: in F14 the
-clock-slew repair found no clock pin over 140 ps and saved the database unchanged.
+**The speed grade `coho_acq_125` is not yet signed off at this RTL.** Its run G8 takes G7's routed database (a clean
+clone of ba30247, 6 threads to routing, -0.435 ns) through the ECO on 7 threads, then the driver stage, the
+clock-slew repair, the stage reads and sign-off; its state is in runs/fourteenth_pass.rst.
 
-Release 1.2 (commit 03fb209) is the last signed-off release, of the earlier RTL (commit 4e53d87): the base and the
-ECO revision were signed off by the clean-checkout run F13 (`make signoff`, commit dcd4549, runs/tenth_pass.rst) and
-the speed grade by the clean-checkout run G6 (commit 423d447, runs/twelfth_pass.rst), each with SIGNOFF PASS, every
-own check and the timing-model check passing. Release 1.1 is commit 36ec3a9 (run F13) and release 1.0 commit 5165150
-(run F9, not signed off).
+The flow stages flow/driver_eco.tcl, flow/clock_eco.tcl and flow/grade125_reads.tcl act only where they find their
+case: in F15 the clock-slew repair found no clock pin over 140 ps and saved the database unchanged.
+
+Release 1.2 (commit 03fb209) is the last release, of the earlier RTL (commit 4e53d87), signed off by runs F13
+(base and ECO revision, runs/tenth_pass.rst) and G6 (speed grade, runs/twelfth_pass.rst). Release 1.1 is commit
+36ec3a9 (run F13) and release 1.0 commit 5165150 (run F9, not signed off).
 
 ## Targets and results
 
-The figures below are release 1.2's, of the earlier RTL; those of the current RTL are in runs/thirteenth_pass.rst.
-The base and ECO revisions' figures are from run F13 (commit dcd4549) unless the source says otherwise, and their
-slack figures are the sign-off's. The speed grade's are from run G6 (a clean clone, commit b48a795 to the clock-slew repair and 423d447 after it,
+The base and ECO revisions' figures are from run F15 (runs/fourteenth_pass.rst, RTL of commit ba30247) unless the
+source says otherwise, and their slack figures are the sign-off's. The speed grade's are from run G6, of the earlier RTL of commit 4e53d87 (a clean clone, commit b48a795 to the clock-slew repair and 423d447 after it,
 the flow of 423d447), and its slack figures are the sign-off's too; its targets are the base's except the
 core clock of 8.0 ns (doc/spec.rst, Speed grade coho_acq_125).
 
 | target | specification | base revision | ECO revision | speed grade `coho_acq_125` | source |
 |---|---|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.300 ns (`u_magnitude.sq_sum[13]`), hold +0.045 ns (fast corner); shift mode setup +2.427 ns, hold +0.045 ns | met: setup +0.299 ns, hold +0.046 ns | met at 8.0 ns: setup +0.011 ns (`u_magnitude.srf_wdata[59]`), hold +0.049 ns (fast corner); shift mode setup +0.769 ns, hold +0.049 ns; routed -0.424 ns before the ECO | `signoff` slack |
+| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.208 ns (`u_lag_product.lag_y[111]`), hold +0.051 ns (fast corner); shift mode setup +2.735 ns, hold +0.051 ns | met: setup +0.208 ns, hold +0.051 ns | met at 8.0 ns: setup +0.011 ns (`u_magnitude.srf_wdata[59]`), hold +0.049 ns (fast corner); shift mode setup +0.769 ns, hold +0.049 ns; routed -0.424 ns before the ECO | `signoff` slack |
 | front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns and listed | as the base | met; the sign-off's slack, constrained and crossings checks passed | `signoff` slack, constrained and crossings |
-| port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.572 ns on the result outputs, +2.148 ns on `res_ready`, +2.343 ns on the command inputs (slow corner, eco/report.tcl) | met at the base's times: 3.4 ns binds over 40% of 8.0 ns (3.2 ns) | `signoff` sdc and slack; doc/spec.rst, Port budgets |
-| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | met: port skew 0.217 ns on `clk_core` (slow corner; the report's `port_skew_ns`, 0.371 ns, is `clk_fe` in the shift mode against 1.2 ns), clock-pin slew 77.8 ps at most (F11: 155.45 ps at one pin, repaired by the stage clock_eco) | the base's tree, kept by the ECO: the same figures | met: clock-pin slew 83.2 ps at most, the report's `port_skew_ns` 0.359 ns; the clocks check passed 22 of 22 | `signoff` clocks |
+| port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.603 ns on the result outputs, +2.141 ns on `res_ready`, +2.298 ns on the command inputs (slow corner, eco/report.tcl) | met at the base's times: 3.4 ns binds over 40% of 8.0 ns (3.2 ns) | `signoff` sdc and slack; doc/spec.rst, Port budgets |
+| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | met: port skew 0.233 ns on `clk_core` (slow corner; `clk_fe` in the shift mode 0.362 ns against 1.2 ns), clock-pin slew 125.5 ps at most (typical corner) | the base's tree, kept by the ECO: the same figures | met: clock-pin slew 83.2 ps at most, the report's `port_skew_ns` 0.359 ns; the clocks check passed 22 of 22 | `signoff` clocks |
 | slew, load and fanout | Liberty's limits, fanout 8 | met | met | met: electrical passed 19 of 19, after the stage reads (before it, two `u_srf` pins over) | `signoff` electrical |
 | throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | same RTL | 10,930 x 1 with the bench at 8.0 ns (`signoff --only bench`: 17 of 17 passed) | bench run `test=workload` |
-| size | about 33,000 cells | 35,127 cells in the RTL's own count (scripts/count_cells.sh: Yosys with the typical library, no buffers); the sign-off's `synth_cells`, every cell of the flow's synthesized netlist with its buffers, 50,484; 39,782 logic cells in the final layout (`logic_cells`) | 299 cells added (port buffers and antenna diodes, nothing resized or moved, clock tree unchanged) of 1,500 (scripts/count_eco_cells.sh) | the base's synthesized netlist, cell for cell (synthesis at 8.0 ns, paths aside) | runs/synthesis.rst, `signoff` size |
-| outline | 1.4:1, 52% utilization, die at most 3,600,000 um2 | 2,244.00 x 1,602.72 um, 3,596,504 um2, 51.68% | the base's outline, 51.79% | 2,244.00 x 1,602.72 um, 52.00% | scripts/check_utilization.tcl, `signoff` goals |
-| core insertion delay | at most 3.0 ns | met: 2.782 ns slow at `u_reg_bridge.north_q[29]`, 1.101 ns fast, each corner on the sign-off's capacitance; F11 2.902 ns, F10 3.335 ns (missed) | 2.781 ns slow | met: 2.868 ns slow at `u_peak_track.energy_0[7]` (magnitude unit's gated clock), 1.192 ns fast, with the clock gate beside its tree's root; G5 3.257 ns (missed) | scripts/insertion_delay.sh |
-| idle standard-cell power | at most 15% of full load | 14.2% (5.039 of 35.426 mW, typical corner) | 14.2% (5.040 of 35.427 mW) | 14.2% (5.453 of 38.517 mW, at 8.0 ns) | scripts/idle_power.sh |
-| static IR drop | 3% per rail | 0.46 mV, 0.04% | 0.46 mV, 0.04% | 0.57 mV, 0.05% | `signoff` ir |
+| size | about 33,000 cells | the sign-off's `synth_cells`, every cell of the flow's synthesized netlist with its buffers, 50,009; 39,441 logic cells in the final layout (`logic_cells`); F13's RTL counted 35,127 cells in scripts/count_cells.sh (Yosys with the typical library, no buffers) | 301 cells added (port buffers and antenna diodes, nothing resized or moved, clock tree unchanged) of 1,500 (scripts/count_eco_cells.sh) | the base's synthesized netlist, cell for cell (synthesis at 8.0 ns, paths aside) | runs/synthesis.rst, `signoff` size |
+| outline | 1.4:1, 52% utilization, die at most 3,600,000 um2 | 2,244.00 x 1,602.72 um, 3,596,504 um2, 51.80% | the base's outline, 51.91% | 2,244.00 x 1,602.72 um, 52.00% | scripts/check_utilization.tcl, `signoff` goals |
+| core insertion delay | at most 3.0 ns | met: 2.961 ns slow at `u_csp.u_read_gate.enable_q`, 1.209 ns fast, each corner on the sign-off's capacitance; F10 3.335 ns (missed) | 2.960 ns slow | met: 2.868 ns slow at `u_peak_track.energy_0[7]` (magnitude unit's gated clock), 1.192 ns fast, with the clock gate beside its tree's root; G5 3.257 ns (missed) | scripts/insertion_delay.sh |
+| idle standard-cell power | at most 15% of full load | 14.2% (5.075 of 35.644 mW, typical corner) | 14.2% (5.076 of 35.644 mW) | 14.2% (5.453 of 38.517 mW, at 8.0 ns) | scripts/idle_power.sh |
+| static IR drop | 3% per rail | 0.51 mV, 0.04% | 0.51 mV, 0.04% | 0.57 mV, 0.05% | `signoff` ir |
 | signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | met | met: routing passed, nothing on TopMetal2 | `signoff` routing, scripts/check_topmetal2.py |
 | DRC and LVS | clean | clean | clean | clean | `signoff` drc and lvs |
-| testbench | self-checking, twelve runs and the schedule bench | 12 runs pass; mutants caught 28 of 30 and 18 of 20; coverage 99.80% of lines and 99.47% of branches | same RTL | the locked bench at 8.0 ns: 12 runs and the schedule bench pass (17 of 17); coverage 99.80% and 99.47%, mutants passed | `signoff` bench, coverage and mutants |
+| testbench | self-checking, twelve runs and the schedule bench | 12 runs pass; mutants caught 28 of 30 and 19 of 20 (survivors 22, 28, 90); coverage 99.81% of lines and 99.48% of branches | same RTL | the locked bench at 8.0 ns: 12 runs and the schedule bench pass (17 of 17); coverage 99.80% and 99.47%, mutants passed | `signoff` bench, coverage and mutants |
 
 The `signoff` command does not measure every target. The project's own checks (scripts/own_checks.sh, run by
 `make signoff` for each revision) cover the rest: a scan shift through every chain of the final netlist
