@@ -579,8 +579,8 @@ After detailed routing, up to three ECO rounds repair setup, hold, slew and load
 (flow/eco.tcl). The repair estimates every net that it changes from placement, so a net that the router took round a
 macro looks short to it, and its driver can stay weak while its pins meet the Liberty limits. A stage after the rounds
 (flow/driver_eco.tcl) walks every path that ends below the 50 ps setup margin on a fresh extraction, and gives each
-standard-cell driver on such a path whose output slew at the slow corner is above the flow's 0.5 ns an
-``sg13g2_buf_8`` beside it, which then drives the routed wire. Only the new buffers move, and only their nets are
+standard-cell driver of a data net on such a path whose output slew at the slow corner is above the flow's 0.5 ns
+an ``sg13g2_buf_8`` beside it (clock nets are the tree's), which then drives the routed wire. Only the new buffers move, and only their nets are
 routed again. In run F15 the stage found one such driver, an ``sg13g2_nand2_2`` above ``u_wrk3`` that drove 0.40 pF
 round the macro to the last stage of the magnitude unit's sum below it, with a slew of 1.97 ns; with the buffer the
 worst setup slack on the flow's extraction went from -0.355 to +0.208 ns (runs/fourteenth_pass.rst).

@@ -4,8 +4,8 @@
 # below those limits and still fail setup (run F14: _59310_, an sg13g2_nand2_2 above u_wrk3, drove 0.40 pF round
 # the macro to u_magnitude's sum below it, 1.36 ns with a 1.97 ns slew, and three rounds left it; -0.355 ns).
 # Here the database is extracted, every path that ends below the setup margin is walked, and each standard-cell
-# driver on it whose output slew at the slow corner is above the flow's limit, and which is not the ECO's driver
-# buffer, gets that buffer beside it, which takes the routed wire's load. The legaliser moves only the new
+# driver on it whose output slew at the slow corner is above the flow's limit, which is not the ECO's driver buffer
+# and does not drive a clock net, gets that buffer beside it, which takes the routed wire's load. The legaliser moves only the new
 # buffers, their nets lose their wires and the router joins them again. A round is timed on a fresh extraction,
 # and rounds repeat while such a driver is left, three at most. With none at the start the database is saved
 # unchanged.
@@ -62,6 +62,12 @@ proc time_and_list {round spef} {
       set cell [get_cells -of_objects $pin]
       set db_inst [sta::sta_to_db_inst $cell]
       if {[$db_inst isBlock] || [get_property $cell ref_name] eq $::driver_buffer} {
+        continue
+      }
+      # A propagated path starts with its launch clock's network, which is the clock tree's and not this stage's
+      # (run G8: u_cg_mag.u_icg/GCLK on gclk_mag was taken for a data driver).
+      set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {[$db_net getSigType] eq "CLOCK"} {
         continue
       }
       set slew [get_property $pin slew_max]

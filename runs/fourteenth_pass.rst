@@ -102,3 +102,45 @@ outputs +1.603 ns, ``res_ready`` +2.141 ns, command inputs +2.298 ns. The result
 follows the result registers' x in this layout, so it differs from release 1.2's; doc/integration.rst gives
 F15's table.
 
+
+Run G8, the speed grade
+-----------------------
+
+Run G8 is G7's clone and build folder (a clean clone of commit ba30247; synthesis to routing on 6 threads, routed
+WNS -0.435 ns, hold -0.170 ns) brought to commit 8399c3b and then 8639b88 (the driver stage of c2fa545), whose stamps matched up to routing. The
+ECO stage ran as ``make REVISION=125 eco THREADS=7`` beside F15; the later stages and the sign-off run as ``make
+signoff-125 THREADS=7 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - change
+     - after the round (own extraction, slow / fast)
+   * - 1
+     - 508 cells added, 1,122 resized, 2 routed nets over their limits given a driver buffer, 3 rounds of antenna
+       repair; the first detailed route took 60 iterations
+     - setup -0.112 ns, hold +0.009 ns, 4 pins over their limits
+   * - 2
+     - 56 cells added, 174 resized, 1 round of antenna repair
+     - setup +0.024 ns, hold +0.022 ns, 2 pins over their limits
+   * - 3
+     - 16 cells added, 27 resized
+     - setup -0.039 ns, hold +0.052 ns, 2 pins over their limits
+
+The ECO's three rounds changed 1,855 cells in all, in 16,974 s on 7 threads beside F15's sign-off, and left
+-0.039 ns, three paths below the 50 ps margin.
+
+The driver stage of c2fa545 then listed one driver above 0.5 ns on those paths: ``u_cg_mag.u_icg/GCLK``
+(``sg13g2_slgcp_1``, 0.644 ns on ``gclk_mag``, one load), the magnitude unit's clock gate. A propagated path
+starts with its launch clock's network, and the stage took that clock pin for a data driver. Its buffer would have
+put an ``sg13g2_buf_8`` into the tree between the gate and its root buffer. The run was stopped while that round was
+routing, and nothing after the ECO's database is kept. The stage now skips every pin whose net is a clock net (ODB
+signal type ``CLOCK``; the flow's database has 1,190 such nets). Its listing, run alone on the saved ECO databases
+with the ECO's last extraction, finds no driver on G8's (setup -0.039 ns, 3 paths) and the same one as before on
+F15's (``_59310_/Y``, 1.970 ns), so F15's layout is what the changed stage makes of F14's database; F15 itself was
+not run again with it.
+
+The speed grade is not signed off at this RTL. Its misses of -0.039 ns are on paths that the driver stage does not
+act on; its clock-slew repair, stage reads, final stage and sign-off were not run.
+

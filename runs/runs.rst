@@ -571,6 +571,16 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - clean (sign-off DRC)
      - 51.80%; one ``sg13g2_buf_8`` added at a NAND2 on 0.40 pF round ``u_wrk3``; SIGNOFF PASS for both revisions
        (30 and 31 passed) after the pending rows were removed; see runs/fourteenth_pass.rst
+   * - G8
+     - G7's clone and build at 8639b88, ECO on 7 threads
+     - ECO; stopped in the driver stage
+     - -0.435 / -4.81 at routing; -0.039 after the ECO (own extraction)
+     - +0.052 after the ECO
+     - G7's
+     - G7's
+     - not checked
+     - the driver stage took the clock gate output ``u_cg_mag.u_icg/GCLK`` for a data driver and was stopped;
+       not signed off; see runs/fourteenth_pass.rst
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 

@@ -29,9 +29,11 @@ SIGNOFF PASS (30 and 31 passed; setup +0.208 ns, hold +0.051 ns), every own chec
 and their figures are recorded in runs/signoff.csv. signoff/pending is empty. F15 is a continuation in F14's clone
 and build folder at 8 threads, not a clean-checkout run, and no `--release` run was made on it.
 
-**The speed grade `coho_acq_125` is not yet signed off at this RTL.** Its run G8 takes G7's routed database (a clean
-clone of ba30247, 6 threads to routing, -0.435 ns) through the ECO on 7 threads, then the driver stage, the
-clock-slew repair, the stage reads and sign-off; its state is in runs/fourteenth_pass.rst.
+**The speed grade `coho_acq_125` is not signed off at this RTL.** Its run G8 took G7's routed database (a clean
+clone of ba30247, 6 threads to routing, -0.435 ns) through the ECO on 7 threads to -0.039 ns with three paths below
+the 50 ps margin. The driver stage of c2fa545 then took the magnitude unit's clock gate output for a data driver, and
+the run was stopped; the stage now skips clock nets (runs/fourteenth_pass.rst, Run G8). The speed grade's clock-slew
+repair, stage reads and sign-off were not run, and release 1.2's speed grade (run G6) is of the earlier RTL.
 
 The flow stages flow/driver_eco.tcl, flow/clock_eco.tcl and flow/grade125_reads.tcl act only where they find their
 case: in F15 the clock-slew repair found no clock pin over 140 ps and saved the database unchanged.
