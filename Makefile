@@ -235,17 +235,27 @@ test-idle-power-period: $(BUILD)/final.odb
 check-reset-paths:
 	scripts/check_reset_paths.sh rtl $(BUILD)/reset_paths
 
-# The reset-path check must refuse a request register with an asynchronous clear, and pass one cleared at an edge.
+# The reset-path check must refuse a request register with an asynchronous clear, one that loads from a register
+# with an asynchronous clear, and a command unit's register that writes a register-port table; it must pass one
+# cleared at an edge from sources cleared at an edge, and list a command unit's register that writes the work array.
+RESET_PATH_BAD = cleared_by_reset mixed_request table_write_by_unit
+RESET_PATH_GOOD = cleared_at_edge command_unit
+
 test-check-reset-paths:
 	@mkdir -p $(BUILD)/cases
-	if scripts/check_reset_paths.sh tests/cases/check_reset_paths/cleared_by_reset $(BUILD)/cases/reset_paths_bad \
-	  > $(BUILD)/cases/reset_paths_bad.log 2>&1; then \
-	  echo "FAIL  cleared_by_reset: check_reset_paths.sh passed it"; exit 1; \
-	fi; \
-	grep '^FAIL' $(BUILD)/cases/reset_paths_bad.log
-	scripts/check_reset_paths.sh tests/cases/check_reset_paths/cleared_at_edge $(BUILD)/cases/reset_paths_good \
-	  > $(BUILD)/cases/reset_paths_good.log 2>&1 || { cat $(BUILD)/cases/reset_paths_good.log; exit 1; }
-	grep '^PASS' $(BUILD)/cases/reset_paths_good.log
+	for case in $(RESET_PATH_BAD); do \
+	  if scripts/check_reset_paths.sh tests/cases/check_reset_paths/$$case $(BUILD)/cases/reset_paths_$$case \
+	    > $(BUILD)/cases/reset_paths_$$case.log 2>&1; then \
+	    echo "FAIL  $$case: check_reset_paths.sh passed it"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(BUILD)/cases/reset_paths_$$case.log || exit 1; \
+	done
+	for case in $(RESET_PATH_GOOD); do \
+	  scripts/check_reset_paths.sh tests/cases/check_reset_paths/$$case $(BUILD)/cases/reset_paths_$$case \
+	    > $(BUILD)/cases/reset_paths_$$case.log 2>&1 || { cat $(BUILD)/cases/reset_paths_$$case.log; exit 1; }; \
+	  grep '^PASS' $(BUILD)/cases/reset_paths_$$case.log || exit 1; \
+	done
+	grep -q 'listed, not a miss: 1 request register inputs of the fit' $(BUILD)/cases/reset_paths_command_unit.log
 
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DB=$(FLOW_BUILD)/place.odb CHECK_SETTINGS=$(CHECK_SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl

@@ -134,9 +134,10 @@ module coho_reg_bridge #(
     wire [63:0] high_mask;
     wire [63:0] wide_wdata;
 
+    // no reset: the sequence registers that it feeds are cleared at an edge, and it follows xreq during a reset
     coho_sync #(.WIDTH(1)) u_req_sync (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(1'b1),
         .d(xreq),
         .q(req_sync)
     );
@@ -195,33 +196,25 @@ module coho_reg_bridge #(
     // access sequence
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= IDLE;
             xack <= 1'b0;
             tab_req <= 1'b0;
             tab_busy <= 1'b0;
             en_tab <= 1'b0;
             lag <= 5'd1;
-            select_q <= 10'd0;
             id_q <= 1'b0;
             lag_q <= 1'b0;
             status_q <= 1'b0;
             unmapped_q <= 1'b0;
-            write_q <= 1'b0;
-            half_q <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
                     if (req_sync) begin
-                        select_q <= hit;
                         id_q <= hit_id;
                         lag_q <= hit_lag;
                         status_q <= hit_status;
                         unmapped_q <= !(hit_id || hit_lag || hit_status || (hit != 10'd0));
-                        write_q <= xwe;
-                        half_q <= xaddr[0];
                         tab_req <= hit_lag || (hit != 10'd0);
                         en_tab <= (hit != 10'd0);
-                        state <= DECODE;
                     end
                 end
                 DECODE: begin
@@ -229,13 +222,52 @@ module coho_reg_bridge #(
                     if (refuse || select_q == 10'd0) begin
                         en_tab <= 1'b0;
                         xack <= 1'b1;
-                        state <= CLOSE;
                     end else begin
                         tab_busy <= 1'b1;
-                        state <= LOAD;
                     end
                     if (!refuse && lag_q && write_q) begin
                         lag <= xwdata[4:0];
+                    end
+                end
+                GATHER: begin
+                    tab_busy <= 1'b0;
+                    en_tab <= 1'b0;
+                    xack <= 1'b1;
+                end
+                CLOSE: begin
+                    if (!req_sync) begin
+                        xack <= 1'b0;
+                    end
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    // The state and the fields that the table path loads are cleared at an edge by the synchronous clear, never by
+    // the reset itself, so the table path loads either a whole request or none.
+    always @(posedge clk) begin
+        if (clear) begin
+            state <= IDLE;
+            select_q <= 10'd0;
+            write_q <= 1'b0;
+            half_q <= 1'b0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (req_sync) begin
+                        select_q <= hit;
+                        write_q <= xwe;
+                        half_q <= xaddr[0];
+                        state <= DECODE;
+                    end
+                end
+                DECODE: begin
+                    if (refuse || select_q == 10'd0) begin
+                        state <= CLOSE;
+                    end else begin
+                        state <= LOAD;
                     end
                 end
                 LOAD: begin
@@ -251,14 +283,10 @@ module coho_reg_bridge #(
                     state <= GATHER;
                 end
                 GATHER: begin
-                    tab_busy <= 1'b0;
-                    en_tab <= 1'b0;
-                    xack <= 1'b1;
                     state <= CLOSE;
                 end
                 default: begin
                     if (!req_sync) begin
-                        xack <= 1'b0;
                         state <= IDLE;
                     end
                 end

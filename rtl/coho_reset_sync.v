@@ -26,13 +26,15 @@ module coho_reset_sync (
     assign rst_out_n = test_mode ? rst_in_n : stage2_q;
 
     // synchronous clear
-    // Registers that drive SRAM pins take the reset from here, so that it reaches the macros only at an edge. It
-    // is asserted two edges after the reset and released at the same edge as rst_out_n.
+    // Registers that drive SRAM pins, and the registers they load from, take the reset from here, so that it reaches
+    // them only at an edge. It is asserted at the second edge after the reset and released at the same edge as
+    // rst_out_n: stage1_q, high one edge before stage2_q, ends it. The output is a register, so it changes only at
+    // an edge.
     always @(posedge clk) begin
         clear1_q <= ~stage2_q;
-        clear2_q <= clear1_q;
+        clear2_q <= clear1_q & ~stage1_q;
     end
 
-    assign clear_out = clear2_q & ~stage2_q;
+    assign clear_out = clear2_q;
 
 endmodule

@@ -13,14 +13,41 @@ module coho_acq (
 
     reg        men_q;
     reg  [5:0] addr_q;
+    reg        sync1_q;
+    reg        sync2_q;
+    reg        clear_q;
+    reg        write_q;
 
-    // request register cleared at an edge
-    always @(posedge clk_core) begin
+    // reset synchronizer with a registered synchronous clear
+    always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
+            sync1_q <= 1'b0;
+            sync2_q <= 1'b0;
+        end else begin
+            sync1_q <= 1'b1;
+            sync2_q <= sync1_q;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        clear_q <= ~sync2_q;
+    end
+
+    // the request's source and the request register, both cleared at an edge
+    always @(posedge clk_core) begin
+        if (clear_q) begin
+            write_q <= 1'b0;
+        end else begin
+            write_q <= write;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (clear_q) begin
             men_q <= 1'b0;
             addr_q <= 6'd0;
         end else begin
-            men_q <= write;
+            men_q <= write_q;
             addr_q <= address;
         end
     end
