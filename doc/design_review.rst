@@ -166,6 +166,17 @@ fix, and says so where that run has not been made yet. Every bench run named bel
      - reset bench runs ``test=memory_pins`` and ``test=engine_pins``, whose monitor at every SRAM port fails on
        the earlier RTL with 29 input changes between edges; scripts/check_reset_paths.sh, which found 916 paths
        from ``rst_core_n`` to SRAM inputs in the earlier RTL and finds none now
+   * - C9
+     - The register bridge is in LOAD and the core reset's clear reaches ``half_q`` before the next edge but
+       ``write_q``, ``select_q`` and ``state`` after it. The table path loads the old write with a cleared half
+       select, so a rewrite of the high half of product-code spectrum word 341 also writes its low half.
+     - serious
+     - The bridge's state, memory select, write flag and half select are cleared at an edge by the synchronous
+       clear, which is itself a register, and the request synchronizer has no reset. The table path then loads a
+       whole request or none at every edge.
+     - reset bench run ``test=mixed_clear``, in which the reset reaches the bridge 2 ns before the top-level
+       reset; scripts/check_reset_paths.sh, which follows a reset into the inputs of SRAM request registers and
+       found 236 such paths in the RTL of commit df68f49 and none now
 
 Speed grade coho_acq_125
 ------------------------

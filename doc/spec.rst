@@ -407,7 +407,12 @@ are tied high and the BIST inputs are tied off. The macros have no reset, and th
 The registers that drive a macro's enable, write enable, address, mask and data pins have no asynchronous reset.
 They are cleared at a ``clk_core`` edge by the core's synchronous clear (Resets), so a macro input changes only at
 its clock edge, whenever a reset begins. A request presented at the edge after the reset's assertion is carried out
-as presented.
+as presented. The register bridge's access sequence (state, memory select, write flag and half select), from which
+its request registers load, is cleared at an edge as well, and its request synchronizer has no reset, so at every
+edge the bridge loads a whole request or none. The engine units' request registers load from state that the reset
+clears directly. At the edge after a reset's assertion they can form a mixed request, but only while a command runs,
+and such a request reads a table or writes a memory that the ended command was rewriting (the sample banks during a
+capture, the work array, the surface in pass 19).
 
 Every SRAM clock pin takes an ungated early tap of the core clock tree, and each access is selected by the memory
 enable. A table that the register port loads while the engine is idle is therefore written whichever clock gates are
@@ -674,10 +679,13 @@ reads "in reset" while its own side is in reset, so a side released first waits 
 crossed. What each reset alone does and the minimum reset length (200 ns with all clocks running) are given in the
 interface specification.
 
-The core's reset synchronizer also gives a synchronous clear, which is high from the second ``clk_core`` edge after
-the reset's assertion and falls at the edge that releases the synchronized reset. It clears the SRAM request
-registers and opens the core's unit clock gates, so that the registers behind them see the edge. No path leads from a
-reset input to an SRAM's synchronous input (scripts/check_reset_paths.sh).
+The core's reset synchronizer also gives a synchronous clear from a register, which is high from the second
+``clk_core`` edge after the reset's assertion and falls at the edge that releases the synchronized reset. It clears
+the SRAM request registers and the register bridge's access sequence, and opens the core's unit clock gates, so that
+the registers behind them see the edge. No path leads from a reset input to an SRAM's synchronous input or, between
+edges, to an input of the bridge's request registers (scripts/check_reset_paths.sh). The check lists the engine
+units' request registers that a reset reaches, with the memories that they write, and fails if one of them writes
+the product-code spectrum, the chip table or the twiddle table, which only the register port writes.
 
 Modes and scan
 --------------

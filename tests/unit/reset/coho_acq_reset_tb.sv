@@ -111,6 +111,7 @@ module coho_acq_reset_tb;
     localparam logic [13:0] BASE_SRF = 14'h1400;
     localparam logic [13:0] BASE_CHP = 14'h1800;
     localparam logic [13:0] BASE_TWD = 14'h1C00;
+    localparam logic [2:0] BRIDGE_LOAD = 3'd2;
 
     // run configuration
     real core_period = 8.47;
@@ -940,6 +941,106 @@ module coho_acq_reset_tb;
                        refusals, first_granted, latency, idle_latency));
     endtask
 
+    // core reset tree with skew, its branch to the bridge's half_q falling 1 ns before the edge that loads a table
+    // write and the others 1 ns after it. the early branch clears half_q only if a core reset at idle is seen to clear
+    // it between edges, since otherwise half_q has no asynchronous clear for the branch to reach
+    task automatic test_mixed_clear();
+        logic [13:0] low_address;
+        logic [13:0] high_address;
+        logic [31:0] data;
+        logic [31:0] low_word;
+        logic [31:0] high_word;
+        bit refused;
+        bit early_clear;
+        bit forced;
+        string half_fate;
+        int cycle_before;
+        int waited;
+        real force_time;
+        real edge_time;
+        step("power-up", 10.0);
+        power_up();
+        low_address = BASE_CSP + 14'(2 * 341);
+        high_address = low_address + 14'd1;
+
+        step("CSP word 341", 5.0);
+        reg_write(low_address, 32'h11111111);
+        reg_write(high_address, 32'h22222222);
+        check_word(low_address, 32'h11111111, "CSP");
+        check_word(high_address, 32'h22222222, "CSP");
+
+        // the read of the high half leaves half_q set
+        step("core reset at idle", 5.0);
+        if (dut.u_reg_bridge.half_q !== 1'b1) begin
+            fail($sformatf("half_q is %b after a read of the high half", dut.u_reg_bridge.half_q));
+        end
+        @(negedge clk_core);
+        cycle_before = core_cycle;
+        #1.0;
+        rst_core_n = 1'b0;
+        #1.0;
+        early_clear = (dut.u_reg_bridge.half_q === 1'b0);
+        if (core_cycle != cycle_before) begin
+            fail("clk_core edge between the reset and the look at half_q");
+        end
+        #298.0;
+        rst_core_n = 1'b1;
+        wait_idle_ports();
+        half_fate = early_clear ? "cleared" : "kept";
+        note({"half_q ", half_fate, " by the core reset between edges"});
+
+        step("write with a skewed core reset", 5.0);
+        forced = 1'b0;
+        fork
+            reg_access(1'b1, high_address, 32'h33333333, data, refused);
+            begin
+                @(posedge reg_req);
+                waited = 0;
+                do begin
+                    @(negedge clk_core);
+                    waited++;
+                end while (dut.u_reg_bridge.state != BRIDGE_LOAD && waited < 100);
+                if (dut.u_reg_bridge.state != BRIDGE_LOAD) begin
+                    fail("register bridge never reached LOAD");
+                end
+                #(core_period / 2.0 - 1.0);
+                force_time = $realtime;
+                if (early_clear) begin
+                    force dut.u_reg_bridge.half_q = 1'b0;
+                    forced = 1'b1;
+                end
+                @(posedge clk_core);
+                edge_time = $realtime;
+                #1.0;
+                rst_core_n = 1'b0;
+                #2.0;
+                if (forced) begin
+                    release dut.u_reg_bridge.half_q;
+                end
+                #297.0;
+                rst_core_n = 1'b1;
+            end
+        join
+        if (edge_time - force_time < 0.999 || edge_time - force_time > 1.001) begin
+            fail($sformatf("early branch %0.3f ns before the table path's edge, not 1 ns", edge_time - force_time));
+        end
+        if (refused) begin
+            fail("write of the high half refused after the core reset");
+        end
+        half_fate = forced ? "cleared" : "kept";
+        note($sformatf("half_q %s 1 ns before the table path's edge at %0.3f ns, core reset 1 ns after it", half_fate,
+                       edge_time));
+
+        step("CSP word 341 after the reset", 5.0);
+        wait_idle_ports();
+        reg_read(low_address, low_word);
+        reg_read(high_address, high_word);
+        if (low_word != 32'h11111111 || high_word != 32'h33333333) begin
+            fail($sformatf("CSP word 341 reads low %h high %h, expected low 11111111 high 33333333", low_word,
+                           high_word));
+        end
+    endtask
+
     initial begin : main
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "release_order";
@@ -954,6 +1055,7 @@ module coho_acq_reset_tb;
             "engine_pins": test_engine_pins();
             "fifo_full": test_fifo_full();
             "held_command": test_held_command();
+            "mixed_clear": test_mixed_clear();
             default: fail({"unknown test ", test_name});
         endcase
         finish_bench();

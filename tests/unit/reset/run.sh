@@ -27,7 +27,8 @@ status=0
 if [ $# -gt 0 ]; then
     set -- "$*"
 else
-    set -- "+test=release_order" "+test=memory_pins" "+test=engine_pins" "+test=fifo_full" "+test=held_command"
+    set -- "+test=release_order" "+test=memory_pins" "+test=engine_pins" "+test=fifo_full" "+test=held_command" \
+        "+test=mixed_clear"
 fi
 for run in "$@"; do
     name=$(echo "$run" | tr -d '+' | tr ' =' ',_')
@@ -35,7 +36,7 @@ for run in "$@"; do
     # shellcheck disable=SC2086
     "$build/obj/bench" $run +period_ns=8.47 > "$log" 2>&1 || true
     echo "== $run"
-    grep -E "^(BENCH|pin check)|Error|\] [0-9]+ (resets|searches)|rose" "$log" | head -40
+    grep -E "^(BENCH|pin check)|Error|\] [0-9]+ (resets|searches)|rose|half_q" "$log" | head -40
     if grep -v "^- " "$log" | tail -1 | grep -q "^BENCH PASS" && ! grep -qE "BENCH FAIL|%Error" "$log"; then
         :
     else
