@@ -257,6 +257,11 @@ test-check-reset-paths:
 	done
 	grep -q 'listed, not a miss: 1 request register inputs of the fit' $(BUILD)/cases/reset_paths_command_unit.log
 
+# The reset bench's run through the register bridge's registers, which no sign-off bench can reach (the mutant build
+# is flat).
+test-mixed-clear:
+	BUILD=$(abspath $(BUILD))/reset_bench tests/unit/reset/run.sh +test=mixed_clear
+
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DB=$(FLOW_BUILD)/place.odb CHECK_SETTINGS=$(CHECK_SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -349,6 +354,7 @@ test:
 	$(MAKE) signoff-ci
 	$(MAKE) check-reset-paths
 	$(MAKE) test-check-reset-paths
+	$(MAKE) test-mixed-clear
 	$(MAKE) place
 	$(MAKE) CHECK_MODE=func check-constraints
 	$(MAKE) CHECK_MODE=shift check-constraints

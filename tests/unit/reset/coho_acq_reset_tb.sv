@@ -941,6 +941,8 @@ module coho_acq_reset_tb;
                        refusals, first_granted, latency, idle_latency));
     endtask
 
+    // mixed_clear reaches into the register bridge, which the sign-off's mutant build flattens away
+`ifdef BRIDGE_PROBES
     // core reset tree with skew, its branch to the bridge's half_q falling 1 ns before the edge that loads a table
     // write and the others 1 ns after it. the early branch clears half_q only if a core reset at idle is seen to clear
     // it between edges, since otherwise half_q has no asynchronous clear for the branch to reach
@@ -1040,6 +1042,7 @@ module coho_acq_reset_tb;
                            high_word));
         end
     endtask
+`endif
 
     initial begin : main
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -1055,7 +1058,9 @@ module coho_acq_reset_tb;
             "engine_pins": test_engine_pins();
             "fifo_full": test_fifo_full();
             "held_command": test_held_command();
+`ifdef BRIDGE_PROBES
             "mixed_clear": test_mixed_clear();
+`endif
             default: fail({"unknown test ", test_name});
         endcase
         finish_bench();

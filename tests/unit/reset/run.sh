@@ -14,7 +14,7 @@ test -d "$sram" || { echo "FAIL: no SRAM models in $sram"; exit 1; }
 mkdir -p "$build"
 
 cd "$root"
-verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DBRIDGE_PROBES -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
     -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module coho_acq_reset_tb -Mdir "$build/obj" -o bench -j 3 \
     "$here/coho_acq_reset_tb.sv" "$root/tests/unit/transform/gate_cell.v" $(ls "$rtl"/*.v) \
     "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \

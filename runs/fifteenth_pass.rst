@@ -1,0 +1,64 @@
+The register bridge's access sequence at a core reset: runs F16 and G9
+=====================================================================
+
+The RTL of commit ba30247 cleared the SRAM request registers only at a ``clk_core`` edge, but at the first edge
+after a core reset's assertion the register bridge's table path still loaded from ``state``, ``select_q``,
+``write_q`` and ``half_q``, which the reset cleared directly. A reset tree that clears ``half_q`` before that edge
+and the others after it makes the table path load the old write with the low half's mask, so a rewrite of the high
+half of product-code spectrum word 341 overwrites the low half too.
+
+The change
+----------
+
+Commit 1c530e7 moves the four registers into a block of their own that the synchronous clear resets at an edge,
+takes the reset off the request synchronizer (``state`` is held in ``IDLE`` by the clear, so the synchronizer can
+follow ``xreq`` through a reset), and makes the clear itself a register: ``clear2_q`` takes ``clear1_q & ~stage1_q``
+in place of the gate ``clear2_q & ~stage2_q``, so it still rises at the second edge after the assertion and falls at
+the edge that releases the synchronized reset. The gate would have let a reset that begins within two edges of a
+release raise the clear between edges.
+
+scripts/reset_paths.py now also ends a path at the data, enable and synchronous-reset inputs of every register that
+drives an SRAM input through gates alone. The engine units' request registers still load from state that the reset
+clears directly. They can only do so while their command runs, and a mixed request then reads a table or writes a
+memory that the ended command was rewriting, so the check lists them by unit and fails only where such a register
+reaches a write input of ``u_csp``, ``u_chp`` or ``u_twd``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - RTL of commit df68f49
+     - RTL of commit 1c530e7
+   * - scripts/check_reset_paths.sh
+     - fails: 236 paths, into the bridge's ``tab_select``, ``tab_write``, ``tab_half`` and the memory enables, and
+       through ``stage2_q`` into the synchronous reset of every request register
+     - passes, 0 paths; 875 request register inputs of the engine units listed for ``rst_core_n`` and 75 of the
+       capture for ``rst_fe_n``
+   * - reset bench run ``test=mixed_clear``
+     - fails: CSP word 341 reads low 0x33333333, high 0x33333333
+     - passes: low 0x11111111, high 0x33333333
+   * - the rest of the reset bench, the locked bench (``signoff --only bench``, 17 of 17), scripts/four_state.sh
+     - pass
+     - pass
+
+The bench run finds ``LOAD`` at a falling edge and forces ``half_q`` low 1 ns before the next rising edge, with
+``rst_core_n`` asserted 1 ns after it. It applies the force only where a core reset at idle is first seen to clear
+``half_q`` between edges, since on the new RTL ``half_q`` has no clear for an early branch of the tree to reach.
+With the force applied unconditionally the new RTL fails the same way, which shows that the run can see the damage.
+
+The run reads and forces a register inside the bridge. The sign-off's mutant build flattens the design and keeps
+only cell instances, so the bench with this run did not build there (``mutants``: "Can't find definition of
+'u_reg_bridge'"). The run is therefore compiled only with ``BRIDGE_PROBES``, which tests/unit/reset/run.sh defines,
+and ``make test`` runs it on its own (``make test-mixed-clear``). It is not one of the extra bench's runs in the
+sign-off, so it counts for neither coverage nor mutants.
+
+The check's cases in tests/cases/check_reset_paths: ``cleared_by_reset``, ``mixed_request`` and
+``table_write_by_unit`` must fail and do; ``cleared_at_edge`` and ``command_unit`` (a unit's register listed, not
+counted) must pass and do.
+
+Runs F16 and G9
+---------------
+
+Run F16 is ``make signoff-base THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` in a clean clone of commit 1c530e7
+with an empty build folder and an empty HOME. Run G9 is ``make signoff-125 THREADS=6`` in a second clean clone of the
+same commit, started beside it at a lower priority.

@@ -15,25 +15,20 @@ grade's (run G6, the earlier RTL), with the magnitude unit's region under `u_wrk
 
 ## Status
 
-The RTL is that of commit ba30247 (with d7f6932 for the sample FIFO): every register that drives an SRAM's enable,
-write enable, address, mask or data pins is cleared at a `clk_core` edge by a synchronous copy of the core reset, so
-a core reset can no longer reach a macro between edges and write another word, and each side of the sample FIFO
-stays in reset until the other side's release has crossed, so `s_axis_tready` no longer rises while the core is in
-reset. The reset bench (tests/unit/reset, an extra bench of every sign-off configuration) and
-scripts/check_reset_paths.sh fail on the earlier RTL and pass now (runs/thirteenth_pass.rst).
+The RTL is that of commit 1c530e7. Every register that drives an SRAM's enable, write enable, address, mask or data
+pins is cleared at a `clk_core` edge by the core's synchronous clear, and so are the register bridge's access
+sequence registers that its table path loads from, so a core reset at any moment leaves a table word either
+written whole by the open request or untouched. Each side of the sample FIFO stays in reset until the other side's
+release has crossed. The reset bench (tests/unit/reset, an extra bench of every sign-off configuration) and
+scripts/check_reset_paths.sh fail on the earlier RTL and pass now. The bench's run `test=mixed_clear` reaches into
+the register bridge's registers, which the sign-off's flat mutant build does not keep, so `make test` runs it on
+its own (runs/fifteenth_pass.rst).
 
-**The base and the ECO revision are signed off at this RTL** by run F15 (runs/fourteenth_pass.rst): run F14's
-database taken through the new driver stage (flow/driver_eco.tcl, commit c2fa545), which put one `sg13g2_buf_8`
-at a NAND2 that drove 0.40 pF round `u_wrk3` and took the base from -0.355 ns to +0.208 ns. Both revisions end
-SIGNOFF PASS (30 and 31 passed; setup +0.208 ns, hold +0.051 ns), every own check and the timing-model check pass,
-and their figures are recorded in runs/signoff.csv. signoff/pending is empty. F15 is a continuation in F14's clone
-and build folder at 8 threads, not a clean-checkout run, and no `--release` run was made on it.
-
-**The speed grade `coho_acq_125` is not signed off at this RTL.** Its run G8 took G7's routed database (a clean
-clone of ba30247, 6 threads to routing, -0.435 ns) through the ECO on 7 threads to -0.039 ns with three paths below
-the 50 ps margin. The driver stage of c2fa545 then took the magnitude unit's clock gate output for a data driver, and
-the run was stopped; the stage now skips clock nets (runs/fourteenth_pass.rst, Run G8). The speed grade's clock-slew
-repair, stage reads and sign-off were not run, and release 1.2's speed grade (run G6) is of the earlier RTL.
+**Neither revision nor the speed grade is signed off at this RTL yet.** The base and ECO revision were last
+signed off by run F15 (runs/fourteenth_pass.rst) at the RTL of commit ba30247, which differs from this one in the
+register bridge and the reset synchronizer. Run F16, a clean clone of 1c530e7, lays out both revisions again
+(runs/fifteenth_pass.rst). The speed grade was last laid out at ba30247 (run G8, not signed off: -0.039 ns after
+the ECO), and its miss stands in signoff/pending until run G9 at this RTL is signed off.
 
 The flow stages flow/driver_eco.tcl, flow/clock_eco.tcl and flow/grade125_reads.tcl act only where they find their
 case: in F15 the clock-slew repair found no clock pin over 140 ps and saved the database unchanged.
@@ -71,11 +66,11 @@ The `signoff` command does not measure every target. The project's own checks (s
 (scripts/scan_shift.sh), a four-state reset simulation in Icarus (scripts/four_state.sh), core insertion delay at
 both corners on each corner's parasitics (scripts/insertion_delay.sh), utilization and outline
 (scripts/check_utilization.tcl), no shape on TopMetal2 (scripts/check_topmetal2.py) and the idle power ratio
-(scripts/idle_power.sh). scripts/check_reset_paths.sh, run by `make test`, finds no path from a reset input to an SRAM's synchronous inputs in the RTL. For the ECO revision, scripts/count_eco_cells.sh counts the cells that the ECO added,
+(scripts/idle_power.sh). scripts/check_reset_paths.sh, run by `make test`, finds no path in the RTL from a reset input to an SRAM's synchronous inputs, or between edges to the inputs of the register bridge's request registers, and lists the engine units' request registers that a reset reaches. For the ECO revision, scripts/count_eco_cells.sh counts the cells that the ECO added,
 resized or moved and fails above 1,500 or on any change to the clock tree. The SDC sets no slew limit on clock paths,
 so no own clock-slew check is needed. The block has no hardened partition, so flat timing is the sign-off's own.
 
-The RTL is frozen at commit ba30247 (doc/spec.rst). Release 1.2's RTL is that of commit 4e53d87.
+The RTL is frozen at commit 1c530e7 (doc/spec.rst). Release 1.2's RTL is that of commit 4e53d87.
 
 ## Layout of the repository
 
@@ -100,7 +95,7 @@ with NumPy, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` comman
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: the model's self-checks, the lock, design, bench, coverage and mutant checks of `signoff`, the reset-path check and its refusal case, the flow through placement, the constraint, placement and floorplan checks, and `signoff --early` on the placed database, for the base and for the speed grade (its lock, design and bench checks, placement, region case and early sign-off) |
+| `make test` | the test command: the model's self-checks, the lock, design, bench, coverage and mutant checks of `signoff`, the reset-path check and its cases, the reset bench's run `test=mixed_clear`, the flow through placement, the constraint, placement and floorplan checks, and `signoff --early` on the placed database, for the base and for the speed grade (its lock, design and bench checks, placement, region case and early sign-off) |
 | `make model` | regenerates tests/cases/ from the reference model |
 | `make place` | synthesis, floorplan, scan, power grid and placement into build/flow/ |
 | `make eco-revision` | the ECO revision from the base's routed database into build/eco/ |
