@@ -17,16 +17,47 @@ foreach {layer adjustment} $routing_adjustments {
 # not fit, and it stopped with GRT-0232 or ran for over 20 minutes.
 file delete $reports/route_congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -allow_congestion
-set overflow 0
-if {[file exists $reports/route_congestion.rpt]} {
-  foreach {match amount} [regexp -all -inline {overflow:(\d+)} [exec cat $reports/route_congestion.rpt]] {
-    incr overflow $amount
+
+# overflow of the full route
+# Clock nets are routed again alone below, so a gcell counts here only if a signal net uses it. Run F16 ended this
+# route with 15 gcells over, 13 of them on two clk_fe leaf nets across u_smp1, and 2 with signal nets.
+proc route_overflow {report} {
+  set total 0
+  set signal 0
+  if {![file exists $report]} {
+    return {0 0}
   }
+  set block [ord::get_db_block]
+  foreach {match sources amount} [regexp -all -inline {srcs:([^\n]*)\n\s*comment:[^\n]*overflow:(\d+)} \
+                                   [exec cat $report]] {
+    incr total $amount
+    foreach source [regexp -all -inline {net:(\S+)} $sources] {
+      if {[string match "net:*" $source]} {
+        continue
+      }
+      set net [$block findNet $source]
+      if {$net eq "NULL"} {
+        error "route: net $source of $report not in the database"
+      }
+      if {[$net getSigType] ne "CLOCK"} {
+        incr signal $amount
+        break
+      }
+    }
+  }
+  set listed [llength [regexp -all -inline {overflow:\d+} [exec cat $report]]]
+  set parsed [llength [regexp -all -inline {srcs:[^\n]*\n\s*comment:[^\n]*overflow:\d+} [exec cat $report]]]
+  if {$listed != $parsed} {
+    error "route: $listed overflow entries in $report, $parsed read"
+  }
+  return [list $total $signal]
 }
+
 set overflow_limit 10
-puts "route: global-route overflow $overflow"
-if {$overflow > $overflow_limit} {
-  error "route: global-route overflow $overflow is over $overflow_limit"
+lassign [route_overflow $reports/route_congestion.rpt] overflow signal_overflow
+puts "route: global-route overflow $overflow, $signal_overflow with signal nets"
+if {$signal_overflow > $overflow_limit} {
+  error "route: global-route overflow with signal nets $signal_overflow is over $overflow_limit"
 }
 
 # clock nets routed again alone
@@ -50,8 +81,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 set_nets_to_route $clock_nets
-global_route -congestion_iterations 50 -allow_congestion
-puts "route: [llength $clock_nets] clock nets routed again alone"
+file delete $reports/route_clock_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_clock_congestion.rpt -allow_congestion
+lassign [route_overflow $reports/route_clock_congestion.rpt] clock_overflow
+puts "route: [llength $clock_nets] clock nets routed again alone, overflow $clock_overflow"
+if {$clock_overflow > $overflow_limit} {
+  error "route: clock-net overflow $clock_overflow is over $overflow_limit"
+}
 
 # fill
 # Plain fill only, since the decap cells break Metal1 spacing (M1.b) in the kit's deck.
