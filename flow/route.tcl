@@ -83,11 +83,11 @@ foreach net [[ord::get_db_block] getNets] {
 set_nets_to_route $clock_nets
 file delete $reports/route_clock_congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_clock_congestion.rpt -allow_congestion
+# A clock net whose loads lie on both sides of a macro row can keep its guides over the macro (F16: three clk_fe
+# nets across u_smp1's west end, 15 gcells). The detailed router leaves such guides where it must, and its
+# violations stop the stage below.
 lassign [route_overflow $reports/route_clock_congestion.rpt] clock_overflow
 puts "route: [llength $clock_nets] clock nets routed again alone, overflow $clock_overflow"
-if {$clock_overflow > $overflow_limit} {
-  error "route: clock-net overflow $clock_overflow is over $overflow_limit"
-}
 
 # fill
 # Plain fill only, since the decap cells break Metal1 spacing (M1.b) in the kit's deck.
@@ -95,7 +95,17 @@ filler_placement $fill_cells
 global_connect
 
 # detailed route
+file delete $reports/route_drc.rpt
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -verbose 1
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set violations [llength [regexp -all -inline {violation type:} [exec cat $reports/route_drc.rpt]]]
+}
+puts "route: $violations router violations"
+if {$violations > 0} {
+  save_stage route_violations
+  error "route: $violations router violations, database saved as route_violations"
+}
 
 # The antenna rounds and the timing of the routed design follow in flow/route_antennas.tcl.
 save_stage route_detailed
