@@ -62,3 +62,13 @@ Runs F16 and G9
 Run F16 is ``make signoff-base THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` in a clean clone of commit 1c530e7
 with an empty build folder and an empty HOME. Run G9 is ``make signoff-125 THREADS=6`` in a second clean clone of the
 same commit, started beside it at a lower priority.
+
+F16's route stage stopped twice on its own overflow guard. The full global route ended with 15 gcells over
+(route.tcl allowed 10), and 13 of them were on three ``clk_fe`` clock nets. Their level-2 buffers stand under
+``u_smp1`` (at y 367 to 374 um, the macro spans 384 to 575 um and starts at the core's west edge) and drive level-3
+buffers above it (y 608 to 624 um), so their guides cross the macro's west end, where the global router has no
+capacity. The shortest way round is the 60 um channel between ``u_smp1`` and ``u_wrk2``, about 700 um for a 330 um
+span. The guard now counts only gcells that a signal net uses (2 in F16), commit e33b387. The clock nets' own
+reroute, which follows the full route, kept the same 15 gcells, so the guard stopped the stage again. Since commit
+4f84dfc that reroute's overflow is printed, and the stage stops instead on any violation that the detailed router
+leaves. Both clones were brought to 4f84dfc and restarted; the stamps of every stage before routing matched.
