@@ -72,3 +72,15 @@ span. The guard now counts only gcells that a signal net uses (2 in F16), commit
 reroute, which follows the full route, kept the same 15 gcells, so the guard stopped the stage again. Since commit
 4f84dfc that reroute's overflow is printed, and the stage stops instead on any violation that the detailed router
 leaves. Both clones were brought to 4f84dfc and restarted; the stamps of every stage before routing matched.
+
+F16's detailed route ended with no violation after two antenna rounds, in 3,863 s for the stage. Its routed setup
+is -3.680 ns (TNS -41.6 ns), all of it in the magnitude unit's squared sums. Read on the routed database with the
+slow SPEF, the worst path to ``u_magnitude.sq_sum[12]`` crosses ``u_wrk3`` twice on single gates::
+
+     3    0.348    2.177    1.535    5.136 ^ _53452_/Y (sg13g2_inv_1)
+     1    0.420    5.355    3.890   11.454 ^ _53521_/Y (sg13g2_xnor2_1)
+                   5.392    0.384   11.838 ^ wire20788/A (sg13g2_buf_2)
+
+``_53521_`` stands at (1,411, 601) um above the macro and ``wire20788`` at (1,412, 427) um below it, the case of
+F14's ``_59310_`` (runs/thirteenth_pass.rst, The setup miss) on another net of the same stage. Both nets are over the
+libraries' 2.5 ns slew limit here, so the ECO's electrical repair takes them; the driver stage follows for the rest.

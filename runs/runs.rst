@@ -581,10 +581,29 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - not checked
      - the driver stage took the clock gate output ``u_cg_mag.u_icg/GCLK`` for a data driver and was stopped;
        not signed off; see runs/fourteenth_pass.rst
+   * - F16
+     - clean clone of 1c530e7 (the register bridge's access sequence cleared at an edge), 8 threads; route stage
+       restarted at e33b387 and 4f84dfc (overflow guard)
+     - ECO (running at the time of this record)
+     - -3.680 / -41.6 at routing (``u_magnitude.sq_sum[12]``)
+     - hold TNS -1.431 at routing
+     - 15 gcells, 13 on three ``clk_fe`` clock nets across ``u_smp1``; 2 with signal nets
+     - 0.000 after repair (hold +0.051)
+     - 0 router violations, 2 rounds of antenna repair; see runs/fifteenth_pass.rst
+     -
+   * - G9
+     - speed grade, clean clone of 1c530e7, 6 threads, restarted at e33b387 and 4f84dfc
+     - routing (running at the time of this record)
+     -
+     -
+     - 4 gcells, 2 with signal nets
+     - -0.015 after repair (hold +0.038)
+     -
+     -
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 
 Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
 second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F8A, and the ECO revision), seventh_pass.rst (the clean-checkout sign-off of both revisions, F9, with E7 and E7A), eighth_pass.rst (F10, and the detoured clock net with the sessions RR1 to RR3 and GR2 to GR4), ninth_pass.rst (F11, the clock-slew repair CE1 and F12), tenth_pass.rst (F13, the clean-checkout sign-off with the clock-slew repair), eleventh_pass.rst (the speed grade: F13's
 near-critical endpoints, P8 to P18, G1 to G5 with the stage reads and the base rebuild B1), twelfth_pass.rst (the speed grade's
-clock gate at its tree's root: CG1 to CG3, G5R and G6), thirteenth_pass.rst (the resets at the SRAM inputs and the sample FIFO: F14 and G7), fourteenth_pass.rst (the driver stage: F15 and G8), bench.rst (testbench, coverage and mutants).
+clock gate at its tree's root: CG1 to CG3, G5R and G6), thirteenth_pass.rst (the resets at the SRAM inputs and the sample FIFO: F14 and G7), fourteenth_pass.rst (the driver stage: F15 and G8), fifteenth_pass.rst (the bridge's access sequence at a core reset: F16 and G9), bench.rst (testbench, coverage and mutants).
