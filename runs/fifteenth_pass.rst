@@ -75,7 +75,8 @@ leaves. Both clones were brought to 4f84dfc and restarted; the stamps of every s
 
 F16's detailed route ended with no violation after two antenna rounds, in 3,863 s for the stage. Its routed setup
 is -3.680 ns (TNS -41.6 ns), all of it in the magnitude unit's squared sums. Read on the routed database with the
-slow SPEF, the worst path to ``u_magnitude.sq_sum[12]`` crosses ``u_wrk3`` twice on single gates::
+slow SPEF, the worst path to ``u_magnitude.sq_sum[12]`` has two single gates on long nets, one of them across
+``u_wrk3``::
 
      3    0.348    2.177    1.535    5.136 ^ _53452_/Y (sg13g2_inv_1)
      1    0.420    5.355    3.890   11.454 ^ _53521_/Y (sg13g2_xnor2_1)
