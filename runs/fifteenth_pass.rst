@@ -85,3 +85,8 @@ slow SPEF, the worst path to ``u_magnitude.sq_sum[12]`` has two single gates on 
 ``_53521_`` stands at (1,411, 601) um above the macro and ``wire20788`` at (1,412, 427) um below it, the case of
 F14's ``_59310_`` (runs/thirteenth_pass.rst, The setup miss) on another net of the same stage. Both nets are over the
 libraries' 2.5 ns slew limit here, so the ECO's electrical repair takes them; the driver stage follows for the rest.
+
+Run G9's route stage took 6,513 s on 6 threads and ended with no router violation after two antenna rounds. Global
+route: 4 gcells over, 2 of them with signal nets, and -0.015 ns after repair. Routed setup is -1.385 ns (TNS -8.30
+ns) at ``u_magnitude.srf_wdata[26]``, against G7's -0.435 ns. G9 was stopped as its ECO began, since that stage took
+16,974 s in G8 and could not end within this session, and its routed database is kept for the ECO.

@@ -593,12 +593,12 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      -
    * - G9
      - speed grade, clean clone of 1c530e7, 6 threads, restarted at e33b387 and 4f84dfc
-     - routing (running at the time of this record)
-     -
-     -
+     - routing (stopped at the ECO's start)
+     - -1.385 / -8.30 at routing (``u_magnitude.srf_wdata[26]``)
+     - hold TNS -1.058 at routing
      - 4 gcells, 2 with signal nets
      - -0.015 after repair (hold +0.038)
-     -
+     - 0 router violations, 2 rounds of antenna repair
      -
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
