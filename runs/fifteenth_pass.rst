@@ -90,3 +90,23 @@ Run G9's route stage took 6,513 s on 6 threads and ended with no router violatio
 route: 4 gcells over, 2 of them with signal nets, and -0.015 ns after repair. Routed setup is -1.385 ns (TNS -8.30
 ns) at ``u_magnitude.srf_wdata[26]``, against G7's -0.435 ns. G9 was stopped as its ECO began, since that stage took
 16,974 s in G8 and could not end within this session, and its routed database is kept for the ECO.
+
+F16's ECO stage started on the routed database on 8 threads. Round 0 read -3.680 ns, hold -0.123 ns and 65 pins
+over their limits. Round 1 added 612 cells and resized 1,043 (475 of them buffers from the electrical repair,
+which mends the 5.4 ns slew above), and routed 3,796 nets again. Its detailed route did not converge: 15,187
+violations at the first iteration, about 1,000 (Metal4 shorts) from the 4th to the 25th, about 290 from the 35th on,
+and at the 58th 288 shorts and 4 rechecks, all on Metal5, with each iteration then taking 7 to 10 minutes. The run was
+stopped there, in round 1, when the session ended. The router writes the violations' places only at its end, so
+where the Metal5 shorts lie was not read. The ECO's timing after round 1, the driver stage, the final stage and the
+sign-off of either revision were not run.
+
+Open
+----
+
+* Neither revision nor the speed grade is signed off at the RTL of 1c530e7. F16 must be run again from its routed
+  database, whose stamps stand, once the cause of the ECO's Metal5 shorts is known, and G9 from its routed
+  database, whose ECO was not started.
+* The engine units' request registers still load from state that a reset clears directly. The reset-path check
+  lists them (950 inputs in all) as a command's, which rests on the units' phases as the specification gives them.
+  No bench forms a mixed request in those units.
+* Run ``test=mixed_clear`` is outside the sign-off's extra bench, so no mutant is judged against it.

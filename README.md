@@ -24,11 +24,12 @@ scripts/check_reset_paths.sh fail on the earlier RTL and pass now. The bench's r
 the register bridge's registers, which the sign-off's flat mutant build does not keep, so `make test` runs it on
 its own (runs/fifteenth_pass.rst).
 
-**Neither revision nor the speed grade is signed off at this RTL yet.** The base and ECO revision were last
-signed off by run F15 (runs/fourteenth_pass.rst) at the RTL of commit ba30247, which differs from this one in the
-register bridge and the reset synchronizer. Run F16, a clean clone of 1c530e7, lays out both revisions again
-(runs/fifteenth_pass.rst). The speed grade was last laid out at ba30247 (run G8, not signed off: -0.039 ns after
-the ECO), and its miss stands in signoff/pending until run G9 at this RTL is signed off.
+**Neither revision nor the speed grade is signed off at this RTL.** The base and ECO revision were last signed off
+by run F15 (runs/fourteenth_pass.rst) at the RTL of commit ba30247, which differs from this one in the register
+bridge and the reset synchronizer. Run F16, a clean clone of 1c530e7, routed the base with no router violation at
+-3.680 ns, and its ECO stage had not ended when it was stopped (runs/fifteenth_pass.rst). Run G9 routed the speed
+grade at -1.385 ns and was stopped as its ECO began. The speed grade's miss stands in signoff/pending. The figures
+in the table below are F15's, of the earlier RTL.
 
 The flow stages flow/driver_eco.tcl, flow/clock_eco.tcl and flow/grade125_reads.tcl act only where they find their
 case: in F15 the clock-slew repair found no clock pin over 140 ps and saved the database unchanged.
