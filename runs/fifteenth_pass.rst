@@ -95,17 +95,29 @@ F16's ECO stage started on the routed database on 8 threads. Round 0 read -3.680
 over their limits. Round 1 added 612 cells and resized 1,043 (475 of them buffers from the electrical repair,
 which mends the 5.4 ns slew above), and routed 3,796 nets again. Its detailed route did not converge: 15,187
 violations at the first iteration, about 1,000 (Metal4 shorts) from the 4th to the 25th, about 290 from the 35th on,
-and at the 58th 288 shorts and 4 rechecks, all on Metal5, with each iteration then taking 7 to 10 minutes. The run was
-stopped there, in round 1, when the session ended. The router writes the violations' places only at its end, so
-where the Metal5 shorts lie was not read. The ECO's timing after round 1, the driver stage, the final stage and the
-sign-off of either revision were not run.
+and at the 58th 288 shorts and 4 rechecks, all on Metal5, with each iteration then taking 7 to 10 minutes. The
+router's last iteration (the 64th, after 1 h 56 min) left 285 violations, and the run was stopped there, in round 1,
+to end the session. Every one is a Metal5 short between a signal net and ``VDD`` (125) or ``VSS`` (156 sources) over
+a work bank: 101 over ``u_wrk2`` and 184 over ``u_wrk3``, at y 447 to 568 um, where the macro grid's Metal5 straps
+cross the macros (build report eco_drc.rpt)::
+
+    violation type: Short
+        srcs: net:VSS net:u_reg_bridge.middle_q\[31\]
+        bbox = (984.0400, 476.9700) - (984.2400, 478.1700) on Layer Metal5
+
+The lower layers are blocked over the macros, so a rerouted net that crosses a work bank has only the tracks between
+the straps. The ECO's incremental global route is run with congestion allowed and reports none, so nothing stopped
+the round before detailed routing. F14's ECO rerouted fewer nets (its round 1 added 502 cells) and its router
+converged. The next run should read the incremental global route's overflow over the macros before routing, and keep
+the ECO's new buffers and their nets off the work banks. The ECO's timing after round 1, the driver stage, the final
+stage and the sign-off of either revision were not run.
 
 Open
 ----
 
 * Neither revision nor the speed grade is signed off at the RTL of 1c530e7. F16 must be run again from its routed
-  database, whose stamps stand, once the cause of the ECO's Metal5 shorts is known, and G9 from its routed
-  database, whose ECO was not started.
+  database, whose stamps stand, with the ECO's reroute kept off the Metal5 straps over the work banks, and G9 from
+  its routed database, whose ECO was not started.
 * The engine units' request registers still load from state that a reset clears directly. The reset-path check
   lists them (950 inputs in all) as a command's, which rests on the units' phases as the specification gives them.
   No bench forms a mixed request in those units.

@@ -584,7 +584,8 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
    * - F16
      - clean clone of 1c530e7 (the register bridge's access sequence cleared at an edge), 8 threads; route stage
        restarted at e33b387 and 4f84dfc (overflow guard)
-     - ECO (stopped in round 1's detailed route: 292 violations, Metal5 shorts, after 58 iterations)
+     - ECO (stopped after round 1's detailed route: 285 Metal5 shorts with the supply straps over ``u_wrk2`` and
+       ``u_wrk3`` after 64 iterations)
      - -3.680 / -41.6 at routing (``u_magnitude.sq_sum[12]``)
      - hold TNS -1.431 at routing
      - 15 gcells, 13 on three ``clk_fe`` clock nets across ``u_smp1``; 2 with signal nets

@@ -27,7 +27,8 @@ its own (runs/fifteenth_pass.rst).
 **Neither revision nor the speed grade is signed off at this RTL.** The base and ECO revision were last signed off
 by run F15 (runs/fourteenth_pass.rst) at the RTL of commit ba30247, which differs from this one in the register
 bridge and the reset synchronizer. Run F16, a clean clone of 1c530e7, routed the base with no router violation at
--3.680 ns, and its ECO stage had not ended when it was stopped (runs/fifteenth_pass.rst). Run G9 routed the speed
+-3.680 ns, and its ECO's first round left 285 Metal5 shorts with the supply straps over two work banks, so it was
+stopped there (runs/fifteenth_pass.rst). Run G9 routed the speed
 grade at -1.385 ns and was stopped as its ECO began. The speed grade's miss stands in signoff/pending. The figures
 in the table below are F15's, of the earlier RTL.
 
