@@ -1,5 +1,5 @@
 The register bridge's access sequence at a core reset: runs F16 and G9
-=====================================================================
+======================================================================
 
 The RTL of commit ba30247 cleared the SRAM request registers only at a ``clk_core`` edge, but at the first edge
 after a core reset's assertion the register bridge's table path still loaded from ``state``, ``select_q``,
@@ -107,7 +107,7 @@ cross the macros (build report eco_drc.rpt)::
 
 The lower layers are blocked over the macros, so a rerouted net that crosses a work bank has only the tracks between
 the straps. The ECO's incremental global route is run with congestion allowed and reports none, so nothing stopped
-the round before detailed routing. F14's ECO rerouted fewer nets (its round 1 added 502 cells) and its router
+the round before detailed routing. F14's ECO round 1 added 502 cells and resized 985, and its router
 converged. The next run should read the incremental global route's overflow over the macros before routing, and keep
 the ECO's new buffers and their nets off the work banks. The ECO's timing after round 1, the driver stage, the final
 stage and the sign-off of either revision were not run.
