@@ -83,6 +83,7 @@ set_max_transition $flow_max_slew_ns [current_design]
 # Each round repairs on the extracted wires, and is timed again on a fresh extraction. Only the nets of added,
 # resized or moved cells lose their wires, and the router joins them again.
 set eco_rounds 3
+set eco_overflow_limit 10
 set round 0
 set spef $build/route.spef
 lassign [time_round 0 $spef] setup hold electrical
@@ -97,7 +98,6 @@ while {($setup < $setup_margin || $hold < $hold_margin || $electrical > 0) && $r
   # from placement. Global-route estimates failed here, since the global routes rebuilt from routed wires miss
   # pins that the router reached by a patch (RSZ-0074, runs F5 and E4), and without an estimate the resizer took
   # its new nets as wire-load models and left buffers on 0.3 pF of wire.
-  global_route -start_incremental -allow_congestion
   estimate_parasitics -placement
   read_corners $spef
   read_sdc $project/constraints/coho_acq.sdc
@@ -200,8 +200,29 @@ while {($setup < $setup_margin || $hold < $hold_margin || $electrical > 0) && $r
   puts "eco: round $round, $added cells added, $resized resized, $moved moved, $removed removed,\
     [dict size $nets] nets routed again"
 
-  # The incremental router writes a congestion report under a garbled name in the working folder, so none is asked for.
-  global_route -end_incremental -allow_congestion
+  # The nets without wires get a full global route against the routed ones. The incremental router gave run F16's
+  # first round 812 gcells of overflow, with Metal2 and Metal4 guides straight over u_wrk2 and u_wrk3, and the
+  # detailed router then ran such nets upright on Metal5 across the supply straps (285 shorts after 64
+  # iterations). The full route of the same nets took them round the macros, with 1 gcell over.
+  set congestion $reports/eco_${round}_congestion.rpt
+  file delete $congestion
+  global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion
+  set overflow 0
+  if {[file exists $congestion]} {
+    set text [exec cat $congestion]
+    foreach {match amount} [regexp -all -inline -- {overflow:(\d+)} $text] {
+      incr overflow $amount
+    }
+    if {[regexp -all {violation type:} $text] != [regexp -all {overflow:\d+} $text]} {
+      error "eco: round $round, unread entries in $congestion"
+    }
+  }
+  puts "eco: round $round, global-route overflow $overflow"
+  if {$overflow > $eco_overflow_limit} {
+    save_stage eco_overflow
+    error "eco: round $round, global-route overflow $overflow is over $eco_overflow_limit"
+  }
+  file delete $reports/eco_drc.rpt
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
   # antennas on the rerouted nets
@@ -213,6 +234,15 @@ while {($setup < $setup_margin || $hold < $hold_margin || $electrical > 0) && $r
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   }
   puts "eco: round $round, $antenna_round rounds of antenna repair"
+  set violations 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set violations [regexp -all {violation type:} [exec cat $reports/eco_drc.rpt]]
+  }
+  puts "eco: round $round, $violations router violations"
+  if {$violations > 0} {
+    save_stage eco_violations
+    error "eco: round $round, $violations router violations, database saved as eco_violations"
+  }
 
   filler_placement $fill_cells
   global_connect
