@@ -83,7 +83,10 @@ set_max_transition $flow_max_slew_ns [current_design]
 # Each round repairs on the extracted wires, and is timed again on a fresh extraction. Only the nets of added,
 # resized or moved cells lose their wires, and the router joins them again.
 set eco_rounds 3
-set eco_overflow_limit 10
+# The overflow guard stops a round whose guides cross the macros wholesale (F16's incremental route: 812 gcells)
+# before hours of detailed routing. A few dozen gcells at a macro's edge are left to the detailed router, which
+# cleared the route stage's 15 in F16, and any violation it leaves stops the round.
+set eco_overflow_limit 50
 set round 0
 set spef $build/route.spef
 lassign [time_round 0 $spef] setup hold electrical
