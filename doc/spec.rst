@@ -680,8 +680,10 @@ reads "in reset" while its own side is in reset, so a side released first waits 
 crossed. What each reset alone does and the minimum reset length (200 ns with all clocks running) are given in the
 interface specification.
 
-The core's reset synchronizer also gives a synchronous clear from a register, which is high from the second
-``clk_core`` edge after the reset's assertion and falls at the edge that releases the synchronized reset. It clears
+The core's reset synchronizer also gives a synchronous clear. Two registers synchronize the assertion of the
+synchronized reset, so the clear is high from the second or third ``clk_core`` edge after the reset's assertion and
+falls at the second edge after the one that releases the synchronized reset. The first stage of the reset
+synchronizer feeds only its second stage. It clears
 the SRAM request registers and the register bridge's access sequence, and opens the core's unit clock gates, so that
 the registers behind them see the edge. No path leads from a reset input to an SRAM's synchronous input or, between
 edges, to an input of the bridge's request registers (scripts/check_reset_paths.sh). The check lists the engine

@@ -27,12 +27,11 @@ module coho_reset_sync (
 
     // synchronous clear
     // Registers that drive SRAM pins, and the registers they load from, take the reset from here, so that it reaches
-    // them only at an edge. It is asserted at the second edge after the reset and released at the same edge as
-    // rst_out_n: stage1_q, high one edge before stage2_q, ends it. The output is a register, so it changes only at
-    // an edge.
+    // them only at an edge. clear1_q and clear2_q synchronize the reset's asynchronous assertion, so stage1_q feeds
+    // stage2_q alone, and the clear ends two edges after rst_out_n is released.
     always @(posedge clk) begin
         clear1_q <= ~stage2_q;
-        clear2_q <= clear1_q & ~stage1_q;
+        clear2_q <= clear1_q;
     end
 
     assign clear_out = clear2_q;
