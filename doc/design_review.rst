@@ -173,11 +173,13 @@ fix, and says so where that run has not been made yet. Every bench run named bel
      - serious
      - The bridge's state, memory select, write flag and half select are cleared at an edge by the synchronous
        clear, which is itself a register, and the request synchronizer has no reset. The table path then loads a
-       whole request or none at every edge.
+       whole request or none at every edge. The clear's two registers follow the synchronized reset alone, so the
+       reset synchronizer's first stage feeds only its second.
      - reset bench run ``test=mixed_clear``, in which the reset's branch to ``half_q`` falls 1 ns before the table
        path's edge and the rest 1 ns after it, and which fails on the RTL of commit df68f49 with the low half
        overwritten; scripts/check_reset_paths.sh, which follows a reset into the inputs of SRAM request registers and
-       found 236 such paths in the RTL of commit df68f49 and none now
+       found 236 such paths in the RTL of commit df68f49 and none now; the sign-off's ``crossings``, which failed on
+       the RTL of commit 1c530e7 (run F16) and passed on a placed database of commit 0dd51d2
 
 Speed grade coho_acq_125
 ------------------------

@@ -8,8 +8,8 @@ abstract, Liberty timing models at the slow, typical and fast corners, the final
 SDC of each mode and the pin order. All of them are built by ``make`` from this repository.
 
 The figures below are those of run F15 and its ECO revision, built from the RTL of commit ba30247
-(runs/fourteenth_pass.rst). The current RTL, of commit 1c530e7, differs from it only in the register bridge's
-access sequence and the core reset synchronizer's clear, and its layout is run F16 (runs/fifteenth_pass.rst). Run F15 takes the ECO database of run F14 through the driver
+(runs/fourteenth_pass.rst). The current RTL, of commit 0dd51d2, differs from it only in the register bridge's
+access sequence and the core reset synchronizer's clear, and is not laid out yet (runs/fifteenth_pass.rst). Run F15 takes the ECO database of run F14 through the driver
 stage (flow/driver_eco.tcl), the clock-slew repair and the final stage to GDS, the views and sign-off.
 Both revisions end SIGNOFF PASS in F15's sign-off runs. No release has been cut from
 them: release 1.2 (commit 03fb209) stays the last release, with run F13's figures, of the RTL of commit 4e53d87. The

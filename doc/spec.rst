@@ -13,9 +13,9 @@ delivered: the base revision, and ``coho_acq_eco``, in which the result port mov
 ``coho_acq_125``, closes the same RTL at 125 MHz (Speed grade coho_acq_125, below). The ports,
 command and result formats and the register map are in the interface specification (doc/interface.rst).
 
-The RTL is frozen at commit 1c530e7, which clears the SRAM request registers and the register bridge's access
-sequence at a clock edge and keeps each side of the sample FIFO in reset until the other side's release has crossed
-(runs/thirteenth_pass.rst, runs/fifteenth_pass.rst). A later change to
+The RTL is frozen at commit 0dd51d2, which clears the SRAM request registers and the register bridge's access
+sequence at a clock edge, from a synchronous clear that only the synchronized reset feeds, and keeps each side of the
+sample FIFO in reset until the other side's release has crossed (runs/thirteenth_pass.rst, runs/fifteenth_pass.rst). A later change to
 rtl/ needs a reason from a report, a review or a failing test, and is recorded in runs/.
 
 Processing

@@ -108,17 +108,193 @@ cross the macros (build report eco_drc.rpt)::
 The lower layers are blocked over the macros, so a rerouted net that crosses a work bank has only the tracks between
 the straps. The ECO's incremental global route is run with congestion allowed and reports none, so nothing stopped
 the round before detailed routing. F14's ECO round 1 added 502 cells and resized 985, and its router
-converged. The next run should read the incremental global route's overflow over the macros before routing, and keep
-the ECO's new buffers and their nets off the work banks. The ECO's timing after round 1, the driver stage, the final
-stage and the sign-off of either revision were not run.
+converged. The ECO's timing after round 1, the driver stage, the final stage and the sign-off of either revision
+were not run in this attempt.
+
+The ECO's global route
+----------------------
+
+The incremental global route was read again on F16's routed database, in a session of its own that repeats round 1
+up to the router (uncommitted, on 8 threads). Repair gives the same 612 added and 1,043 resized cells, and the
+incremental router reroutes only the 1,977 nets that the resizer marked, against the guides of every other net. Its
+final report::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          116694          7740            6.63%             0 /  1 / 444
+    Metal3          281971         26025            9.23%             1 /  1 / 24
+    Metal4          378512         10587            2.80%             0 /  1 / 320
+    Metal5          517732         17915            3.46%             1 /  0 / 24
+    Total          1294909         62267            4.81%             2 /  3 / 812
+
+The shorted nets join cells above and below a work bank, for example ``_23821_`` from ``_67815_`` at (982, 635) um
+to ``_67816_`` at (981, 412) um across ``u_wrk2`` (496 to 1,199 um by 438 to 575 um). Its incremental guides ran
+straight up Metal2 from y 432 to 583 um, where the macro blocks Metal2 to Metal4, so the detailed router could only
+go upright on Metal5 and cross the straps. A full ``global_route -congestion_iterations 50`` on the same database
+routes the 3,797 nets that have no wires against the routed ones (306 s, 1 gcell over), and takes ``_23821_``
+through the 100 um gap between ``u_wrk2`` and ``u_wrk3``. A second full route in the same session, after 20 more
+wires were removed, also ran (5 min 52 s), so later rounds can use it too.
+
+Commit d22cf69 makes that full route the ECO's global route, stops a round on more than 10 gcells of overflow
+(saving ``eco_overflow.odb``), and stops it on any router violation left after its antenna rounds (saving
+``eco_violations.odb``). G9's first round then ended its global route with 31 gcells over, most at the north-east
+corner of ``u_wrk3`` in the speed grade's magnitude region, and the guard stopped it. Commit 7686ce7 sets the limit
+to 50 gcells: the guard is for wholesale crossings like the 812 above, and any violation that the detailed router
+leaves still stops the round. G9's detailed route of those guides ended with no violation at its fifth iteration
+(15,268, 2,604, 2,456, 32, 0 violations).
+
+F16 resumed from its routed database at d22cf69 on 8 threads (``make signoff-base THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_ARGS=--record``); the stamps of every stage up to routing matched, and the ECO stage took 6,576 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - cells added / resized
+     - nets routed again
+     - global-route overflow
+     - router
+     - setup (ns)
+     - hold (ns)
+     - pins over their limits
+   * - 0 (routed)
+     -
+     -
+     -
+     -
+     - -3.680
+     - -0.123
+     - 65
+   * - 1
+     - 612 / 1,043
+     - 3,796
+     - 1
+     - 13,093 violations at the first iteration, 0 at the fifth; 2 antenna rounds
+     - -0.138
+     - +0.020
+     - 3
+   * - 2
+     - 55 / 182
+     - 580
+     - 1
+     - 0 violations; 2 antenna rounds
+     - -0.413
+     - +0.047
+     - 2 (fanout of ``place16475``, 21)
+   * - 3
+     - 10 / 13
+     - 65
+     - 1
+     - 0 violations; no antenna round
+     - +0.028
+     - +0.049
+     - 0
+
+All of round 2's misses were the magnitude unit's squared sums and carries (``u_magnitude.sq_sum[18]`` at -0.41 ns).
+The driver stage found one failing path and no driver above 0.50 ns, so it added nothing (96 s), the clock-slew
+repair found no clock driver to resize (121 s), and the final stage took 92 s. The figures are the flow's own
+extraction (build reports eco_N_setup.rpt and logs/drivers.log).
+
+
+F16's sign-off
+--------------
+
+.. image:: layout_f16.png
+
+The picture is F16's final base database, drawn by scripts/placement_picture.py. The machine running F16 was
+stopped before the base's sign-off ended: its DRC had not finished, and the sign-off's summary was never written.
+Of the checks whose results had been written by then, every one passed except ``crossings`` (4 of 5), and the
+ECO revision's ``crossings`` failed the same way::
+
+    FAIL  crossings    4 of 5 items passed, 1261 s
+            fail reset/rst_core_n: rst_core_n to u_rst_core.stage1_q: stage 1 of 2 (u_rst_core.stage1_q) must feed
+            one flip-flop of its own clock and nothing else, and feeds u_rst_core.clear2_q, u_rst_core.stage2_q
+
+The fault is in the RTL of commit 1c530e7, not in the layout. ``clear2_q`` took ``clear1_q & ~stage1_q`` so that
+the clear would fall at the same edge as the synchronized reset, but ``stage1_q`` is the synchronizer's first stage,
+which the reset clears asynchronously. A reset asserted within two edges of a release, while ``clear1_q`` is still
+high, then reaches ``clear2_q``'s data input between edges, and ``clear2_q`` drives the synchronous clear of every
+SRAM request register.
+
+Commit 0dd51d2 gives ``clear2_q`` ``clear1_q`` alone. The clear's two registers synchronize the assertion of
+``stage2_q``, so the clear is high from the second (or third) edge after the reset's assertion and falls two edges
+after ``rst_out_n`` is released. Until then the request registers and the bridge's access sequence are held at
+their reset values while the rest of the core runs. Counted from the rise of ``rst_core_n``, the clear is high
+before the fourth edge and low before the fifth, and ``cmd_ready`` rises at the third (interface specification,
+Resets), so a command is taken at the fourth edge at the earliest and a unit's request registers can load at the
+fifth at the earliest. No bench presents a command at that edge, so the margin of one edge is not simulated. On
+the new RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - reset bench, all six runs (``release_order``, ``memory_pins``, ``engine_pins``, ``fifo_full``,
+       ``held_command``, ``mixed_clear``)
+     - pass
+   * - locked bench, ``signoff run signoff/coho_acq.toml --only bench``
+     - 17 of 17 passed
+   * - scripts/check_reset_paths.sh
+     - passes, 0 paths
+   * - ``signoff run signoff/coho_acq.toml --only crossings`` on the placed database of a clean clone at 0dd51d2
+       (``make place THREADS=4``, with the placed database standing in for the final one)
+     - 5 of 5 passed, in 20 s
+
+The crossings run on a placed database is a check of the netlist's structure before layout, not a sign-off. Scan
+is stitched at placement, so the placed netlist has the final one's registers and synchronizers. The RTL change
+needs a new layout of every level, which run F17 began.
+
+Run G9's ECO
+------------
+
+G9 was restarted from its routed database at 7686ce7 on 6 threads, beside F16, and its ECO stage took 10,161 s
+(G8's took 16,974 s on 7 threads). The flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - setup (ns)
+     - hold (ns)
+     - pins over their limits
+   * - 0 (routed)
+     - -1.385
+     - -0.132
+     - 18
+   * - 1 (539 added, 1,134 resized, 3,826 nets, 31 gcells over)
+     - -0.174
+     - -0.008
+     - 6
+   * - 2 (82 added, 168 resized, 610 nets)
+     - -0.217
+     - +0.037
+     - 2
+   * - 3 (8 added, 36 resized, 128 nets)
+     - +0.028
+     - +0.052
+     - 1
+
+The driver stage found one failing path and no driver above 0.50 ns and added nothing, and the clock-slew repair found
+no clock driver to resize. G9 was stopped in its read-net stage once F16's sign-off had shown the RTL fault above,
+since its sign-off would have failed ``crossings`` as well. Its timing was not read by the sign-off.
+
+Run F17
+-------
+
+Run F17 is ``make signoff-base THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` in a clean clone of 0dd51d2 with an
+empty build folder, at a lower priority. Its first start was ended by a machine stop before routing, with every
+build folder, F16's and G9's databases among them. It was started again from synthesis on a new machine.
 
 Open
 ----
 
-* Neither revision nor the speed grade is signed off at the RTL of 1c530e7. F16 must be run again from its routed
-  database, whose stamps stand, with the ECO's reroute kept off the Metal5 straps over the work banks, and G9 from
-  its routed database, whose ECO was not started.
+* Neither revision nor the speed grade is laid out or signed off at the RTL of commit 0dd51d2. F17 must be taken
+  through routing, the ECO and sign-off of both revisions, and the speed grade needs a run of its own from
+  synthesis.
 * The engine units' request registers still load from state that a reset clears directly. The reset-path check
   lists them (950 inputs in all) as a command's, which rests on the units' phases as the specification gives them.
   No bench forms a mixed request in those units.
 * Run ``test=mixed_clear`` is outside the sign-off's extra bench, so no mutant is judged against it.
+* No bench presents a command at the first edge at which ``cmd_ready`` is high after a core reset, where the
+  synchronous clear of commit 0dd51d2 has just fallen.
+* The ECO's overflow limit of 50 gcells rests on one run: G9's detailed route cleared its 31 gcells over.

@@ -583,23 +583,35 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
        not signed off; see runs/fourteenth_pass.rst
    * - F16
      - clean clone of 1c530e7 (the register bridge's access sequence cleared at an edge), 8 threads; route stage
-       restarted at e33b387 and 4f84dfc (overflow guard)
-     - ECO (stopped after round 1's detailed route: 285 Metal5 shorts with the supply straps over ``u_wrk2`` and
-       ``u_wrk3`` after 64 iterations)
-     - -3.680 / -41.6 at routing (``u_magnitude.sq_sum[12]``)
-     - hold TNS -1.431 at routing
-     - 15 gcells, 13 on three ``clk_fe`` clock nets across ``u_smp1``; 2 with signal nets
+       restarted at e33b387 and 4f84dfc (overflow guard), ECO restarted at d22cf69 (full global route of the
+       rerouted nets)
+     - GDS, both revisions, own checks and sign-off
+     - -3.680 / -41.6 at routing (``u_magnitude.sq_sum[12]``); +0.028 after the ECO's three rounds (own extraction)
+     - hold TNS -1.431 at routing; +0.049 after the ECO
+     - 15 gcells at routing, 13 on three ``clk_fe`` clock nets across ``u_smp1``; 1 in each ECO round
      - 0.000 after repair (hold +0.051)
-     - 0 router violations, 2 rounds of antenna repair; see runs/fifteenth_pass.rst
+     - 0 router violations in every round; the first attempt's ECO left 285 Metal5 shorts after 64 iterations;
+       sign-off failed ``crossings`` on both revisions (the reset synchronizer's first stage feeds the clear), see
+       runs/fifteenth_pass.rst
      -
    * - G9
-     - speed grade, clean clone of 1c530e7, 6 threads, restarted at e33b387 and 4f84dfc
-     - routing (stopped at the ECO's start)
-     - -1.385 / -8.30 at routing (``u_magnitude.srf_wdata[26]``)
-     - hold TNS -1.058 at routing
-     - 4 gcells, 2 with signal nets
+     - speed grade, clean clone of 1c530e7, 6 threads, restarted at e33b387 and 4f84dfc, ECO at 7686ce7
+     - ECO, driver stage and clock-slew repair; stopped in the read-net stage
+     - -1.385 / -8.30 at routing (``u_magnitude.srf_wdata[26]``); +0.028 after the ECO (own extraction)
+     - hold TNS -1.058 at routing; +0.052 after the ECO
+     - 4 gcells at routing, 2 with signal nets; 31 in the ECO's first round
      - -0.015 after repair (hold +0.038)
-     - 0 router violations, 2 rounds of antenna repair
+     - 0 router violations, 2 rounds of antenna repair; ECO 10,161 s; not signed off
+     -
+   * - F17
+     - clean clone of 0dd51d2 (the clear from the synchronized reset alone), 8 threads, lower priority
+     - first start ended by a machine stop before routing; started again from synthesis; see
+       runs/fifteenth_pass.rst
+     -
+     -
+     -
+     -
+     -
      -
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).

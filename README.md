@@ -15,22 +15,25 @@ grade's (run G6, the earlier RTL), with the magnitude unit's region under `u_wrk
 
 ## Status
 
-The RTL is that of commit 1c530e7. Every register that drives an SRAM's enable, write enable, address, mask or data
+The RTL is that of commit 0dd51d2. Every register that drives an SRAM's enable, write enable, address, mask or data
 pins is cleared at a `clk_core` edge by the core's synchronous clear, and so are the register bridge's access
 sequence registers that its table path loads from, so a core reset at any moment leaves a table word either
-written whole by the open request or untouched. Each side of the sample FIFO stays in reset until the other side's
-release has crossed. The reset bench (tests/unit/reset, an extra bench of every sign-off configuration) and
-scripts/check_reset_paths.sh fail on the earlier RTL and pass now. The bench's run `test=mixed_clear` reaches into
-the register bridge's registers, which the sign-off's flat mutant build does not keep, so `make test` runs it on
-its own (runs/fifteenth_pass.rst).
+written whole by the open request or untouched. The synchronous clear comes from two registers that follow the
+synchronized reset, so the reset synchronizer's first stage feeds only its second. Each side of the sample FIFO
+stays in reset until the other side's release has crossed. The reset bench (tests/unit/reset, an extra bench of
+every sign-off configuration) and scripts/check_reset_paths.sh fail on the RTL before commit 1c530e7 and pass now.
+The bench's run `test=mixed_clear` reaches into the register bridge's registers, which the sign-off's flat mutant
+build does not keep, so `make test` runs it on its own (runs/fifteenth_pass.rst).
 
-**Neither revision nor the speed grade is signed off at this RTL.** The base and ECO revision were last signed off
-by run F15 (runs/fourteenth_pass.rst) at the RTL of commit ba30247, which differs from this one in the register
-bridge and the reset synchronizer. Run F16, a clean clone of 1c530e7, routed the base with no router violation at
--3.680 ns, and its ECO's first round left 285 Metal5 shorts with the supply straps over two work banks, so it was
-stopped there (runs/fifteenth_pass.rst). Run G9 routed the speed
-grade at -1.385 ns and was stopped as its ECO began. The speed grade's miss stands in signoff/pending. The figures
-in the table below are F15's, of the earlier RTL.
+**Neither revision nor the speed grade is laid out or signed off at this RTL.** The base and ECO revision were last
+signed off by run F15 (runs/fourteenth_pass.rst) at the RTL of commit ba30247. Run F16 laid out both revisions at
+the RTL of commit 1c530e7. Its sign-off was cut short by a machine stop before DRC had finished; of the checks
+that had ended, every one passed except `crossings`, which found the reset synchronizer's first stage feeding the
+synchronous clear; commit 0dd51d2 mends that, and the check passed on a
+placed database of the new RTL (runs/fifteenth_pass.rst). Run G9 took the speed grade of 1c530e7 through its ECO
+to +0.028 ns on the flow's own extraction and was stopped before its sign-off. Run F17, both revisions at this RTL,
+is under way from synthesis. The speed grade's miss stands in signoff/pending. The
+figures in the table below are F15's, of the RTL of commit ba30247.
 
 The flow stages flow/driver_eco.tcl, flow/clock_eco.tcl and flow/grade125_reads.tcl act only where they find their
 case: in F15 the clock-slew repair found no clock pin over 140 ps and saved the database unchanged.
@@ -72,7 +75,7 @@ both corners on each corner's parasitics (scripts/insertion_delay.sh), utilizati
 resized or moved and fails above 1,500 or on any change to the clock tree. The SDC sets no slew limit on clock paths,
 so no own clock-slew check is needed. The block has no hardened partition, so flat timing is the sign-off's own.
 
-The RTL is frozen at commit 1c530e7 (doc/spec.rst). Release 1.2's RTL is that of commit 4e53d87.
+The RTL is frozen at commit 0dd51d2 (doc/spec.rst). Release 1.2's RTL is that of commit 4e53d87.
 
 ## Layout of the repository
 
