@@ -221,8 +221,8 @@ after ``rst_out_n`` is released. Until then the request registers and the bridge
 their reset values while the rest of the core runs. Counted from the rise of ``rst_core_n``, the clear is high
 before the fourth edge and low before the fifth, and ``cmd_ready`` rises at the third (interface specification,
 Resets), so a command is taken at the fourth edge at the earliest and a unit's request registers can load at the
-fifth at the earliest. No bench presents a command at that edge, so the margin of one edge is not simulated. On
-the new RTL:
+fifth at the earliest. No bench presented a command at that edge when this was written (see The first command
+after a core reset, below). On the new RTL:
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +285,44 @@ Run F17 is ``make signoff-base THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` 
 empty build folder, at a lower priority. Its first start was ended by a machine stop before routing, with every
 build folder, F16's and G9's databases among them. It was started again from synthesis on a new machine.
 
+The first command after a core reset
+------------------------------------
+
+Reset bench run ``test=first_command`` holds a command on the command port from a core reset's assertion through
+its release, so the command is taken at the first edge at which ``cmd_ready`` is high, and compares its records
+with those of the same command taken from idle. It uses the fit case of tests/cases/fit (its tables, 2,048 samples,
+search and fit commands and the model's fit record) and makes four trials of each command, each released at a
+different point of the ``clk_core`` period. Before each fit trial a fit 512 chips away runs first, because the wipe
+unit's chip registers have no reset and the case's chip table repeats every 1,024 chips, so stale chips would
+otherwise equal the right ones. The run is in the extra bench of every sign-off configuration and in
+tests/unit/reset/run.sh. On the RTL of commit 0dd51d2 it passes (about 5 s), with the fit record
+``2213034986fb823f`` from idle, equal to the model's, and equal in every trial.
+
+Run against copies of the RTL with the clear moved, outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronous clear
+     - ``test=first_command``
+   * - one edge earlier (``clear_out = clear1_q``)
+     - passes
+   * - one edge later (three registers)
+     - passes
+   * - five edges later (seven registers)
+     - passes
+   * - six edges later (eight registers)
+     - fails in every fit trial: ``record 0 is 2213034986fb823e, 2213034986fb823f when taken from idle``
+
+The margin is wider than the one edge counted above. A command taken at the fourth edge starts at the fifth, the
+sequencer waits two cycles, the wipe unit preloads at the ninth, and the first request register to load a value
+other than idle is the chip fetch's enable, at the tenth. A search made no SRAM request in its first 60 edges in a
+probe bench outside the repository. Between the fifth and the ninth edge every request register loads its idle
+value whether the clear holds it or not, so moving the clear by up to five edges is not seen at the ports. A
+register write held open across the reset, with and without the held command, also gave the same refusals,
+read-backs and ``reg_ack`` times with the clear one edge later. The eight-register clear shows only in the
+Doppler-energy bit 0 of the fit record.
+
 Open
 ----
 
@@ -295,6 +333,7 @@ Open
   lists them (950 inputs in all) as a command's, which rests on the units' phases as the specification gives them.
   No bench forms a mixed request in those units.
 * Run ``test=mixed_clear`` is outside the sign-off's extra bench, so no mutant is judged against it.
-* No bench presents a command at the first edge at which ``cmd_ready`` is high after a core reset, where the
-  synchronous clear of commit 0dd51d2 has just fallen.
+* Run ``test=first_command`` sees the synchronous clear only when it falls six or more edges late. A clear one to
+  five edges late would not be seen by any bench, because no request register loads a value other than idle in
+  that time. Its search trials do not reach the capture within the clear's edges, since the samples follow a pause.
 * The ECO's overflow limit of 50 gcells rests on one run: G9's detailed route cleared its 31 gcells over.

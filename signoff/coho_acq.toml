@@ -17,7 +17,8 @@ plusargs = ["+test=fit"]
 [[extra_bench]]
 top = "coho_acq_reset_tb"
 files = ["tests/unit/reset/coho_acq_reset_tb.sv"]
-plusargs = ["+test=release_order", "+test=memory_pins", "+test=engine_pins", "+test=fifo_full", "+test=held_command"]
+plusargs = ["+test=release_order", "+test=memory_pins", "+test=engine_pins", "+test=fifo_full", "+test=held_command",
+            "+test=first_command"]
 
 [[mode]]
 name = "func"

@@ -941,6 +941,241 @@ module coho_acq_reset_tb;
                        refusals, first_granted, latency, idle_latency));
     endtask
 
+    // fit case of the model, replayed through core resets
+    localparam int SEARCH = 0;
+    localparam int FIT = 1;
+    localparam int TRIALS = 4;
+
+    logic [32:0] case_counts [4];
+    logic [32:0] case_regs [4096];
+    logic [16:0] case_samples [2048];
+    logic [48:0] case_commands [2];
+    logic [64:0] case_records [9];
+    logic [63:0] taken_records [8];
+    logic [63:0] reference_records [2][8];
+    int reference_latency [2];
+    int record_total = 0;
+
+    always @(posedge clk_core) begin
+        if (res_valid && res_ready) begin
+            record_total++;
+        end
+    end
+
+    // LAG is left at 1, its value after a core reset, because a trial's command reaches the engine before any
+    // register access could set it.
+    task automatic load_fit_case();
+        int writes;
+        int written;
+        for (int i = 0; i < 4; i++) begin
+            case_counts[i] = {1'b1, 32'd0};
+        end
+        $readmemh("tests/cases/fit/counts.hex", case_counts);
+        if (case_counts[3][32] || case_counts[0][31:0] > 2048 || case_counts[1][31:0] != 2048
+            || case_counts[2][31:0] != 2 || case_counts[3][31:0] != 9) begin
+            fail("tests/cases/fit/counts.hex missing or not one search and one fit on 2048 samples");
+            finish_bench();
+        end
+        writes = case_counts[0][31:0];
+        case_regs[2 * writes - 1] = {1'b1, 32'd0};
+        case_samples[2047] = {1'b1, 16'd0};
+        case_commands[1] = {1'b1, 48'd0};
+        case_records[8] = {1'b1, 64'd0};
+        $readmemh("tests/cases/fit/regs.hex", case_regs, 0, 2 * writes - 1);
+        $readmemh("tests/cases/fit/samples.hex", case_samples);
+        $readmemh("tests/cases/fit/commands.hex", case_commands);
+        $readmemh("tests/cases/fit/expected.hex", case_records);
+        if (case_regs[2 * writes - 1][32] || case_samples[2047][16] || case_commands[1][48] || case_records[8][64]
+            || case_commands[SEARCH][47:44] != 4'd1 || case_commands[FIT][47:44] != 4'd2) begin
+            fail("a file of tests/cases/fit is missing or short");
+            finish_bench();
+        end
+        written = 0;
+        for (int i = 0; i < writes; i++) begin
+            if (case_regs[2 * i][13:0] != ADDR_LAG) begin
+                reg_write(case_regs[2 * i][13:0], case_regs[2 * i + 1][31:0]);
+                written++;
+            end
+        end
+        note($sformatf("fit case: %0d table writes, LAG left at 1, 2048 samples", written));
+    endtask
+
+    task automatic offer_case_samples();
+        accepted_count = 0;
+        @(negedge clk_fe);
+        while (accepted_count < 2048) begin
+            s_axis_tdata = case_samples[accepted_count][15:0];
+            s_axis_tvalid = 1'b1;
+            @(negedge clk_fe);
+        end
+        s_axis_tvalid = 1'b0;
+    endtask
+
+    task automatic take_records(input int count, output int first_cycle);
+        int waited;
+        first_cycle = 0;
+        foreach (taken_records[i]) begin
+            taken_records[i] = 64'd0;
+        end
+        @(negedge clk_core);
+        for (int i = 0; i < count; i++) begin
+            waited = 0;
+            while (!res_valid && waited < 200000) begin
+                @(negedge clk_core);
+                waited++;
+            end
+            if (!res_valid) begin
+                fail($sformatf("record %0d of %0d missing", i, count));
+                return;
+            end
+            taken_records[i] = res_data;
+            if (i == 0) begin
+                first_cycle = core_cycle + 1;
+            end
+            @(negedge clk_core);
+        end
+    endtask
+
+    // A search's samples follow a pause of 20 clk_fe edges after the transfer, so A[0] is the case's first sample.
+    task automatic finish_case_command(input int kind, input logic [47:0] command, input int taken_cycle,
+                                       output int latency);
+        logic [31:0] status;
+        int count;
+        int records_before;
+        int first_cycle;
+        count = (kind == SEARCH) ? 8 : 1;
+        records_before = record_total;
+        if (kind == SEARCH) begin
+            wait_fe(20);
+            offer_case_samples();
+        end
+        take_records(count, first_cycle);
+        latency = first_cycle - taken_cycle;
+
+        // one command taken, and nothing after its records
+        wait_core(50);
+        reg_read(ADDR_STATUS, status);
+        if (status[2:0] != 3'd0 || record_total != records_before + count) begin
+            fail($sformatf("STATUS %h and %0d records after the command, expected idle and %0d", status,
+                           record_total - records_before, count));
+        end
+        for (int i = 0; i < count; i++) begin
+            if (taken_records[i][63:60] != 4'(kind + 1) || taken_records[i][59:56] != command[43:40]
+                || (kind == SEARCH && taken_records[i][55:53] != 3'(i))) begin
+                fail($sformatf("record %0d is %h, not of the command's type, tag and rank", i, taken_records[i]));
+            end
+        end
+    endtask
+
+    // The command is on cmd_data with cmd_valid high from the reset's assertion, so it is taken at the first edge
+    // at which cmd_ready is high.
+    task automatic first_command_trial(input int kind, input int trial, input real phase);
+        logic [47:0] command;
+        string label;
+        int ready_edge;
+        int taken_cycle;
+        int latency;
+        int count;
+        int equal;
+        command = case_commands[kind][47:0];
+        count = (kind == SEARCH) ? 8 : 1;
+        label = (kind == SEARCH) ? "search" : "fit";
+        step($sformatf("%s, trial %0d", label, trial), 3000.0);
+
+        // The chip bytes and other registers of the wipe unit have no reset, and the case's chip table repeats
+        // every 1024 chips, so a fit 512 chips away runs first to leave them unlike the trial's own values.
+        if (kind == FIT) begin
+            offer_command(command ^ 48'h200, taken_cycle);
+            finish_case_command(FIT, command ^ 48'h200, taken_cycle, latency);
+        end
+
+        @(negedge clk_core);
+        #(0.5 + $urandom_range(300) / 100.0);
+        rst_core_n = 1'b0;
+        #1.0;
+        cmd_data = command;
+        cmd_valid = 1'b1;
+        #(RESET_MIN + $urandom_range(300) / 10.0);
+        @(posedge clk_core);
+        #(phase);
+        rst_core_n = 1'b1;
+
+        ready_edge = 0;
+        while (ready_edge == 0 && core_edges_free <= COMMAND_EDGES) begin
+            @(negedge clk_core);
+            if (cmd_ready) begin
+                ready_edge = core_edges_free;
+            end
+        end
+        taken_cycle = core_cycle + 1;
+        @(negedge clk_core);
+        cmd_valid = 1'b0;
+        cmd_data = 48'd0;
+        if (ready_edge == 0) begin
+            fail($sformatf("cmd_ready low %0d clk_core edges after the release", COMMAND_EDGES));
+            return;
+        end
+        if (ready_edge != 3) begin
+            fail($sformatf("cmd_ready first high after clk_core edge %0d from the release, not 3", ready_edge));
+        end
+
+        finish_case_command(kind, command, taken_cycle, latency);
+        equal = 0;
+        for (int i = 0; i < count; i++) begin
+            if (taken_records[i] == reference_records[kind][i]) begin
+                equal++;
+            end else begin
+                fail($sformatf("record %0d is %h, %h when taken from idle", i, taken_records[i],
+                               reference_records[kind][i]));
+            end
+        end
+        if (kind == FIT && latency != reference_latency[FIT]) begin
+            fail($sformatf("record %0d cycles after the command, %0d when taken from idle", latency,
+                           reference_latency[FIT]));
+        end
+        note({$sformatf("released %0.3f ns after a clk_core edge, taken at edge %0d, ", phase, ready_edge + 1),
+              $sformatf("%0d of %0d records equal to the reference, first after %0d cycles", equal, count, latency)});
+    endtask
+
+    task automatic test_first_command();
+        int taken_cycle;
+        real phase;
+        step("power-up", 10.0);
+        power_up();
+        records_allowed = 1'b1;
+        @(negedge clk_fe);
+        stream_recorded = 1'b1;
+        s_axis_tvalid = 1'b0;
+
+        step("fit case tables", 2000.0);
+        load_fit_case();
+
+        // reference records, each command taken from idle
+        for (int kind = SEARCH; kind <= FIT; kind++) begin
+            step((kind == SEARCH) ? "search from idle" : "fit from idle", 3000.0);
+            offer_command(case_commands[kind][47:0], taken_cycle);
+            finish_case_command(kind, case_commands[kind][47:0], taken_cycle, reference_latency[kind]);
+            foreach (taken_records[i]) begin
+                reference_records[kind][i] = taken_records[i];
+            end
+        end
+        if (reference_records[FIT][0] != case_records[8][63:0]) begin
+            fail($sformatf("fit record %h from idle, the fit case expects %h", reference_records[FIT][0],
+                           case_records[8][63:0]));
+        end
+        note($sformatf("reference search rank 0 %h, fit %h (the fit case expects %h) %0d cycles after its command",
+                       reference_records[SEARCH][0], reference_records[FIT][0], case_records[8][63:0],
+                       reference_latency[FIT]));
+
+        // release phases spread over the clk_core period
+        for (int trial = 0; trial < TRIALS; trial++) begin
+            for (int kind = SEARCH; kind <= FIT; kind++) begin
+                phase = core_period * (trial * 1000 + $urandom_range(20, 980)) / (TRIALS * 1000.0);
+                first_command_trial(kind, trial, phase);
+            end
+        end
+    endtask
+
     // mixed_clear reaches into the register bridge, which the sign-off's mutant build flattens away
 `ifdef BRIDGE_PROBES
     // core reset tree with skew, its branch to the bridge's half_q falling 1 ns before the edge that loads a table
@@ -1058,6 +1293,7 @@ module coho_acq_reset_tb;
             "engine_pins": test_engine_pins();
             "fifo_full": test_fifo_full();
             "held_command": test_held_command();
+            "first_command": test_first_command();
 `ifdef BRIDGE_PROBES
             "mixed_clear": test_mixed_clear();
 `endif

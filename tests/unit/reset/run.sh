@@ -28,7 +28,7 @@ if [ $# -gt 0 ]; then
     set -- "$*"
 else
     set -- "+test=release_order" "+test=memory_pins" "+test=engine_pins" "+test=fifo_full" "+test=held_command" \
-        "+test=mixed_clear"
+        "+test=mixed_clear" "+test=first_command"
 fi
 for run in "$@"; do
     name=$(echo "$run" | tr -d '+' | tr ' =' ',_')
@@ -36,7 +36,7 @@ for run in "$@"; do
     # shellcheck disable=SC2086
     "$build/obj/bench" $run +period_ns=8.47 > "$log" 2>&1 || true
     echo "== $run"
-    grep -E "^(BENCH|pin check)|Error|\] [0-9]+ (resets|searches)|rose|half_q" "$log" | head -40
+    grep -E "^(BENCH|pin check)|Error|\] [0-9]+ (resets|searches)|rose|half_q|reference" "$log" | head -40
     if grep -v "^- " "$log" | tail -1 | grep -q "^BENCH PASS" && ! grep -qE "BENCH FAIL|%Error" "$log"; then
         :
     else
