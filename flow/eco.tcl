@@ -49,18 +49,19 @@ proc extract {round} {
   return $spef
 }
 
-# signal nets of every cell, so that the nets of a cell that repair removes lose their wires too
+# signal net on each pin of every cell, so that the nets of a cell that repair removes lose their wires too, and
+# so that a cell whose pins repair swapped without moving it has its nets routed again
 proc cell_nets {} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    set names {}
+    set pins {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend names [$net getName]
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
       }
     }
-    dict set nets [$inst getName] $names
+    dict set nets [$inst getName] $pins
   }
   return $nets
 }
@@ -186,12 +187,48 @@ while {($setup < $setup_margin || $hold < $hold_margin || $electrical > 0) && $r
     if {[$block findInst $name] eq "NULL"} {
       incr removed
       dict set changed_total $name 1
-      foreach net_name [dict get $before_nets $name] {
+      foreach {pin net_name} [dict get $before_nets $name] {
         set net [$block findNet $net_name]
         if {$net ne "NULL"} {
           dict set nets $net_name $net
         }
       }
+    }
+  }
+  # Repair swaps the inputs of a commutative gate in place (RSZ-0043) and leaves the cell where it was, so its
+  # nets keep wires that end on the other pin. Run G10 read two such nets as partly annotated in its read-net
+  # stage. On every cell that is still there, a pin that has another net than before has both nets routed again.
+  # A load that repair moved to a new buffer's net adds nothing, since the buffer's nets are routed again already.
+  set swapped 0
+  set after_nets [cell_nets]
+  foreach name [dict keys $before_nets] {
+    if {![dict exists $after_nets $name]} {
+      continue
+    }
+    set old_pins [dict get $before_nets $name]
+    set new_pins [dict get $after_nets $name]
+    set pin_names [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]]
+    set new_nets {}
+    foreach pin $pin_names {
+      set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+      set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+      if {$old_net eq $new_net} {
+        continue
+      }
+      foreach net_name [list $old_net $new_net] {
+        if {$net_name eq "" || [dict exists $nets $net_name]} {
+          continue
+        }
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+          dict set nets $net_name $net
+          lappend new_nets $net_name
+        }
+      }
+    }
+    if {$new_nets ne ""} {
+      incr swapped
+      puts "eco: round $round, $name has other nets on its pins, routed again: $new_nets"
     }
   }
   foreach net [dict values $nets] {
@@ -201,7 +238,7 @@ while {($setup < $setup_margin || $hold < $hold_margin || $electrical > 0) && $r
     }
   }
   puts "eco: round $round, $added cells added, $resized resized, $moved moved, $removed removed,\
-    [dict size $nets] nets routed again"
+    $swapped cells with other nets on pins whose nets were not routed again yet, [dict size $nets] nets routed again"
 
   # The nets without wires get a full global route against the routed ones. The incremental router gave run F16's
   # first round 812 gcells of overflow, with Metal2 and Metal4 guides straight over u_wrk2 and u_wrk3, and the
