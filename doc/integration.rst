@@ -7,15 +7,14 @@ closes the same RTL at 125 MHz (Speed grade coho_acq_125, below). Each revision 
 abstract, Liberty timing models at the slow, typical and fast corners, the final netlist, SPEF at each corner, the
 SDC of each mode and the pin order. All of them are built by ``make`` from this repository.
 
-The figures below are those of run F15 and its ECO revision, built from the RTL of commit ba30247
-(runs/fourteenth_pass.rst). The current RTL, of commit 0dd51d2, differs from it only in the register bridge's
-access sequence and the core reset synchronizer's clear, and is not laid out yet (runs/fifteenth_pass.rst). Run F15 takes the ECO database of run F14 through the driver
-stage (flow/driver_eco.tcl), the clock-slew repair and the final stage to GDS, the views and sign-off.
-Both revisions end SIGNOFF PASS in F15's sign-off runs. No release has been cut from
-them: release 1.2 (commit 03fb209) stays the last release, with run F13's figures, of the RTL of commit 4e53d87. The
-ports and constraints are those of release 1.2; the order of the result pins along the north edge follows the
-result registers' places in each layout, so F15's order differs from release 1.2's (Result pins of the ECO revision,
-below).
+The figures below are those of run F17 and its ECO revision, built from the RTL of commit 0dd51d2
+(runs/fifteenth_pass.rst). Run F17 ran the whole flow from synthesis in a clean clone, through routing, the ECO
+stage, the driver stage (flow/driver_eco.tcl), the clock-slew repair and the final stage to GDS, the views and
+sign-off. The driver stage and the clock-slew repair found nothing to change and saved the database unchanged. Both
+revisions end SIGNOFF PASS in F17's sign-off runs. No release has been cut from them: release 1.2 (commit 03fb209)
+stays the last release, with run F13's figures, of the RTL of commit 4e53d87. The ports and constraints are those of
+release 1.2. The order of the result pins along the north edge follows the result registers' places in each layout,
+so F17's order differs from release 1.2's and from run F15's (Result pins of the ECO revision, below).
 
 Views
 -----
@@ -125,7 +124,7 @@ Result pins of the ECO revision
 In ``coho_acq_eco`` the 66 pins of the result record leave the east edge for the north edge, east of ``u_twd``,
 where the base floorplan keeps 550 um free. Every other pin stays where the base puts it. The order follows the
 x of each pin's result register (for ``res_ready``, its first load), west to east, so that the wires that leave the
-registers northwards do not cross. The table is written by eco/coho_acq_eco.tcl from run F15's database and gives
+registers northwards do not cross. The table is written by eco/coho_acq_eco.tcl from run F17's database and gives
 the die edge as y; the pin order file of the revision's views gives the same x and the pin's centre
 (y 1,602.36 um).
 
@@ -135,72 +134,72 @@ from west to east.
 .. csv-table:: Result pins of the ECO revision on the north edge
    :header: "Port", "x (um)", "y (um)", "Register or load"
 
-   "res_valid", 1954.08, 1602.72, "u_sequencer.res_valid$_DFF_PN0_"
-   "res_data[7]", 1957.92, 1602.72, "u_sequencer.res_data[7]$_DFFE_PN0P_"
-   "res_data[23]", 1961.76, 1602.72, "u_sequencer.res_data[23]$_DFFE_PN0P_"
-   "res_data[55]", 1965.60, 1602.72, "u_sequencer.res_data[55]$_DFFE_PN0P_"
-   "res_data[0]", 1969.44, 1602.72, "u_sequencer.res_data[0]$_DFFE_PN0P_"
-   "res_data[8]", 1973.28, 1602.72, "u_sequencer.res_data[8]$_DFFE_PN0P_"
-   "res_data[20]", 1977.12, 1602.72, "u_sequencer.res_data[20]$_DFFE_PN0P_"
-   "res_data[3]", 1980.96, 1602.72, "u_sequencer.res_data[3]$_DFFE_PN0P_"
-   "res_data[2]", 1984.80, 1602.72, "u_sequencer.res_data[2]$_DFFE_PN0P_"
-   "res_data[62]", 1988.64, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
-   "res_data[63]", 1992.48, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
-   "res_data[48]", 1996.32, 1602.72, "u_sequencer.res_data[48]$_DFFE_PN0P_"
-   "res_data[10]", 2000.16, 1602.72, "u_sequencer.res_data[10]$_DFFE_PN0P_"
-   "res_data[51]", 2004.00, 1602.72, "u_sequencer.res_data[51]$_DFFE_PN0P_"
-   "res_data[4]", 2007.84, 1602.72, "u_sequencer.res_data[4]$_DFFE_PN0P_"
-   "res_data[5]", 2011.68, 1602.72, "u_sequencer.res_data[5]$_DFFE_PN0P_"
-   "res_data[22]", 2015.52, 1602.72, "u_sequencer.res_data[22]$_DFFE_PN0P_"
-   "res_data[16]", 2019.36, 1602.72, "u_sequencer.res_data[16]$_DFFE_PN0P_"
-   "res_data[39]", 2023.20, 1602.72, "u_sequencer.res_data[39]$_DFFE_PN0P_"
-   "res_data[36]", 2027.04, 1602.72, "u_sequencer.res_data[36]$_DFFE_PN0P_"
-   "res_data[19]", 2030.88, 1602.72, "u_sequencer.res_data[19]$_DFFE_PN0P_"
-   "res_data[34]", 2034.72, 1602.72, "u_sequencer.res_data[34]$_DFFE_PN0P_"
-   "res_data[17]", 2038.56, 1602.72, "u_sequencer.res_data[17]$_DFFE_PN0P_"
+   "res_ready", 1954.08, 1602.72, "_67096_"
+   "res_valid", 1957.92, 1602.72, "u_sequencer.res_valid$_DFF_PN0_"
+   "res_data[20]", 1961.76, 1602.72, "u_sequencer.res_data[20]$_DFFE_PN0P_"
+   "res_data[6]", 1965.60, 1602.72, "u_sequencer.res_data[6]$_DFFE_PN0P_"
+   "res_data[10]", 1969.44, 1602.72, "u_sequencer.res_data[10]$_DFFE_PN0P_"
+   "res_data[51]", 1973.28, 1602.72, "u_sequencer.res_data[51]$_DFFE_PN0P_"
+   "res_data[14]", 1977.12, 1602.72, "u_sequencer.res_data[14]$_DFFE_PN0P_"
+   "res_data[4]", 1980.96, 1602.72, "u_sequencer.res_data[4]$_DFFE_PN0P_"
+   "res_data[53]", 1984.80, 1602.72, "u_sequencer.res_data[53]$_DFFE_PN0P_"
+   "res_data[2]", 1988.64, 1602.72, "u_sequencer.res_data[2]$_DFFE_PN0P_"
+   "res_data[7]", 1992.48, 1602.72, "u_sequencer.res_data[7]$_DFFE_PN0P_"
+   "res_data[18]", 1996.32, 1602.72, "u_sequencer.res_data[18]$_DFFE_PN0P_"
+   "res_data[22]", 2000.16, 1602.72, "u_sequencer.res_data[22]$_DFFE_PN0P_"
+   "res_data[50]", 2004.00, 1602.72, "u_sequencer.res_data[50]$_DFFE_PN0P_"
+   "res_data[5]", 2007.84, 1602.72, "u_sequencer.res_data[5]$_DFFE_PN0P_"
+   "res_data[32]", 2011.68, 1602.72, "u_sequencer.res_data[32]$_DFFE_PN0P_"
+   "res_data[49]", 2015.52, 1602.72, "u_sequencer.res_data[49]$_DFFE_PN0P_"
+   "res_data[17]", 2019.36, 1602.72, "u_sequencer.res_data[17]$_DFFE_PN0P_"
+   "res_data[12]", 2023.20, 1602.72, "u_sequencer.res_data[12]$_DFFE_PN0P_"
+   "res_data[13]", 2027.04, 1602.72, "u_sequencer.res_data[13]$_DFFE_PN0P_"
+   "res_data[48]", 2030.88, 1602.72, "u_sequencer.res_data[48]$_DFFE_PN0P_"
+   "res_data[1]", 2034.72, 1602.72, "u_sequencer.res_data[1]$_DFFE_PN0P_"
+   "res_data[19]", 2038.56, 1602.72, "u_sequencer.res_data[19]$_DFFE_PN0P_"
    "res_data[52]", 2042.40, 1602.72, "u_sequencer.res_data[52]$_DFFE_PN0P_"
-   "res_data[6]", 2046.24, 1602.72, "u_sequencer.res_data[6]$_DFFE_PN0P_"
-   "res_data[44]", 2050.08, 1602.72, "u_sequencer.res_data[44]$_DFFE_PN0P_"
-   "res_data[13]", 2053.92, 1602.72, "u_sequencer.res_data[13]$_DFFE_PN0P_"
-   "res_data[50]", 2057.76, 1602.72, "u_sequencer.res_data[50]$_DFFE_PN0P_"
-   "res_data[14]", 2061.60, 1602.72, "u_sequencer.res_data[14]$_DFFE_PN0P_"
-   "res_data[12]", 2065.44, 1602.72, "u_sequencer.res_data[12]$_DFFE_PN0P_"
-   "res_data[60]", 2069.28, 1602.72, "u_sequencer.res_data[60]$_DFFE_PN0P_"
-   "res_data[49]", 2073.12, 1602.72, "u_sequencer.res_data[49]$_DFFE_PN0P_"
-   "res_data[45]", 2076.96, 1602.72, "u_sequencer.res_data[45]$_DFFE_PN0P_"
-   "res_data[41]", 2080.80, 1602.72, "u_sequencer.res_data[41]$_DFFE_PN0P_"
-   "res_data[1]", 2084.64, 1602.72, "u_sequencer.res_data[1]$_DFFE_PN0P_"
-   "res_data[47]", 2088.48, 1602.72, "u_sequencer.res_data[47]$_DFFE_PN0P_"
-   "res_data[46]", 2092.32, 1602.72, "u_sequencer.res_data[46]$_DFFE_PN0P_"
-   "res_data[54]", 2096.16, 1602.72, "u_sequencer.res_data[54]$_DFFE_PN0P_"
-   "res_data[9]", 2100.00, 1602.72, "u_sequencer.res_data[9]$_DFFE_PN0P_"
-   "res_data[21]", 2103.84, 1602.72, "u_sequencer.res_data[21]$_DFFE_PN0P_"
-   "res_data[61]", 2107.68, 1602.72, "u_sequencer.res_data[61]$_DFFE_PN0P_"
-   "res_data[53]", 2111.52, 1602.72, "u_sequencer.res_data[53]$_DFFE_PN0P_"
-   "res_data[37]", 2115.36, 1602.72, "u_sequencer.res_data[37]$_DFFE_PN0P_"
-   "res_data[31]", 2119.20, 1602.72, "u_sequencer.res_data[31]$_DFFE_PN0P_"
-   "res_data[15]", 2123.04, 1602.72, "u_sequencer.res_data[15]$_DFFE_PN0P_"
-   "res_data[27]", 2126.88, 1602.72, "u_sequencer.res_data[27]$_DFFE_PN0P_"
-   "res_data[35]", 2130.72, 1602.72, "u_sequencer.res_data[35]$_DFFE_PN0P_"
-   "res_data[43]", 2134.56, 1602.72, "u_sequencer.res_data[43]$_DFFE_PN0P_"
+   "res_data[47]", 2046.24, 1602.72, "u_sequencer.res_data[47]$_DFFE_PN0P_"
+   "res_data[0]", 2050.08, 1602.72, "u_sequencer.res_data[0]$_DFFE_PN0P_"
+   "res_data[55]", 2053.92, 1602.72, "u_sequencer.res_data[55]$_DFFE_PN0P_"
+   "res_data[39]", 2057.76, 1602.72, "u_sequencer.res_data[39]$_DFFE_PN0P_"
+   "res_data[16]", 2061.60, 1602.72, "u_sequencer.res_data[16]$_DFFE_PN0P_"
+   "res_data[28]", 2065.44, 1602.72, "u_sequencer.res_data[28]$_DFFE_PN0P_"
+   "res_data[8]", 2069.28, 1602.72, "u_sequencer.res_data[8]$_DFFE_PN0P_"
+   "res_data[46]", 2073.12, 1602.72, "u_sequencer.res_data[46]$_DFFE_PN0P_"
+   "res_data[3]", 2076.96, 1602.72, "u_sequencer.res_data[3]$_DFFE_PN0P_"
+   "res_data[24]", 2080.80, 1602.72, "u_sequencer.res_data[24]$_DFFE_PN0P_"
+   "res_data[25]", 2084.64, 1602.72, "u_sequencer.res_data[25]$_DFFE_PN0P_"
+   "res_data[9]", 2088.48, 1602.72, "u_sequencer.res_data[9]$_DFFE_PN0P_"
+   "res_data[29]", 2092.32, 1602.72, "u_sequencer.res_data[29]$_DFFE_PN0P_"
+   "res_data[45]", 2096.16, 1602.72, "u_sequencer.res_data[45]$_DFFE_PN0P_"
+   "res_data[61]", 2100.00, 1602.72, "u_sequencer.res_data[61]$_DFFE_PN0P_"
+   "res_data[54]", 2103.84, 1602.72, "u_sequencer.res_data[54]$_DFFE_PN0P_"
+   "res_data[43]", 2107.68, 1602.72, "u_sequencer.res_data[43]$_DFFE_PN0P_"
+   "res_data[34]", 2111.52, 1602.72, "u_sequencer.res_data[34]$_DFFE_PN0P_"
+   "res_data[35]", 2115.36, 1602.72, "u_sequencer.res_data[35]$_DFFE_PN0P_"
+   "res_data[44]", 2119.20, 1602.72, "u_sequencer.res_data[44]$_DFFE_PN0P_"
+   "res_data[11]", 2123.04, 1602.72, "u_sequencer.res_data[11]$_DFFE_PN0P_"
+   "res_data[60]", 2126.88, 1602.72, "u_sequencer.res_data[60]$_DFFE_PN0P_"
+   "res_data[40]", 2130.72, 1602.72, "u_sequencer.res_data[40]$_DFFE_PN0P_"
+   "res_data[30]", 2134.56, 1602.72, "u_sequencer.res_data[30]$_DFFE_PN0P_"
    "res_data[38]", 2138.40, 1602.72, "u_sequencer.res_data[38]$_DFFE_PN0P_"
-   "res_data[42]", 2142.24, 1602.72, "u_sequencer.res_data[42]$_DFFE_PN0P_"
-   "res_data[11]", 2146.08, 1602.72, "u_sequencer.res_data[11]$_DFFE_PN0P_"
-   "res_data[32]", 2149.92, 1602.72, "u_sequencer.res_data[32]$_DFFE_PN0P_"
-   "res_data[24]", 2153.76, 1602.72, "u_sequencer.res_data[24]$_DFFE_PN0P_"
-   "res_data[26]", 2157.60, 1602.72, "u_sequencer.res_data[26]$_DFFE_PN0P_"
-   "res_data[18]", 2161.44, 1602.72, "u_sequencer.res_data[18]$_DFFE_PN0P_"
-   "res_data[28]", 2165.28, 1602.72, "u_sequencer.res_data[28]$_DFFE_PN0P_"
-   "res_data[56]", 2169.12, 1602.72, "u_sequencer.res_data[56]$_DFFE_PN0P_"
-   "res_data[40]", 2172.96, 1602.72, "u_sequencer.res_data[40]$_DFFE_PN0P_"
-   "res_data[30]", 2176.80, 1602.72, "u_sequencer.res_data[30]$_DFFE_PN0P_"
-   "res_data[33]", 2180.64, 1602.72, "u_sequencer.res_data[33]$_DFFE_PN0P_"
-   "res_data[59]", 2184.48, 1602.72, "u_sequencer.res_data[59]$_DFFE_PN0P_"
-   "res_data[57]", 2188.32, 1602.72, "u_sequencer.res_data[57]$_DFFE_PN0P_"
-   "res_data[58]", 2192.16, 1602.72, "u_sequencer.res_data[58]$_DFFE_PN0P_"
-   "res_data[29]", 2196.00, 1602.72, "u_sequencer.res_data[29]$_DFFE_PN0P_"
-   "res_data[25]", 2199.84, 1602.72, "u_sequencer.res_data[25]$_DFFE_PN0P_"
-   "res_ready", 2203.68, 1602.72, "input5644"
+   "res_data[23]", 2142.24, 1602.72, "u_sequencer.res_data[23]$_DFFE_PN0P_"
+   "res_data[33]", 2146.08, 1602.72, "u_sequencer.res_data[33]$_DFFE_PN0P_"
+   "res_data[26]", 2149.92, 1602.72, "u_sequencer.res_data[26]$_DFFE_PN0P_"
+   "res_data[59]", 2153.76, 1602.72, "u_sequencer.res_data[59]$_DFFE_PN0P_"
+   "res_data[37]", 2157.60, 1602.72, "u_sequencer.res_data[37]$_DFFE_PN0P_"
+   "res_data[36]", 2161.44, 1602.72, "u_sequencer.res_data[36]$_DFFE_PN0P_"
+   "res_data[21]", 2165.28, 1602.72, "u_sequencer.res_data[21]$_DFFE_PN0P_"
+   "res_data[41]", 2169.12, 1602.72, "u_sequencer.res_data[41]$_DFFE_PN0P_"
+   "res_data[58]", 2172.96, 1602.72, "u_sequencer.res_data[58]$_DFFE_PN0P_"
+   "res_data[27]", 2176.80, 1602.72, "u_sequencer.res_data[27]$_DFFE_PN0P_"
+   "res_data[62]", 2180.64, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
+   "res_data[63]", 2184.48, 1602.72, "u_sequencer.res_data[62]$_DFFE_PN0P_"
+   "res_data[42]", 2188.32, 1602.72, "u_sequencer.res_data[42]$_DFFE_PN0P_"
+   "res_data[31]", 2192.16, 1602.72, "u_sequencer.res_data[31]$_DFFE_PN0P_"
+   "res_data[15]", 2196.00, 1602.72, "u_sequencer.res_data[15]$_DFFE_PN0P_"
+   "res_data[56]", 2199.84, 1602.72, "u_sequencer.res_data[56]$_DFFE_PN0P_"
+   "res_data[57]", 2203.68, 1602.72, "u_sequencer.res_data[57]$_DFFE_PN0P_"
 
 Clocks and insertion delay
 --------------------------
@@ -213,23 +212,23 @@ such by the chip's constraints. In the shift mode all three run at 25 MHz in pha
 
    * - clock
      - period
-     - pin capacitance, run F15 (slow, typical, fast)
+     - pin capacitance, run F17 (slow, typical, fast)
    * - ``clk_core``
      - 8.47 ns
-     - 158, 145, 133 fF
+     - 163.9, 150.6, 137.6 fF
    * - ``clk_fe``
      - 48.876 ns
-     - 18, 18, 17 fF
+     - 19.1, 18.5, 17.9 fF
    * - ``clk_reg``
      - 40 ns
-     - 46, 43, 39 fF
+     - 44.5, 41.2, 37.9 fF
 
-``clk_core`` presents 158 fF at the slow corner, most of it the net from the pin to the first buffers of the tree,
+``clk_core`` presents 164 fF at the slow corner, most of it the net from the pin to the first buffers of the tree,
 and the chip's driver must be sized for it.
 
 Each model gives every clock pin its insertion delay as a minimum and maximum clock tree path, from the pin to the
-earliest and latest register or SRAM clock pin on the rising edge, with no driver at the pin and no derate (run F15,
-base revision; the ECO revision's models differ by 2 ps or less).
+earliest and latest register or SRAM clock pin on the rising edge, with no driver at the pin and no derate (run F17,
+base revision). The ECO revision's models differ by 1 ps or less.
 
 .. list-table::
    :header-rows: 1
@@ -239,20 +238,20 @@ base revision; the ECO revision's models differ by 2 ps or less).
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 0.870 to 2.305
-     - 0.552 to 1.463
-     - 0.367 to 0.995
+     - 0.899 to 2.266
+     - 0.571 to 1.418
+     - 0.381 to 0.969
    * - ``clk_fe``
-     - 1.354 to 1.776
-     - 0.864 to 1.111
-     - 0.591 to 0.754
+     - 1.334 to 1.777
+     - 0.850 to 1.115
+     - 0.580 to 0.757
    * - ``clk_reg``
-     - 0.445 to 0.468
-     - 0.281 to 0.297
-     - 0.187 to 0.199
+     - 0.497 to 0.571
+     - 0.313 to 0.361
+     - 0.213 to 0.243
 
 The block's own insertion-delay check counts the late arrival at every register and SRAM clock pin with the
-sign-off driver (sg13g2_buf_2) at the clock pin and 5% derate, each corner on its own parasitics. On run F15's
+sign-off driver (sg13g2_buf_2) at the clock pin and 5% derate, each corner on its own parasitics. On run F17's
 base database it read:
 
 .. list-table::
@@ -264,23 +263,23 @@ base database it read:
      - fast, registers (ns)
      - fast, SRAMs (ns)
    * - ``clk_core``
-     - 2.002 to 2.961, mean 2.401
-     - 1.430 to 2.380
-     - 0.770 to 1.209, mean 0.944
-     - 0.541 to 0.898
+     - 2.041 to 2.912, mean 2.407
+     - 1.477 to 2.338
+     - 0.788 to 1.187, mean 0.949
+     - 0.559 to 0.886
    * - ``clk_fe``
-     - 1.510 to 1.954
+     - 1.493 to 1.957
      -
-     - 0.650 to 0.820
+     - 0.639 to 0.825
      -
    * - ``clk_reg``
-     - 0.664 to 0.688
+     - 0.714 to 0.792
      -
-     - 0.257 to 0.270
+     - 0.282 to 0.314
      -
 
-The core insertion delay is within its 3.0 ns target by 39 ps at the slow corner
-(``u_csp.u_read_gate.enable_q``), and run F15's ECO revision reads 2.960 ns. The latest ``clk_fe`` pins are those of
+The core insertion delay is within its 3.0 ns target by 88 ps at the slow corner
+(``u_reg_bridge.west_q[29]``), and run F17's ECO revision reads 2.911 ns. The latest ``clk_fe`` pins are those of
 the front-end reset synchronizer (``u_rst_fe``).
 
 Timing budgets
@@ -384,38 +383,38 @@ other corner, and passes only when every copy is refused on its changed arc alon
    * - fast model
      - ``res_valid`` clock-to-output arc left out
 
-The check was run on run F15's views of both revisions. The bad copies were run on run F13's views, where all six
+The check was run on run F17's views of both revisions. The bad copies were run on run F13's views, where all six
 were refused in each revision, each on its changed arc alone.
 
 .. list-table::
    :header-rows: 1
 
-   * - run F15's views
+   * - run F17's views
      - base revision
      - ECO revision
    * - slow arcs compared
      - 331, of which 8 (the four ignored command bits) have no path in either
      - 331, and the same 8 without a path
    * - slow, largest difference
-     - 2.5 ps (``reg_rdata[15]``, an output arc)
-     - 2.5 ps (``reg_rdata[15]``)
+     - 2.1 ps (``reg_err``, an output arc)
+     - 2.1 ps (``reg_err``)
    * - slow, largest requirements
-     - setup 0.810 ns at ``s_axis_tvalid`` (``clk_fe``), hold 1.316 ns at ``cmd_data[11]``, clock-to-output
-       3.028 ns at ``res_data[52]``
-     - setup 0.810 ns at ``s_axis_tvalid``, hold 1.316 ns at ``cmd_data[11]``, clock-to-output 4.040 ns at
+     - setup 0.491 ns at ``s_axis_tvalid`` (``clk_fe``), hold 1.285 ns at ``cmd_data[22]``, clock-to-output
+       3.302 ns at ``cmd_ready``
+     - setup 0.493 ns at ``s_axis_tvalid``, hold 1.285 ns at ``cmd_data[22]``, clock-to-output 3.967 ns at
        ``res_data[19]`` on the north edge
    * - fast arcs compared
      - 216 (115 hold, 101 clock-to-output), of which the 4 hold arcs of the ignored command bits have no path in
        either
      - 216, and the same 4 without a path
    * - fast, largest difference
-     - 2.7 ps (``reg_rdata[13]``, an output arc); every hold arc within 0.1 ps
-     - 2.7 ps (``reg_rdata[13]``); every hold arc within 0.1 ps
+     - 2.2 ps (``reg_rdata[5]``, an output arc), and every hold arc within 0.1 ps
+     - 2.2 ps (``reg_rdata[5]``), and every hold arc within 0.1 ps
    * - fast requirements
-     - hold up to 0.556 ns at ``cmd_data[11]``, earliest clock-to-output 0.439 ns (``reg_rdata[4]``) to 1.256 ns
-       (``res_data[52]``)
-     - hold up to 0.556 ns at ``cmd_data[11]``, earliest clock-to-output 0.439 ns (``reg_rdata[4]``) to 1.581 ns
-       (``res_data[19]``)
+     - hold up to 0.537 ns at ``cmd_data[22]``, earliest clock-to-output 0.468 ns (``reg_rdata[25]``) to 1.372 ns
+       (``cmd_ready``)
+     - hold up to 0.537 ns at ``cmd_data[22]``, earliest clock-to-output 0.468 ns (``reg_rdata[25]``) to 1.555 ns
+       (``res_data[49]``)
 
 Resets and scan
 ---------------
@@ -453,16 +452,16 @@ the chip, because their drops add.
    :header-rows: 1
 
    * - rail
-     - worst drop, run F15
+     - worst drop, run F17
      - share of the 36 mV limit
    * - ``VDD``
-     - 0.51 mV (0.04%)
-     - 1.4%
+     - 0.41 mV (0.03%)
+     - 1.1%
    * - ``VSS``
      - 0.41 mV (0.03%)
      - 1.1%
 
-The drop is an estimate. Run F15's drop was computed at 46.6 mW, the typical-corner power of the testbench's
+The drop is an estimate. Run F17's drop was computed at 46.49 mW, the typical-corner power of the testbench's
 workload, and each SRAM is an abstract that draws its current at its Metal4 supply pins, so the drop inside the
 macros is left out. The chip may use the remaining 35.5 mV of each rail provided that its TopMetal2 straps meet the
 block's straps at least as often as assumed.
@@ -496,16 +495,16 @@ check passed on its slow and fast models. Its figures from G6, at 8.0 ns:
 
    * - figure
      - coho_acq_125 (run G6)
-     - coho_acq (run F15)
+     - coho_acq (run F17)
    * - setup, slow corner (sign-off)
      - +0.011 ns
-     - +0.208 ns
+     - +0.380 ns
    * - hold, fast corner (sign-off)
      - +0.049 ns
-     - +0.051 ns
+     - +0.050 ns
    * - core insertion delay, slow / fast (scripts/insertion_delay.sh, own check)
      - 2.868 / 1.192 ns (``u_peak_track.energy_0[7]``, on the magnitude unit's gated clock)
-     - 2.961 / 1.209 ns
+     - 2.912 / 1.187 ns
    * - port budgets, func
      - ``cmd_*`` and ``res_*`` 3.4 ns, samples 22 ns, register port 20 ns
      - the same times (40% of 8.47 ns is 3.39 ns)

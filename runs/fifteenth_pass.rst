@@ -1,5 +1,5 @@
-The register bridge's access sequence at a core reset: runs F16 and G9
-======================================================================
+The register bridge's access sequence at a core reset: runs F16 to F18, G9 to G11
+=================================================================================
 
 The RTL of commit ba30247 cleared the SRAM request registers only at a ``clk_core`` edge, but at the first edge
 after a core reset's assertion the register bridge's table path still loaded from ``state``, ``select_q``,
@@ -283,7 +283,154 @@ Run F17
 
 Run F17 is ``make signoff-base THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` in a clean clone of 0dd51d2 with an
 empty build folder, at a lower priority. Its first start was ended by a machine stop before routing, with every
-build folder, F16's and G9's databases among them. It was started again from synthesis on a new machine.
+build folder, F16's and G9's databases among them. It was started again from synthesis on a new machine, and the
+clone later took commit 35eae73, which changes only the reset bench, the sign-off's extra bench and this record.
+Global routing took 918 s and ended at -0.035 ns after repair. Detailed routing took 3,582 s and ended with no
+router violation and no antenna violation, at -3.372 ns (``u_magnitude.sq_carry[6]``), with the same magnitude
+sums as F16 behind it. The ECO stage took 3,628 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - cells added / resized
+     - nets routed again
+     - global-route overflow
+     - router
+     - setup (ns)
+     - hold (ns)
+     - pins over their limits
+   * - 0 (routed)
+     -
+     -
+     -
+     -
+     - -3.372
+     - -0.031
+     - 31
+   * - 1
+     - 481 / 1,013
+     - 3,490
+     - 1
+     - 11,541 violations at the first iteration, 0 at the fifth; 2 antenna rounds
+     - +0.416
+     - 0.000
+     - 2
+   * - 2
+     - 42 / 121
+     - 423
+     - 1
+     - 2,004 violations at the first iteration, 0 at the fifth; 1 antenna round
+     - +0.380
+     - +0.050
+     - 0
+
+The figures are the flow's own extraction (build reports eco_N_setup.rpt). The driver stage found no failing path
+and added nothing (71 s), the clock-slew repair found no clock pin above 150 ps (worst 130.5 ps at
+``u_reg_bridge.south_q[14]``, 112 s), and the final stage (71 s) reported +0.380 ns setup, +0.047 ns hold and 52%
+utilization. Every own check of the base passed (four_state, scan_shift, insertion_delay, utilization,
+topmetal2, idle_power, and the abstract check).
+
+F17's sign-off
+--------------
+
+Both sign-off runs of F17 ended in SIGNOFF PASS against the locked limits: ``coho_acq`` with 29 checks passed and
+``coho_acq_eco`` with 30 (the ECO revision adds 299 cells to the base). The timing-model check passed for both
+revisions, and every own check of the ECO revision passed. The figures below are the sign-off's (runs/signoff.csv,
+written by this run with ``--record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``coho_acq``
+     - ``coho_acq_eco``
+   * - setup slack, slow corner, ``func``
+     - +0.380 ns (``u_magnitude.sq_sum[15]``)
+     - +0.380 ns
+   * - hold slack, fast corner
+     - +0.050 ns
+     - +0.050 ns
+   * - ``shift`` mode, setup / hold
+     - +2.475 / +0.050 ns
+     - passed (figures not copied into this record)
+   * - cell area
+     - 789,556 um\ :sup:`2`
+     - 793,379 um\ :sup:`2`
+   * - wire length
+     - 3,078,460 um
+     - 3,131,960 um
+   * - power
+     - 46.49 mW
+     - 46.49 mW
+
+DRC passed the kit's KLayout deck (862 rules) with no marker, LVS matched 14 of 14 cells, the mutant check killed 29
+of 30 drawn mutants in the base and 19 of 20 in the ECO revision (survivors 28 and 90, as before), line and toggle
+coverage were 99.81% and 99.49%, the crossings check passed on both revisions, and the worst static IR drop was
+0.41 mV.
+
+Run G10
+-------
+
+Run G10 is ``make signoff-125 THREADS=6`` in a clean clone of 35eae73 with an empty build folder, the speed grade at
+8.0 ns on the RTL of commit 0dd51d2. Global routing took 859 s and ended at -0.035 ns after repair. Detailed routing
+took 4,272 s and ended with no router violation, at -0.870 ns (``u_magnitude.srf_wdata[35]``). The ECO stage took
+7,362 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - cells added / resized
+     - nets routed again
+     - global-route overflow
+     - setup (ns)
+     - hold (ns)
+     - pins over their limits
+   * - 0 (routed)
+     -
+     -
+     -
+     - -0.870
+     - -0.025
+     - 25
+   * - 1
+     - 533 / 1,113
+     - 3,885
+     - 0
+     - -0.192
+     - +0.025
+     - 5
+   * - 2
+     - 60 / 154
+     - 574
+     - 0
+     - +0.068
+     - +0.046
+     - 2
+   * - 3
+     - 11 / 20
+     - 86
+     - 0
+     - +0.064
+     - +0.054
+     - 2
+
+The driver stage (88 s) found nothing to buffer, and the clock-slew repair (990 s) took the worst clock pin from
+158.0 ps (``u_cg_mag.u_icg/CLK``) to 148.0 ps. The read-net stage then stopped on its own timing check:
+``FAIL slack_by_unit: ... reads_routed_slow.spef leaves 132 of 55494 drivers unannotated and 2 partly annotated``.
+The sign-off was not reached.
+
+Reading the extraction and the database after the stop gave the cause. The 132 unannotated drivers drive nothing
+that the extraction sees (the unused ``cmd_data[36..39]`` inputs and the unused read data of ``u_wrk0`` to
+``u_wrk3``), and their count is within the check's allowance. The two partly annotated nets, ``net22705`` (from
+``fanout22706``) and ``u_magnitude.energy[27]``, both end on the inputs of ``_71511_`` (sg13g2_nor2_2). In ECO round
+2 the resizer swapped that gate's A and B pins (``RSZ-0043 Swapped pins on 1 instances``) without moving it.
+flow/eco.tcl chose the nets to route again only from cells that were added, removed, resized or moved, so both nets
+kept wires that end on the other pin. No ECO stage reads the annotation, so eco, drivers and clock_eco passed with
+it. Commit d1d5e6c makes the ECO stage compare each cell's pin-to-net map before and after repair, and route again
+both nets of every pin whose net changed; a load that repair moved to a new buffer's net adds nothing, since the
+buffer's nets are routed again already. G10's database was not taken through the changed stage.
 
 The first command after a core reset
 ------------------------------------
@@ -326,9 +473,8 @@ Doppler-energy bit 0 of the fit record.
 Open
 ----
 
-* Neither revision nor the speed grade is laid out or signed off at the RTL of commit 0dd51d2. F17 must be taken
-  through routing, the ECO and sign-off of both revisions, and the speed grade needs a run of its own from
-  synthesis.
+* The speed grade is not signed off at the RTL of commit 0dd51d2: G10 stopped in its read-net stage, and the changed
+  ECO stage has not yet been run on it.
 * The engine units' request registers still load from state that a reset clears directly. The reset-path check
   lists them (950 inputs in all) as a command's, which rests on the units' phases as the specification gives them.
   No bench forms a mixed request in those units.

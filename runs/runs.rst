@@ -604,14 +604,26 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - 0 router violations, 2 rounds of antenna repair; ECO 10,161 s; not signed off
      -
    * - F17
-     - clean clone of 0dd51d2 (the clear from the synchronized reset alone), 8 threads, lower priority
-     - first start ended by a machine stop before routing; started again from synthesis; see
+     - clean clone of 0dd51d2 (the clear from the synchronized reset alone), 8 threads, lower priority; the clone
+       took 35eae73 (reset bench only) before sign-off
+     - GDS, both revisions, own checks and sign-off
+     - -3.372 at routing (``u_magnitude.sq_carry[6]``); +0.380 after the ECO's two rounds (own extraction) and
+       at sign-off (``u_magnitude.sq_sum[15]``)
+     - +0.050 fast (sign-off); shift +2.475 / +0.050
+     - 1 gcell in each ECO round
+     - -0.035 after repair
+     - 0 router violations, clean (sign-off DRC); SIGNOFF PASS for both revisions (29 and 30 passed), see
        runs/fifteenth_pass.rst
-     -
-     -
-     -
-     -
-     -
+     - 52% (final stage)
+   * - G10
+     - speed grade, clean clone of 35eae73, 6 threads
+     - ECO, driver stage and clock-slew repair; stopped in the read-net stage
+     - -0.870 at routing (``u_magnitude.srf_wdata[35]``); +0.064 after the ECO's three rounds (own extraction)
+     - -0.025 at routing; +0.054 after the ECO
+     - 0 in every ECO round
+     - -0.035 after repair
+     - 0 router violations; ECO 7,362 s; two nets of a pin swap in the ECO's second round kept wires to the old
+       pins and stopped the read-net stage; not signed off, see runs/fifteenth_pass.rst
      -
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
@@ -619,4 +631,4 @@ Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 Records: synthesis.rst (first synthesis and the lane count), placement.rst (runs 1 to 8), clock_tree.rst (P1 to R3), first_pass.rst (C3 to F1 and the
 second pass), third_pass.rst (the frozen RTL to GDS), fourth_pass.rst (the clean-checkout sign-off), fifth_pass.rst (the closure flow's first layout), sixth_pass.rst (closure by violation class, X1 to F8A, and the ECO revision), seventh_pass.rst (the clean-checkout sign-off of both revisions, F9, with E7 and E7A), eighth_pass.rst (F10, and the detoured clock net with the sessions RR1 to RR3 and GR2 to GR4), ninth_pass.rst (F11, the clock-slew repair CE1 and F12), tenth_pass.rst (F13, the clean-checkout sign-off with the clock-slew repair), eleventh_pass.rst (the speed grade: F13's
 near-critical endpoints, P8 to P18, G1 to G5 with the stage reads and the base rebuild B1), twelfth_pass.rst (the speed grade's
-clock gate at its tree's root: CG1 to CG3, G5R and G6), thirteenth_pass.rst (the resets at the SRAM inputs and the sample FIFO: F14 and G7), fourteenth_pass.rst (the driver stage: F15 and G8), fifteenth_pass.rst (the bridge's access sequence at a core reset: F16 and G9), bench.rst (testbench, coverage and mutants).
+clock gate at its tree's root: CG1 to CG3, G5R and G6), thirteenth_pass.rst (the resets at the SRAM inputs and the sample FIFO: F14 and G7), fourteenth_pass.rst (the driver stage: F15 and G8), fifteenth_pass.rst (the bridge's access sequence at a core reset: F16 to F18, G9 to G11), bench.rst (testbench, coverage and mutants).
