@@ -580,33 +580,61 @@ proc time_reads {name} {
   return [list $spef $setup $hold]
 }
 
+# signal net on each pin of every cell, as flow/eco.tcl keeps it
+proc pin_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set nets [$inst getName] $pins
+  }
+  return $nets
+}
+
+# setup after the moved clock gate
+# The earlier clock at the gated registers costs setup on the paths that they capture from registers on other
+# clocks as well: in run G11 the routed result read -0.337 ns at u_magnitude.srf_wdata[6] from u_srf.rdata[23] (on
+# u_srf's read gate), where the ECO had left +0.150 ns. A round therefore repairs setup too when setup is below the
+# margin, as an ECO round does: resized cells are legalised with the new ones, and every net of an added, resized
+# or removed cell, and each net that another net replaced on a pin, loses its wires and is routed again.
+set repair_rounds 2
+set repair_round 0
 lassign [time_reads reads_routed] spef setup hold
-if {$hold < $hold_margin} {
+while {($hold < $hold_margin || $setup < $setup_margin) && $repair_round < $repair_rounds} {
+  incr repair_round
   remove_fillers
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
+  set before_nets [pin_nets]
   global_route -start_incremental -allow_congestion
   estimate_parasitics -placement
   read_corners $spef
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   set added {}
+  set resized {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
       lappend added $inst
-    } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] \
-        [$inst getOrient]]} {
-      error "reads: hold repair changed $name"
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    } elseif {[lrange [dict get $before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+      error "reads: repair moved $name"
     }
   }
-  if {[dict size $before] + [llength $added] != [llength [$block getInsts]]} {
-    error "reads: hold repair removed cells"
-  }
-  legalize_only $added
+  legalize_only [concat $added $resized]
   set nets [dict create]
-  foreach inst $added {
+  foreach inst [concat $added $resized] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -614,12 +642,47 @@ if {$hold < $hold_margin} {
       }
     }
   }
+  set after_nets [pin_nets]
+  set removed 0
+  set swapped 0
+  foreach name [dict keys $before_nets] {
+    set old_pins [dict get $before_nets $name]
+    if {![dict exists $after_nets $name]} {
+      incr removed
+      set changed [dict values $old_pins]
+    } else {
+      set new_pins [dict get $after_nets $name]
+      set changed {}
+      foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+        set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+        set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+        if {$old_net ne $new_net} {
+          lappend changed $old_net $new_net
+        }
+      }
+    }
+    set fresh 0
+    foreach net_name $changed {
+      if {$net_name eq "" || [dict exists $nets $net_name]} {
+        continue
+      }
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set nets $net_name $net
+        set fresh 1
+      }
+    }
+    if {$fresh && [dict exists $after_nets $name]} {
+      incr swapped
+    }
+  }
   foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "reads: hold repair, [llength $added] cells added, [dict size $nets] nets routed again"
+  puts "reads: repair round $repair_round, [llength $added] cells added, [llength $resized] resized, $removed\
+    removed, $swapped with other nets on pins, [dict size $nets] nets routed again"
   global_route -end_incremental -allow_congestion
   file delete $reports/reads_drc.rpt
   detailed_route -output_drc $reports/reads_drc.rpt -verbose 1
@@ -631,9 +694,9 @@ if {$hold < $hold_margin} {
     file delete $reports/reads_drc.rpt
     detailed_route -output_drc $reports/reads_drc.rpt -verbose 1
   }
-  puts "reads: hold repair, $antenna_round rounds of antenna repair,\
+  puts "reads: repair round $repair_round, $antenna_round rounds of antenna repair,\
     [dict size [violating_nets $reports/reads_drc.rpt]] nets with router violations left"
-  time_reads reads_repaired
+  lassign [time_reads reads_repaired_$repair_round] spef setup hold
 }
 
 filler_placement $fill_cells
