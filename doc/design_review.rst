@@ -179,7 +179,8 @@ fix, and says so where that run has not been made yet. Every bench run named bel
        path's edge and the rest 1 ns after it, and which fails on the RTL of commit df68f49 with the low half
        overwritten; scripts/check_reset_paths.sh, which follows a reset into the inputs of SRAM request registers and
        found 236 such paths in the RTL of commit df68f49 and none now; the sign-off's ``crossings``, which failed on
-       the RTL of commit 1c530e7 (run F16) and passed on a placed database of commit 0dd51d2
+       the RTL of commit 1c530e7 (run F16) and passed on the routed layouts of commit 0dd51d2 in the sign-off runs
+       of F17 (both revisions) and G11 (speed grade)
 
 Speed grade coho_acq_125
 ------------------------

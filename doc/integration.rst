@@ -485,36 +485,42 @@ The speed grade has no north-edge revision. The ECO script (eco/coho_acq_eco.tcl
 the speed grade's routed database it would move the result record to the north edge at budgets of 4.2 ns, and that
 is left to a later release.
 
-The speed grade is signed off in release 1.2 (commit 03fb209, the design and flow of 423d447). Its views in ``build/flow125/handoff`` are built by run G6 (a clean
-clone, built to the clock-slew repair at b48a795 and carried on at 423d447; runs/twelfth_pass.rst) from its final
-database. Its sign-off run with ``--release`` ended SIGNOFF PASS, every own check passed, and the timing-model
-check passed on its slow and fast models. Its figures from G6, at 8.0 ns:
+The speed grade is signed off at the RTL of commit 0dd51d2 by run G11 (runs/fifteenth_pass.rst): a clean clone
+of commit d1d5e6c built from an empty folder on 8 threads, with its read-net stage and every later step run again
+at commit b1653ad. Its views in ``build/flow125/handoff`` are built from G11's final database. Its sign-off run ended
+SIGNOFF PASS, every own check passed, and the timing-model check passed on its slow and fast models (331 and 216
+arcs, largest difference 2.2 ps). No release has been cut from it: release 1.2 (commit 03fb209) holds run G6's speed
+grade, of the RTL of commit 4e53d87. Its figures from G11, at 8.0 ns:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - coho_acq_125 (run G6)
+     - coho_acq_125 (run G11)
      - coho_acq (run F17)
    * - setup, slow corner (sign-off)
-     - +0.011 ns
+     - +0.032 ns (``u_magnitude.srf_wdata[8]``)
      - +0.380 ns
    * - hold, fast corner (sign-off)
-     - +0.049 ns
+     - +0.045 ns
      - +0.050 ns
    * - core insertion delay, slow / fast (scripts/insertion_delay.sh, own check)
-     - 2.868 / 1.192 ns (``u_peak_track.energy_0[7]``, on the magnitude unit's gated clock)
+     - 2.825 / 1.180 ns (``u_sequencer.stage_data[7]``)
      - 2.912 / 1.187 ns
+   * - clock-pin slew, most (sign-off ``clocks``)
+     - 92.1 ps
+     - 130.5 ps
+   * - static IR drop (sign-off ``ir``)
+     - 0.65 mV, 0.05%
+     - 0.41 mV, 0.03%
    * - port budgets, func
      - ``cmd_*`` and ``res_*`` 3.4 ns, samples 22 ns, register port 20 ns
      - the same times (40% of 8.47 ns is 3.39 ns)
 
-In run G5 the slow-corner insertion delay missed the limit at 3.257 ns: the magnitude unit's gated clock
-(``gclk_mag``, from ``u_cg_mag``) clocks both the unit's 324 registers, in its region south of ``u_wrk3``, and 537
-registers of the peak tracker, which stand from y 242 to 794 um on both sides of the macro, and its clock gate
-stood at the region's top edge, 660 um of wire from its tree's root above the macro. The speed grade's stage reads
-now puts the gate beside the root (specification, Magnitude unit region), and the registers on ``gclk_mag`` see
-their clock about 0.35 ns earlier than in G5.
+The magnitude unit's gated clock (``gclk_mag``, from ``u_cg_mag``) clocks the unit's registers in its region south
+of ``u_wrk3`` and the peak tracker's registers on both sides of the macro. The speed grade's read-net stage puts
+its clock gate beside its tree's root, so the registers on ``gclk_mag`` see their clock earlier than the tree's
+builder left it, and the stage repairs setup and hold after the move (specification, Magnitude unit region).
 
 Not run
 -------

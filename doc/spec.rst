@@ -896,7 +896,10 @@ tree's builder put the tree's root at the centre of the gate's sinks, above the 
 them, driven by the gate's ``sg13g2_slgcp_1``, raised the core insertion delay to 3.257 ns at the slow corner in
 run G5, over the 3.0 ns limit. The same stage therefore takes any clock gate farther than 50 um from the one buffer
 that its output drives to a site beside that buffer (only ``u_cg_mag``'s, at 175 um; every other gate stands within
-9 um of its root). The registers on ``gclk_mag`` then see their clock about 0.35 ns earlier, and the scan paths
-from the peak tracker to the sequencer, on the ungated clock, lose as much hold, so the stage times its routed
-result on an extraction and, below the flow's hold margin of 50 ps, runs one round of hold repair as the ECO does
-and routes the new cells' nets (runs/twelfth_pass.rst).
+9 um of its root). The registers on ``gclk_mag`` then see their clock about 0.35 ns earlier: the scan paths
+from the peak tracker to the sequencer, on the ungated clock, lose as much hold, and the paths into the unit from
+registers on other clocks lose as much setup, such as ``u_magnitude.srf_wdata`` from the surface bank's read
+registers (runs/twelfth_pass.rst, and run G11 in runs/fifteenth_pass.rst). The stage therefore times its routed
+result on an extraction and, below the flow's margin of 50 ps in setup or hold, runs up to two rounds of setup and
+hold repair as the ECO does, legalises the new and resized cells and routes their nets again, with those of every
+pin whose net repair changed.

@@ -432,6 +432,141 @@ it. Commit d1d5e6c makes the ECO stage compare each cell's pin-to-net map before
 both nets of every pin whose net changed; a load that repair moved to a new buffer's net adds nothing, since the
 buffer's nets are routed again already. G10's database was not taken through the changed stage.
 
+Run F18
+-------
+
+Run F18 is ``make signoff-base THREADS=6 SIGNOFF_ARGS=--record`` in a clean clone of d1d5e6c (the changed ECO stage)
+with an empty build folder, to see whether the base and the ECO revision still close with it. Its route (1,900 s)
+ended at -3.372 ns, as F17's did, and its ECO's two rounds (2,529 s) added and resized the same cells as F17's (481 /
+1,013 and 42 / 121), with no pin whose net changed on a cell left in place, and ended at +0.380 / +0.050 ns. Both
+sign-off runs ended SIGNOFF PASS (``coho_acq`` 29 passed, ``coho_acq_eco`` 30 passed), every own check and the
+timing-model check passed, and the figures that the sign-off recorded in runs/signoff.csv are F17's, digit for
+digit. The ECO revision's result pin order (build/eco/result_pins.rst) is the one in doc/integration.rst.
+
+Run G11
+-------
+
+Run G11 is ``make signoff-125 THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of d1d5e6c with an empty build
+folder and the pending row taken out. Its route (1,617 s) ended at -0.870 ns, as G10's did on 6 threads, and its
+ECO's first round was G10's (533 added, 1,113 resized, 3,885 nets). In the second round the stage found G10's pin
+swap on ``_71511_`` and routed ``u_magnitude.energy[27]`` and ``net22705`` again (576 nets in all); in the third it
+found another on ``_71526_`` (84 nets). The ECO took 3,094 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - cells added / resized
+     - nets routed again
+     - setup (ns)
+     - hold (ns)
+     - pins over their limits
+   * - 0 (routed)
+     -
+     -
+     - -0.870
+     - -0.025
+     - 25
+   * - 1
+     - 533 / 1,113
+     - 3,885
+     - -0.192
+     - +0.025
+     - 5
+   * - 2
+     - 60 / 154
+     - 576
+     - +0.037
+     - +0.046
+     - 2
+   * - 3
+     - 11 / 20
+     - 84
+     - +0.038
+     - +0.054
+     - 2
+
+The driver stage (61 s) found one failing path and no driver above 0.50 ns, and the clock-slew repair (427 s) took
+``u_cg_mag.u_icg/CLK`` from 157.2 ps to 138.5 ps by a ``sg13g2_buf_16`` at ``clkbuf_leaf_2_clk_core``. The read-net
+stage (846 s) moved 11 of ``u_srf``'s read registers and 19 diodes into the region, removed the ECO's 5 buffers at
+``u_srf``'s outputs, and moved the magnitude clock gate ``u_cg_mag.u_icg`` from 176.3 um to 30.8 um from its root.
+The routed result then read -0.337 ns of setup (6 endpoints below 0, all ``u_magnitude.srf_wdata`` from
+``u_srf.rdata``) and -0.258 ns of hold at the slow corner. The stage's hold repair (81 cells) brought hold to +0.045
+ns and left setup at -0.326 ns.
+
+G11's sign-off (``coho_acq_125``) passed 28 checks and failed ``slack``: ``setup/func/slow_1p08V_125C: -0.32572 ns,
+u_srf.rdata[23]$_DFF_P_/Q to u_magnitude.srf_wdata[6]$_SDFF_PP0_/D; 6 of 10322 endpoints miss, by 0.9972 ns in
+all``. Its DRC, LVS, crossings, bench, coverage, mutants, electrical, parasitics and clocks checks passed. The path
+runs from ``u_srf``'s read gate clock, arriving at 2.559 ns, to the magnitude clock, which arrives at 2.146 ns with
+the gate beside its root; at ECO round 3 the same endpoint had +0.150 ns. The gate's move makes the magnitude
+registers' clock earlier, which the stage had only been repairing for hold. Commit b1653ad makes the stage repair
+setup as well, in at most two rounds, with resized cells legalised and the nets of changed pins routed again.
+
+G11 was then carried on in the same clone and build folder at commit b1653ad. The stamps left every stage up to the
+clock-slew repair as it was, and the read-net stage ran again (995 s): the same moves, then the repair rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-net stage
+     - cells added / resized
+     - nets routed again
+     - setup (ns)
+     - hold (ns)
+   * - after the moves
+     -
+     - 75
+     - -0.337
+     - -0.258
+   * - repair round 1
+     - 81 / 7 (one cell with another net on a pin)
+     - 178
+     - -0.113
+     - +0.045
+   * - repair round 2
+     - 3 / 2
+     - 14
+     - +0.032
+     - +0.045
+
+Both rounds ended with no router violation and no antenna round. The stage stops after two rounds, so it left setup
+18 ps under the flow's 50 ps margin. The final stage (43 s) reported 52% utilization.
+
+G11's sign-off then ended SIGNOFF PASS for ``coho_acq_125`` with 29 checks passed, and the power-source check, the
+views, every own check and the timing-model check passed (signoff steps all 0). The figures are the sign-off's
+(runs/signoff.csv, recorded by this run) and the own checks' logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``coho_acq_125``
+   * - setup slack, slow corner, ``func``
+     - +0.032 ns (``u_srf.rdata[18]`` to ``u_magnitude.srf_wdata[8]``)
+   * - hold slack, fast corner
+     - +0.045 ns (``u_wipe.twd_men_q`` to ``u_sequencer.use_xform_d``, scan input)
+   * - ``shift`` mode, setup (slow) / hold (fast)
+     - +1.995 / +0.045 ns
+   * - clock-pin slew, most / ``port_skew_ns``
+     - 92.1 ps / 0.436 ns
+   * - core insertion delay, slow / fast
+     - 2.825 ns (``u_sequencer.stage_data[7]``) / 1.180 ns
+   * - utilization (scripts/check_utilization.tcl)
+     - 52.08%
+   * - idle power ratio (scripts/idle_power.sh)
+     - 13.9% (5.330 of 38.364 mW)
+   * - static IR drop
+     - 0.65 mV, 0.05%
+   * - cell area, wire length, power
+     - 799,016 um\ :sup:`2`, 3,272,410 um, 49.93 mW
+   * - coverage, lines / branches
+     - 99.81% / 99.49%
+   * - mutants killed, all / control
+     - 29 of 30 / 19 of 20 (survivors 28 and 90)
+
+DRC passed (1,900 s), LVS matched 14 of 14 cells, and ``crossings``, ``electrical``, ``parasitics`` and ``clocks``
+passed. The layout picture runs/layout_125.png is drawn from G11's final database.
+
 The first command after a core reset
 ------------------------------------
 
@@ -473,8 +608,13 @@ Doppler-energy bit 0 of the fit record.
 Open
 ----
 
-* The speed grade is not signed off at the RTL of commit 0dd51d2: G10 stopped in its read-net stage, and the changed
-  ECO stage has not yet been run on it.
+* The speed grade's setup slack is +0.032 ns, under the flow's 50 ps margin: its read-net stage stops after two
+  repair rounds. A third round was not tried.
+* The read-net stage moves the magnitude clock gate after the ECO, so the ECO repairs timing against a clock that
+  the stage then makes about 0.35 ns earlier, and the stage has to buy the setup back. Moving the gate before the
+  clock tree is built was not tried.
+* No ECO stage reads the parasitic annotation of the nets it routed again, so a net left with wires to a pin that
+  it no longer reaches shows only in the read-net stage (speed grade) or in the sign-off's parasitics check.
 * The engine units' request registers still load from state that a reset clears directly. The reset-path check
   lists them (950 inputs in all) as a command's, which rests on the units' phases as the specification gives them.
   No bench forms a mixed request in those units.

@@ -625,6 +625,28 @@ runs on. "Own extraction" is the flow's nominal OpenRCX extraction; sign-off ext
      - 0 router violations; ECO 7,362 s; two nets of a pin swap in the ECO's second round kept wires to the old
        pins and stopped the read-net stage; not signed off, see runs/fifteenth_pass.rst
      -
+   * - F18
+     - clean clone of d1d5e6c (the ECO stage routes again the nets of pins whose net changed), 6 threads
+     - GDS, both revisions, own checks and sign-off
+     - -3.372 at routing; +0.380 after the ECO's two rounds (own extraction) and at sign-off
+     - +0.050 fast (sign-off)
+     - 1 gcell in each ECO round
+     - 0.000 after repair
+     - clean (sign-off DRC); SIGNOFF PASS for both revisions (29 and 30 passed), every recorded figure equal to
+       F17's, see runs/fifteenth_pass.rst
+     - 52%
+   * - G11
+     - speed grade, clean clone of d1d5e6c, 8 threads; read-net stage and later steps again at b1653ad (setup
+       repair after the clock gate's move)
+     - GDS, own checks and sign-off
+     - -0.870 at routing; +0.038 after the ECO's three rounds; -0.337 after the read-net stage's moves, +0.032 after
+       its two repair rounds (own extraction) and at sign-off (``u_magnitude.srf_wdata[8]``)
+     - +0.045 fast (sign-off); shift +1.995 / +0.045
+     - 0 in every ECO round
+     - -0.035 after repair
+     - clean (sign-off DRC); the first sign-off failed ``slack`` at -0.326 ns (``u_magnitude.srf_wdata[6]``), the
+       second ended SIGNOFF PASS (29 passed), see runs/fifteenth_pass.rst
+     - 52.08%
 
 Run F1 is the full sign-off of the E2 layout (runs/first_pass.rst).
 

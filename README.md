@@ -11,7 +11,7 @@ speed grade, `coho_acq_125`, closes the same RTL at 125 MHz with the magnitude u
 ![macros (green) and placed cells (grey) of run F17](runs/layout.png)
 
 The picture is run F17's final database, drawn by scripts/placement_picture.py; runs/layout_125.png is the speed
-grade's (run G6, the earlier RTL), with the magnitude unit's region under `u_wrk3`.
+grade's (run G11), with the magnitude unit's region under `u_wrk3`.
 
 ## Status
 
@@ -25,19 +25,18 @@ every sign-off configuration) and scripts/check_reset_paths.sh fail on the RTL b
 The bench's run `test=mixed_clear` reaches into the register bridge's registers, which the sign-off's flat mutant
 build does not keep, so `make test` runs it on its own (runs/fifteenth_pass.rst).
 
-**Both revisions are signed off at this RTL, and the speed grade is not.** Run F17, a clean clone of the RTL of
-commit 0dd51d2 built from an empty folder on 8 threads, took the base and the ECO revision to GDS, and their sign-off
-runs ended SIGNOFF PASS (29 and 30 checks passed), with every own check and the timing-model check passing
-(runs/fifteenth_pass.rst). Run G10, the speed grade at this RTL, routed at -0.870 ns and reached +0.064 ns after its
-ECO on the flow's own extraction. It then stopped in its read-net stage (flow/grade125_reads.tcl), because two nets
-of a gate whose input pins the ECO's repair had swapped kept wires to the old pins. The ECO stage now routes such
-nets again (commit d1d5e6c), and the speed grade at this RTL is being laid out again with it (run G11). Until that
-run is signed off, the speed grade's last signed-off layout is run G6's, of the RTL of commit 4e53d87 (release 1.2),
-its figures in the table below are G6's, and its miss stands in signoff/pending.
+**Both revisions and the speed grade are signed off at this RTL.** Run F17, a clean clone of the RTL of commit
+0dd51d2 built from an empty folder on 8 threads, took the base and the ECO revision to GDS, and their sign-off runs
+ended SIGNOFF PASS (29 and 30 checks passed), with every own check and the timing-model check passing. Run F18
+repeated it with the ECO stage of commit d1d5e6c on 6 threads and gave the same figures. Run G11 took the speed
+grade from an empty folder in a clean clone of d1d5e6c on 8 threads, and its read-net stage again from commit
+b1653ad. Its sign-off ended SIGNOFF PASS (29 passed), with every own check and the timing-model check passing
+(runs/fifteenth_pass.rst). signoff/pending is empty.
 
 The flow stages flow/driver_eco.tcl, flow/clock_eco.tcl and flow/grade125_reads.tcl act only where they find their
 case: in F17 the driver stage found no failing path and the clock-slew repair no clock pin above 150 ps, and both
-saved the database unchanged.
+saved the database unchanged. In G11 the clock-slew repair resized one clock buffer, and the read-net stage moved
+the magnitude clock gate beside its root and then repaired setup and hold in two rounds.
 
 Release 1.2 (commit 03fb209) is the last release, of the earlier RTL (commit 4e53d87), signed off by runs F13
 (base and ECO revision, runs/tenth_pass.rst) and G6 (speed grade, runs/twelfth_pass.rst). Release 1.1 is commit
@@ -46,26 +45,25 @@ Release 1.2 (commit 03fb209) is the last release, of the earlier RTL (commit 4e5
 ## Targets and results
 
 The base and ECO revisions' figures are from run F17 (runs/fifteenth_pass.rst, RTL of commit 0dd51d2) unless the
-source says otherwise, and their slack figures are the sign-off's. The speed grade's are from run G6, of the earlier RTL of commit 4e53d87 (a clean clone, commit b48a795 to the clock-slew repair and 423d447 after it,
-the flow of 423d447), and its slack figures are the sign-off's too; its targets are the base's except the
+source says otherwise, and their slack figures are the sign-off's. The speed grade's are from run G11 (runs/fifteenth_pass.rst, RTL of commit 0dd51d2, the flow of commit b1653ad), and its slack figures are the sign-off's too; its targets are the base's except the
 core clock of 8.0 ns (doc/spec.rst, Speed grade coho_acq_125).
 
 | target | specification | base revision | ECO revision | speed grade `coho_acq_125` | source |
 |---|---|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.380 ns (`u_magnitude.sq_sum[15]`), hold +0.050 ns (fast corner); shift mode setup +2.475 ns, hold +0.050 ns | met: setup +0.380 ns, hold +0.050 ns | met at 8.0 ns: setup +0.011 ns (`u_magnitude.srf_wdata[59]`), hold +0.049 ns (fast corner); shift mode setup +0.769 ns, hold +0.049 ns; routed -0.424 ns before the ECO | `signoff` slack |
+| core clock, slow corner 1.08 V 125 C | 8.47 ns, 0.25 ns setup uncertainty, 5% OCV | met: setup +0.380 ns (`u_magnitude.sq_sum[15]`), hold +0.050 ns (fast corner); shift mode setup +2.475 ns, hold +0.050 ns | met: setup +0.380 ns, hold +0.050 ns | met at 8.0 ns: setup +0.032 ns (`u_magnitude.srf_wdata[8]`), hold +0.045 ns (fast corner); shift mode setup +1.995 ns, hold +0.045 ns; routed -0.870 ns before the ECO | `signoff` slack |
 | front-end and register clocks | 48.876 ns and 40 ns, asynchronous | met; crossings bounded at 8 ns and listed | as the base | met; the sign-off's slack, constrained and crossings checks passed | `signoff` slack, constrained and crossings |
 | port budgets | samples 22 ns (45%), register port 20 ns (50%), commands and results 3.4 ns (40%); ECO revision commands and results 4.2 ns (50%) | met; the SDC takes the stricter of time and share | met at 4.235 ns: worst slack +1.669 ns on the result outputs, +2.563 ns on `res_ready`, +2.244 ns on the command inputs (slow corner, eco/report.tcl) | met at the base's times: 3.4 ns binds over 40% of 8.0 ns (3.2 ns) | `signoff` sdc and slack; doc/spec.rst, Port budgets |
-| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | met: port skew 0.429 ns on `clk_core` (slow corner; `clk_fe` in the shift mode 0.339 ns against 1.2 ns), clock-pin slew 130.5 ps at most (typical corner) | the base's tree, kept by the ECO: the same figures | met: clock-pin slew 83.2 ps at most, the report's `port_skew_ns` 0.359 ns; the clocks check passed 22 of 22 | `signoff` clocks |
+| clock tree | built tree, port registers within 500 ps of the mean, clock-pin slew at most 150 ps at the typical corner | met: port skew 0.429 ns on `clk_core` (slow corner; `clk_fe` in the shift mode 0.339 ns against 1.2 ns), clock-pin slew 130.5 ps at most (typical corner) | the base's tree, kept by the ECO: the same figures | met: clock-pin slew 92.1 ps at most, the report's `port_skew_ns` 0.436 ns; the clocks check passed 22 of 22 | `signoff` clocks |
 | slew, load and fanout | Liberty's limits, fanout 8 | met | met | met: electrical passed 19 of 19, after the stage reads (before it, two `u_srf` pins over) | `signoff` electrical |
-| throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | same RTL | 10,930 x 1 with the bench at 8.0 ns (`signoff --only bench`: 17 of 17 passed) | bench run `test=workload` |
+| throughput | `bin_cycles x lanes` at most 13,200 | 10,930 x 1 | same RTL | 10,930 x 1 with the bench at 8.0 ns (`signoff` bench: 17 of 17 passed) | bench run `test=workload` |
 | size | about 33,000 cells | the sign-off's `synth_cells`, every cell of the flow's synthesized netlist with its buffers, 50,262; 39,658 logic cells in the final layout (`logic_cells`); F13's RTL counted 35,127 cells in scripts/count_cells.sh (Yosys with the typical library, no buffers) | 299 cells added (port buffers and antenna diodes, nothing resized or moved, clock tree unchanged) of 1,500 (scripts/count_eco_cells.sh) | the base's synthesized netlist, cell for cell (synthesis at 8.0 ns, paths aside) | runs/synthesis.rst, `signoff` size |
-| outline | 1.4:1, 52% utilization, die at most 3,600,000 um2 | 2,244.00 x 1,602.72 um, 3,596,504 um2, 51.81% | the base's outline, 51.92% | 2,244.00 x 1,602.72 um, 52.00% | scripts/check_utilization.tcl, `signoff` goals |
-| core insertion delay | at most 3.0 ns | met: 2.912 ns slow at `u_reg_bridge.west_q[29]`, 1.187 ns fast, each corner on the sign-off's capacitance; F10 3.335 ns (missed) | 2.911 ns slow | met: 2.868 ns slow at `u_peak_track.energy_0[7]` (magnitude unit's gated clock), 1.192 ns fast, with the clock gate beside its tree's root; G5 3.257 ns (missed) | scripts/insertion_delay.sh |
-| idle standard-cell power | at most 15% of full load | 14.3% (5.097 of 35.562 mW, typical corner) | 14.3% (5.098 of 35.563 mW) | 14.2% (5.453 of 38.517 mW, at 8.0 ns) | scripts/idle_power.sh |
-| static IR drop | 3% per rail | 0.41 mV, 0.03% | 0.41 mV, 0.03% | 0.57 mV, 0.05% | `signoff` ir |
+| outline | 1.4:1, 52% utilization, die at most 3,600,000 um2 | 2,244.00 x 1,602.72 um, 3,596,504 um2, 51.81% | the base's outline, 51.92% | 2,244.00 x 1,602.72 um, 52.08% | scripts/check_utilization.tcl, `signoff` goals |
+| core insertion delay | at most 3.0 ns | met: 2.912 ns slow at `u_reg_bridge.west_q[29]`, 1.187 ns fast, each corner on the sign-off's capacitance; F10 3.335 ns (missed) | 2.911 ns slow | met: 2.825 ns slow at `u_sequencer.stage_data[7]`, 1.180 ns fast, with the magnitude clock gate beside its tree's root; G5 3.257 ns (missed) | scripts/insertion_delay.sh |
+| idle standard-cell power | at most 15% of full load | 14.3% (5.097 of 35.562 mW, typical corner) | 14.3% (5.098 of 35.563 mW) | 13.9% (5.330 of 38.364 mW, at 8.0 ns) | scripts/idle_power.sh |
+| static IR drop | 3% per rail | 0.41 mV, 0.03% | 0.41 mV, 0.03% | 0.65 mV, 0.05% | `signoff` ir |
 | signals on Metal1 to Metal5, nothing on TopMetal2 | as the specification | met | met | met: routing passed, nothing on TopMetal2 | `signoff` routing, scripts/check_topmetal2.py |
 | DRC and LVS | clean | clean | clean | clean | `signoff` drc and lvs |
-| testbench | self-checking, twelve runs and the schedule bench | 12 runs pass; mutants caught 29 of 30 and 19 of 20 (survivors 28, 90); coverage 99.81% of lines and 99.49% of branches | same RTL | the locked bench at 8.0 ns: 12 runs and the schedule bench pass (17 of 17); coverage 99.80% and 99.47%, mutants passed | `signoff` bench, coverage and mutants |
+| testbench | self-checking, twelve runs and the schedule bench | 12 runs pass; mutants caught 29 of 30 and 19 of 20 (survivors 28, 90); coverage 99.81% of lines and 99.49% of branches | same RTL | the locked bench at 8.0 ns: 12 runs and the schedule bench pass (17 of 17); coverage 99.81% and 99.49%; mutants caught 29 of 30 and 19 of 20 (survivors 28, 90) | `signoff` bench, coverage and mutants |
 
 The `signoff` command does not measure every target. The project's own checks (scripts/own_checks.sh, run by
 `make signoff` for each revision) cover the rest: a scan shift through every chain of the final netlist
